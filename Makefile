@@ -1,0 +1,14 @@
+# Charadrius-HIU build
+
+SHELL := /bin/bash
+export BUILD := build
+THREADS ?= 8
+
+.PHONY: all test ci model signoff
+all: place
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include murphi/murphi.mk
+-include scripts/scripts.mk

@@ -1,0 +1,49 @@
+{
+  "top": "hiu",
+  "files": [
+    "rtl/hiu_pkg.sv",
+    "rtl/hiu_sync.sv",
+    "rtl/hiu_clock_gate.sv",
+    "rtl/hiu_clock_mux.sv",
+    "rtl/hiu_sram_128x64.sv",
+    "rtl/hiu_range_check.sv",
+    "rtl/hiu_ingress.sv",
+    "rtl/hiu_tracker.sv",
+    "rtl/hiu_containment.sv",
+    "rtl/hiu_header_queue.sv",
+    "rtl/hiu_write_buffer.sv",
+    "rtl/hiu_mem_issue.sv",
+    "rtl/hiu_completion_cross.sv",
+    "rtl/hiu_merger.sv",
+    "rtl/hiu_regs.sv",
+    "rtl/hiu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_mem", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "rst_mem_n", "active": "low", "sync": true},
+    {"port": "apb_presetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "hiu_tb",
+    "files": ["tb/hiu_tb_pkg.sv", "tb/hiu_ref_model.sv", "tb/hiu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/hiu_ref_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hiu_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

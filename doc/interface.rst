@@ -1,0 +1,558 @@
+Interface specification
+=======================
+
+Charadrius-HIU (level ``hiu``) stands between one CXL x16 port controller on the west edge and one DDR5 memory
+controller on the east edge. It serves eight hosts. Every M2S request is checked against its host's address ranges
+and isolation state, accepted requests are queued toward memory, and S2M completion headers go back to the CXL
+controller. Read data bypasses the block and is paired with its DRS header by the tracker index. When a host is
+isolated, every open request of that host is answered with poison while the other hosts keep running.
+
+This page gives everything that can be seen at the ports and registers. A testbench can be written from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Ports timed on it
+   * - ``clk_core``
+     - 1.000 ns
+     - ``cxl_*``, ``rst_core_n``
+   * - ``clk_mem``
+     - 1.250 ns
+     - ``mem_*``, ``rst_mem_n``
+   * - ``pclk``
+     - 10 ns
+     - ``apb_*``, ``irq``
+   * - ``scan_clk``
+     - 10 ns
+     - ``scan_*`` (scan shift only)
+
+The three functional clocks are asynchronous to each other. Every port is sampled and driven on the rising edge of
+its clock. Each reset is active low, may be asserted and released at any time, and must stay low for at least four
+cycles of its own clock and 12 ns. Inside the block each reset is synchronized to its own clock by two flops, so it
+takes effect on the second rising edge of that clock after the pin changes.
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. ``scan_in`` is ignored then, and ``scan_out`` is 0.
+
+Ports
+-----
+
+West edge, CXL side (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cxl_m2s_req_valid``
+     - in
+     - 1
+     - an M2S Req beat is offered
+   * - ``cxl_m2s_req_ready``
+     - out
+     - 8
+     - one bit per host, registered
+   * - ``cxl_m2s_req_host``
+     - in
+     - 3
+     - host (logical device) of the beat
+   * - ``cxl_m2s_req_opcode``
+     - in
+     - 4
+     - M2S Req opcode
+   * - ``cxl_m2s_req_tag``
+     - in
+     - 16
+     - tag, returned in the completion
+   * - ``cxl_m2s_req_addr``
+     - in
+     - 46
+     - line address (byte address bits 51:6)
+   * - ``cxl_m2s_rwd_valid``
+     - in
+     - 1
+     - an M2S RwD beat (header and one 64-byte line) is offered
+   * - ``cxl_m2s_rwd_ready``
+     - out
+     - 8
+     - one bit per host, registered
+   * - ``cxl_m2s_rwd_host``, ``_opcode``, ``_tag``, ``_addr``
+     - in
+     - 3, 4, 16, 46
+     - as for Req
+   * - ``cxl_m2s_rwd_data``
+     - in
+     - 512
+     - the full line
+   * - ``cxl_m2s_rwd_poison``
+     - in
+     - 1
+     - the line is poisoned
+   * - ``cxl_s2m_ndr_valid``
+     - out
+     - 1
+     - an S2M NDR header is offered
+   * - ``cxl_s2m_ndr_ready``
+     - in
+     - 1
+     - the CXL controller takes it
+   * - ``cxl_s2m_ndr_host``, ``_opcode``, ``_tag``, ``_poison``
+     - out
+     - 3, 3, 16, 1
+     - host and tag of the request, ``Cmp`` (0), poison
+   * - ``cxl_s2m_drs_valid``
+     - out
+     - 1
+     - an S2M DRS header is offered
+   * - ``cxl_s2m_drs_ready``
+     - in
+     - 1
+     - the CXL controller takes it
+   * - ``cxl_s2m_drs_host``, ``_opcode``, ``_tag``, ``_poison``
+     - out
+     - 3, 3, 16, 1
+     - host and tag of the read, ``MemData`` (0), poison
+   * - ``cxl_s2m_drs_index``
+     - out
+     - 9
+     - tracker index of the read, which names its data beat
+   * - ``cxl_s2m_drs_nodata``
+     - out
+     - 1
+     - no data beat belongs to this header
+   * - ``cxl_viral_valid``
+     - in
+     - 1
+     - the host in ``cxl_viral_host`` has gone viral
+   * - ``cxl_viral_host``
+     - in
+     - 3
+     - host of the viral report
+
+East edge, memory side (``clk_mem``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mem_req_valid``
+     - out
+     - 1
+     - a request is offered
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - the memory controller takes it
+   * - ``mem_req_opcode``
+     - out
+     - 2
+     - 0 read, 1 write, 2 invalidate
+   * - ``mem_req_addr``
+     - out
+     - 46
+     - line address
+   * - ``mem_req_index``
+     - out
+     - 9
+     - tracker index, returned with the completion; bits 8:6 are the host
+   * - ``mem_req_data``
+     - out
+     - 512
+     - the line of a write; undefined for reads and invalidates
+   * - ``mem_cpl_valid``
+     - in
+     - 1
+     - a completion is offered
+   * - ``mem_cpl_ready``
+     - out
+     - 1
+     - registered
+   * - ``mem_cpl_index``
+     - in
+     - 9
+     - index of the completed request
+   * - ``mem_cpl_error``
+     - in
+     - 1
+     - the request took an uncorrectable error
+
+North edge, APB and interrupt (``pclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` follow AMBA APB (APB3 with wait states). ``irq`` is an active-high
+level output, registered on ``pclk``.
+
+South edge, scan (``scan_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``. With ``test_mode`` at 1 every flop is
+clocked by ``scan_clk``. With ``scan_en`` also at 1 the eight chains shift by one bit on each rising edge of
+``scan_clk``, from ``scan_in[n]`` to ``scan_out[n]``.
+
+Transfers
+---------
+
+Every stream transfers a beat on a rising edge of its clock at which valid and ready are both high. The block's own
+outputs (``cxl_s2m_*`` and ``mem_req_*``) keep valid high and the payload unchanged until the beat transfers.
+
+The M2S streams are different. A beat transfers when valid is high and the ready bit of the beat's host is high. A
+beat that has not transferred may be changed or withdrawn in the next cycle. Ready bits are registered, so the CXL
+controller knows them only one cycle late. It is expected to replace a beat of a host whose ready bit is low by a
+beat of another host, so that one host out of resources stalls only itself. Both streams may transfer a beat of the
+same host in the same cycle.
+
+The memory controller returns exactly one completion for every request that it accepted, in any order.
+
+Request handling
+----------------
+
+Opcodes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream and opcode
+     - Kind
+     - Memory opcode
+     - Completion
+   * - Req, ``MemRd`` (1) or ``MemRdData`` (2)
+     - read
+     - 0
+     - DRS, ``MemData`` (0)
+   * - Req, any other opcode
+     - invalidate
+     - 2
+     - NDR, ``Cmp`` (0)
+   * - RwD, any opcode
+     - write
+     - 1
+     - NDR, ``Cmp`` (0)
+
+Every write is a full line.
+
+The check
+~~~~~~~~~
+
+A request is accepted when its host is not isolated and its address lies in at least one enabled range of that
+host, ``base <= addr <= limit`` (both inclusive, 46-bit unsigned). Every other request is rejected. After a core
+reset no range is enabled, so every request is rejected until software programs the ranges.
+
+An RwD beat with ``cxl_m2s_rwd_poison`` set is rejected and isolates its host (see Containment).
+
+Accepted requests
+~~~~~~~~~~~~~~~~~
+
+An accepted request receives a tracker index of its own host (host h owns indices 64h to 64h+63) and is sent to
+the east port with that index. When its memory completion arrives, one S2M header with the request's host and tag
+is sent: an NDR for a write or invalidate, a DRS with ``cxl_s2m_drs_index`` for a read. The header is poisoned if
+the completion carried ``mem_cpl_error``. A DRS header with ``nodata`` at 0 has exactly one data beat, which the
+memory side delivers to the CXL controller by the bypass under the same index.
+
+A read's index is not given to another request until its DRS header has transferred at the west port. No index
+is given to another request while the memory controller can still return it.
+
+Rejected requests
+~~~~~~~~~~~~~~~~~
+
+A rejected request never reaches the east port and takes no index. It is answered with one poisoned header: an NDR
+for a write or invalidate, or a DRS with ``nodata`` at 1 and ``index`` at 0 for a read. The rejection is logged
+(see Error log).
+
+Order
+~~~~~
+
+Requests of one host on one stream reach the east port in the order in which their beats transferred. The order
+between the two streams, and between hosts, is free. The order of S2M headers is free. A read and a write of one
+host to one address are therefore not ordered by the block. The CXL controller must wait for the first completion
+before it sends a request that depends on it.
+
+Resources and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Size
+     - Rule
+   * - tracker entries
+     - 512
+     - 64 per host at fixed indices
+   * - header queue
+     - 128
+     - 16 per host
+   * - write buffer lines
+     - 128
+     - 8 reserved per host, 64 shared first come first served
+   * - rejection queue
+     - 32
+     - 4 per host
+
+A host's ready bits are high only while its resources, counting requests already in the block, can take a beat.
+Both bits of a host are high only when two requests' worth is free. With one request's worth free, only one of the
+two is high. A host out of any of these resources, rejection credits included, stalls only itself. A host that
+stops sending always gets its ready bits back once its requests complete.
+
+Throughput
+~~~~~~~~~~
+
+The block accepts one request per ``clk_core`` cycle in total and issues one request per ``clk_mem`` cycle, write
+lines included, while any host has queued work and ``mem_req_ready`` is high.
+
+Containment
+-----------
+
+Isolation
+~~~~~~~~~
+
+A host is isolated by any of these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Error edge
+     - Cause code
+   * - ``cxl_viral_valid`` with ``cxl_viral_host``
+     - the ``clk_core`` edge that samples it
+     - 4
+   * - an RwD beat with ``cxl_m2s_rwd_poison``
+     - the ``clk_core`` edge at which the beat transfers
+     - 3
+   * - a memory completion with ``mem_cpl_error``
+     - the ``clk_mem`` edge at which the completion transfers
+     - 5
+
+Isolating an already isolated host has no further effect, apart from the log entry.
+
+From the error edge on, until the host is released:
+
+1. Every request of that host whose beat transfers at or after the error edge is rejected.
+2. For a viral or poisoned-write error, with ``mem_req_ready`` high, no request of that host transfers at the east
+   port later than the eighth ``clk_mem`` rising edge after the ``clk_core`` edge that follows the error edge. For a
+   memory error the same holds from the fourth ``clk_mem`` edge after the error edge. This is the isolation window.
+   A request of the host that reaches the memory side after the window is discarded unwritten.
+3. The walk answers every open write and invalidate of the host with a poisoned NDR, without waiting for memory.
+   Every open read of the host is answered by a poisoned DRS when its fate is known: with ``nodata`` at 0 when its
+   memory completion arrives (its data beat follows as usual), with ``nodata`` at 1 when it was discarded.
+4. A request of the host that had already received its header before the walk reached it keeps that answer.
+
+Every accepted request still receives exactly one header, poisoned or not. After the walk of a host has ended, no
+header of that host leaves unpoisoned until the host is released.
+
+Walk length
+~~~~~~~~~~~
+
+The walk of an isolated host ends within 135 ``clk_core`` cycles of the error edge when it meets no contention
+(S2M ready high and no other walk pending or running). The time is measured from the error edge to the transfer
+of the last poisoned NDR of that host at the west port. A second isolation during a walk waits and is walked
+afterwards. The walk of a host with 64 open writes takes about 90 cycles.
+
+Release
+~~~~~~~
+
+Software releases a host by writing 1 to bit 31 of its ``HOST_STATE`` register. The release takes effect when the
+host is isolated, its ``HOST_OPEN`` count is 0 and no poisoned header of the host is waiting. Otherwise the write has
+no effect and ends with ``apb_pslverr``. Requests of the host whose beats transfer after the write has completed are
+checked normally.
+
+Contention on one entry or resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - A read and a write of one host to one address
+     - Not ordered by the block (see Order). Each gets its own completion.
+   * - Two hosts on the shared line pool
+     - First come first served. Each host keeps 8 reserved lines, so it is never starved.
+   * - A memory completion and the walk on one entry
+     - The walk goes first, because completions are held while a walk runs or waits. A write or invalidate that the walk
+       answered is freed by its completion without a second header. A read gets its poisoned DRS with data.
+   * - A discard notice and the walk on one entry
+     - The walk goes first, as above. A discarded read gets a poisoned DRS with ``nodata`` at 1.
+   * - A request in the cycle after its host is isolated
+     - Rejected, and never reaches the east port.
+   * - A request in flight when its host is isolated
+     - Either rejected, or accepted and then answered as an open request of the isolated host.
+   * - A completion with ``mem_cpl_error`` for an entry not yet walked
+     - Answered poisoned by that completion itself, whatever the state of the walk.
+
+Resets
+------
+
+Core reset alone (``rst_core_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. From the second ``clk_core`` edge after ``rst_core_n`` falls, every ``cxl_m2s_*_ready`` bit and every
+   ``cxl_s2m_*_valid`` is low. Requests in the block are lost, and no header is sent for them. Ranges, isolation
+   state, the error log and the interrupt status return to their reset values.
+2. The memory side learns of the reset through synchronizers. It drops its queued headers, lets the requests already
+   offered at the east port transfer, keeps ``mem_cpl_ready`` high, and drops every completion that returns for a
+   request issued before the reset.
+3. After ``rst_core_n`` rises, the core allocates no index until the memory side has no request outstanding. Ready
+   bits then rise within 64 ``clk_core`` cycles.
+4. The first beat that transfers is checked against the reset ranges, so it is rejected with a poisoned completion
+   unless software has programmed a range meanwhile. APB accesses during the core reset end with ``apb_pslverr`` and
+   read data 0.
+
+Memory reset alone (``rst_mem_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory reset also resets the DRAM controller, so every request at memory is lost.
+
+1. From the second ``clk_mem`` edge after ``rst_mem_n`` falls, ``mem_req_valid`` and ``mem_cpl_ready`` are low.
+2. Within eight ``clk_core`` cycles every ``cxl_m2s_*_ready`` bit is low, and it stays low until recovery ends.
+   Requests already in the block's pipeline are accepted or rejected as usual.
+3. After ``rst_mem_n`` rises, the containment unit flushes all 512 entries. Every open request gets exactly one
+   poisoned header (NDR, or DRS with ``nodata`` at 1), except writes and invalidates that a walk already answered,
+   which are freed without a second header. Every write buffer line is freed unwritten.
+4. Ready bits rise when the flush has ended and every line is free, within 256 ``clk_core`` cycles of
+   ``rst_mem_n`` rising when S2M ready is high. Ranges and isolation state are kept. The first beat then transfers
+   and is handled normally.
+
+APB reset alone (``apb_presetn``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the APB bridge is reset, and ``irq`` goes low until it is computed again. An access in flight is abandoned:
+a write in flight may or may not take effect. Registers keep their values. The first access after the reset ends
+completes normally.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Undefined bits read 0. An access to an address not listed ends
+with ``apb_pslverr`` and read data 0. Writes to read-only registers are ignored without an error. ``apb_pready``
+rises within 16 ``pclk`` cycles of the access phase, because every register lives in the ``clk_core`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48495501
+     - identification
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see fields
+     - [2:0] ranges per host, [15:8] hosts (8)
+   * - 0x010
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [7:0] host h became isolated, [8] error log not empty (read only, a level)
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [8:0] enable of each status bit
+   * - 0x020
+     - ``LOG_STATUS``
+     - RO
+     - 0
+     - [4:0] entries in the log (0 to 16), [8] overflow
+   * - 0x024
+     - ``LOG_HEAD``
+     - RO
+     - 0
+     - oldest entry: [3:0] cause, [6:4] host, [31:16] tag
+   * - 0x028
+     - ``LOG_ADDR_LO``
+     - RO
+     - 0
+     - oldest entry: address [31:0]
+   * - 0x02C
+     - ``LOG_ADDR_HI``
+     - RO
+     - 0
+     - oldest entry: address [45:32] in [13:0]
+   * - 0x030
+     - ``LOG_POP``
+     - WO
+     - 0
+     - [0] remove the oldest entry, [8] clear overflow
+   * - 0x100 + 0x80h
+     - ``HOST_STATE`` (host h)
+     - RO, W
+     - 0
+     - [0] isolated, [7:4] cause of isolation (3, 4 or 5), write [31] = 1 to release
+   * - 0x104 + 0x80h
+     - ``HOST_OPEN`` (host h)
+     - RO
+     - 0
+     - [6:0] tracker entries of the host not yet freed
+   * - 0x110 + 0x80h + 0x10r
+     - ``RANGE_BASE_LO`` (host h, range r)
+     - RW
+     - 0
+     - base [31:0]
+   * - 0x114 + 0x80h + 0x10r
+     - ``RANGE_BASE_HI``
+     - RW
+     - 0
+     - [13:0] base [45:32], [31] range enable
+   * - 0x118 + 0x80h + 0x10r
+     - ``RANGE_LIMIT_LO``
+     - RW
+     - 0
+     - limit [31:0]
+   * - 0x11C + 0x80h + 0x10r
+     - ``RANGE_LIMIT_HI``
+     - RW
+     - 0
+     - [13:0] limit [45:32]
+
+Ranges r from ``RANGES_PER_HOST`` to 3 read 0 and ignore writes. ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set, delayed by the synchronizers by at most four ``pclk`` cycles.
+
+Error log
+~~~~~~~~~
+
+The log is a 16-entry FIFO. Each event below appends one entry. When the log is full, further entries are dropped
+and the overflow bit is set. Entries of events in the same cycle are appended in the order of their cause codes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Event
+     - Tag and address
+   * - 1
+     - request rejected by the range check
+     - the request's
+   * - 2
+     - request rejected because its host is isolated
+     - the request's
+   * - 3
+     - RwD beat with poison (the beat is also rejected, and logged once, as cause 3)
+     - the request's
+   * - 4
+     - viral report
+     - 0
+   * - 5
+     - memory completion with an error
+     - the request's tag, address bits 39:0 (bits 45:40 read 0)
+
+``HOST_STATE`` keeps the cause code of the event that isolated the host.
