@@ -12,3 +12,4 @@ include tools/tools.mk
 -include tb/tb.mk
 -include murphi/murphi.mk
 -include scripts/scripts.mk
+-include scripts/measure.mk
