@@ -18,11 +18,11 @@ module hiu_header_queue
   input  logic                mem_pointer_rst,
   input  logic                read_enable,
   output logic                read_fire,
-  output logic [2:0]          read_host,
   output logic [63:0]         read_word
 );
 
   logic [HOSTS-1:0] not_empty;
+  logic [2:0]       read_host;
   logic [3:0]       read_slot [HOSTS];
   logic [3:0]       write_slot [HOSTS];
   logic             write_enable;
