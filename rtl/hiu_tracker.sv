@@ -107,8 +107,8 @@ module hiu_tracker
   assign cpl_pop = cpl_available
                  & ~cpl_hold
                  & ~scan_read_valid
-                 & ({1'b0, ndr_count} + {2'b0, lookup_valid} <= 3'd1)
-                 & ({1'b0, drs_count} + {2'b0, lookup_valid} <= 3'd1);
+                 & ({1'b0, ndr_count} + {2'b0, lookup_valid} - {2'b0, ndr_take} <= 3'd1)
+                 & ({1'b0, drs_count} + {2'b0, lookup_valid} - {2'b0, drs_take} <= 3'd1);
   assign bank_raddr = scan_read_valid ? scan_read_row : cpl_index[8:2];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
