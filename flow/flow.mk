@@ -1,0 +1,56 @@
+# Layout flow through global placement
+
+FLOW_BUILD := $(BUILD)/flow
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/hiu/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/hiu/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/hiu/base
+SYNTH_DIR := $(FLOW_BUILD)/synth
+PLACED_DEF := $(FLOW_BUILD)/hiu_placed.def
+FUNC_SDC := constraints/hiu_func.sdc
+SHIFT_SDC := constraints/hiu_shift.sdc
+
+# RTL sources, without the macro's simulation model
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
+
+# Cells kept from placement and repair
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG* DHL* DLL*
+
+ORFS_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+              do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+        HIU_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+        DONT_USE_CELLS='$(DONT_USE)' SCAN_CHAIN_FILE=$(abspath $(FLOW_BUILD)/scan_chains.tsv) \
+        PLACE_SUMMARY_FILE=$(abspath $(FLOW_BUILD)/place_summary.txt)
+
+.PHONY: synth place flow-check-logs
+
+synth: $(SYNTH_DIR)/hiu.v
+
+$(SYNTH_DIR)/hiu.v: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json is missing or empty"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@echo "Synthesis of $(words $(RTL_FILES)) files"
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth_results.txt
+
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(SYNTH_DIR)/hiu.v $(FUNC_SDC) $(wildcard flow/*.tcl) flow/config.mk
+	@mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/[123]_* $(FLOW_BUILD)/place_summary.txt $(FLOW_BUILD)/scan_chains.tsv
+	cp $(SYNTH_DIR)/hiu.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(ORFS_STEPS)
+	$(MAKE) --no-print-directory flow-check-logs
+	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ $(PNR_RUN) flow/write_def.tcl
+	@cat $(FLOW_BUILD)/place_summary.txt
+
+# Fail on constraints that match nothing
+flow-check-logs:
+	@echo "Checking flow logs for constraints that match nothing"
+	@test -s $(ORFS_LOGS)/2_1_floorplan.log
+	@! grep -H -E "STA-(0363|0364|0365|0366|0367|0471)|not found\." $(ORFS_LOGS)/*.log
+
+include flow/backend_targets.mk
