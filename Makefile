@@ -13,3 +13,4 @@ include tools/tools.mk
 -include murphi/murphi.mk
 -include scripts/scripts.mk
 -include scripts/measure.mk
+-include scripts/dft_checks.mk
