@@ -264,10 +264,13 @@ module hiu
   logic [HOSTS*5-1:0] queue_count;
   logic [HOSTS*7-1:0] line_count;
   logic [HOSTS*3-1:0] reject_count;
+  logic [2:0]         tracker_pick_host;
+  logic               tracker_pick_exclude;
+  logic [5:0]         tracker_pick_exclude_slot;
+  logic [5:0]         tracker_pick_slot;
   logic               tracker_alloc_valid;
-  logic [2:0]         tracker_alloc_host;
-  logic [63:0]        tracker_alloc_word;
   logic [INDEX_W-1:0] tracker_alloc_index;
+  logic [63:0]        tracker_alloc_word;
   logic               queue_write_valid;
   logic [2:0]         queue_write_host;
   logic [63:0]        queue_write_word;
@@ -314,10 +317,13 @@ module hiu
     .queue_count        (queue_count),
     .line_count         (line_count),
     .reject_count       (reject_count),
+    .tracker_pick_host  (tracker_pick_host),
+    .tracker_pick_exclude(tracker_pick_exclude),
+    .tracker_pick_exclude_slot(tracker_pick_exclude_slot),
+    .tracker_pick_slot  (tracker_pick_slot),
     .tracker_alloc_valid(tracker_alloc_valid),
-    .tracker_alloc_host (tracker_alloc_host),
-    .tracker_alloc_word (tracker_alloc_word),
     .tracker_alloc_index(tracker_alloc_index),
+    .tracker_alloc_word (tracker_alloc_word),
     .queue_write_valid  (queue_write_valid),
     .queue_write_host   (queue_write_host),
     .queue_write_word   (queue_write_word),
@@ -381,10 +387,13 @@ module hiu
   hiu_tracker u_tracker (
     .clk              (core_clock),
     .rst              (core_rst),
+    .pick_host        (tracker_pick_host),
+    .pick_exclude     (tracker_pick_exclude),
+    .pick_exclude_slot(tracker_pick_exclude_slot),
+    .pick_slot        (tracker_pick_slot),
     .alloc_valid      (tracker_alloc_valid),
-    .alloc_host       (tracker_alloc_host),
-    .alloc_word       (tracker_alloc_word),
     .alloc_index      (tracker_alloc_index),
+    .alloc_word       (tracker_alloc_word),
     .scan_read_valid  (scan_read_valid),
     .scan_read_row    (scan_read_row),
     .scan_read_data   (scan_read_data),

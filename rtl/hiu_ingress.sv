@@ -55,10 +55,13 @@ module hiu_ingress
   input  logic [HOSTS*3-1:0]                      reject_count,
 
   // Commit in C2
+  output logic [2:0]                              tracker_pick_host,
+  output logic                                    tracker_pick_exclude,
+  output logic [5:0]                              tracker_pick_exclude_slot,
+  input  logic [5:0]                              tracker_pick_slot,
   output logic                                    tracker_alloc_valid,
-  output logic [2:0]                              tracker_alloc_host,
+  output logic [INDEX_W-1:0]                      tracker_alloc_index,
   output logic [63:0]                             tracker_alloc_word,
-  input  logic [INDEX_W-1:0]                      tracker_alloc_index,
   output logic                                    queue_write_valid,
   output logic [2:0]                              queue_write_host,
   output logic [63:0]                             queue_write_word,
@@ -236,13 +239,28 @@ module hiu_ingress
   assign c1_host = c1_header[HEADER_W-1 -: 3];
   assign c1_addr = c1_header[ADDR_W-1:0];
 
+  // Select the host's ranges on the way into C1, so that C1 holds only the compares
+  logic [2:0]                              select_host;
+  logic [RANGES_PER_HOST*ADDR_W-1:0]       c1_base;
+  logic [RANGES_PER_HOST*ADDR_W-1:0]       c1_limit;
+  logic [RANGES_PER_HOST-1:0]              c1_enable;
+
+  assign select_host = rwd_take ? rwd_head[HEADER_W-1 -: 3] : req_head[HEADER_W-1 -: 3];
+
+  always_ff @(posedge clk) begin
+    if (req_take || rwd_take) begin
+      c1_base <= range_base[select_host*RANGES_PER_HOST*ADDR_W +: RANGES_PER_HOST*ADDR_W];
+      c1_limit <= range_limit[select_host*RANGES_PER_HOST*ADDR_W +: RANGES_PER_HOST*ADDR_W];
+      c1_enable <= range_enable[select_host*RANGES_PER_HOST +: RANGES_PER_HOST];
+    end
+  end
+
   // Check the range and the isolation bit
   hiu_range_check #(.RANGES_PER_HOST(RANGES_PER_HOST)) u_range_check (
-    .host        (c1_host),
     .addr        (c1_addr),
-    .range_base  (range_base),
-    .range_limit (range_limit),
-    .range_enable(range_enable),
+    .range_base  (c1_base),
+    .range_limit (c1_limit),
+    .range_enable(c1_enable),
     .hit         (c1_hit)
   );
 
@@ -277,11 +295,14 @@ module hiu_ingress
     end
   end
 
+  logic [5:0]          c2_slot;
+
   always_ff @(posedge clk) begin
     if (c1_valid) begin
       c2_header <= c1_header;
       c2_data <= c1_data;
       c2_verdict <= c1_cause;
+      c2_slot <= tracker_pick_slot;
     end
   end
 
@@ -291,14 +312,19 @@ module hiu_ingress
   assign c2_cause = (c2_verdict == CAUSE_NONE && host_isolated[c2_host]) ? CAUSE_ISOLATED : c2_verdict;
   assign c2_accept = c2_valid & (c2_cause == CAUSE_NONE);
 
+  // Pick the entry in C1, past the one that C2 may allocate now
+  assign tracker_pick_host = c1_host;
+  assign tracker_pick_exclude = c2_valid & (c2_host == c1_host);
+  assign tracker_pick_exclude_slot = c2_slot;
+
   // Commit an accepted request
   assign tracker_alloc_valid = c2_accept;
-  assign tracker_alloc_host = c2_host;
+  assign tracker_alloc_index = {c2_host, c2_slot};
   assign tracker_alloc_word = {6'd0, c2_kind, c2_addr[39:0], c2_tag};
 
   assign queue_write_valid = c2_accept & ~memory_down;
   assign queue_write_host = c2_host;
-  assign queue_write_word = {line_alloc_line, tracker_alloc_index, c2_kind, c2_addr};
+  assign queue_write_word = {line_alloc_line, c2_host, c2_slot, c2_kind, c2_addr};
 
   assign line_alloc_valid = c2_accept & ~memory_down & (c2_kind == KIND_WRITE);
   assign line_alloc_host = c2_host;

@@ -6,11 +6,14 @@ module hiu_tracker
   input  logic                     clk,
   input  logic                     rst,
 
-  // Allocation in C2
+  // Free entry of the host in C1, and allocation in C2
+  input  logic [2:0]               pick_host,
+  input  logic                     pick_exclude,
+  input  logic [5:0]               pick_exclude_slot,
+  output logic [5:0]               pick_slot,
   input  logic                     alloc_valid,
-  input  logic [2:0]               alloc_host,
+  input  logic [INDEX_W-1:0]       alloc_index,
   input  logic [63:0]              alloc_word,
-  output logic [INDEX_W-1:0]       alloc_index,
 
   // Row access of the walk and the flush
   input  logic                     scan_read_valid,
@@ -91,14 +94,18 @@ module hiu_tracker
   logic [1:0]          ndr_count;
   logic [1:0]          drs_count;
 
-  // Find the first free entry of the host
+  // Find the first free entry of the host, passing over the one that C2 may take now.
+  // The pick is registered into C2, so the allocation itself needs no search.
   always_comb begin
     logic [63:0] host_free;
-    host_free = entry_free[alloc_host*64 +: 64];
-    alloc_index = {alloc_host, 6'd0};
+    host_free = entry_free[pick_host*64 +: 64];
+    if (pick_exclude) begin
+      host_free[pick_exclude_slot] = 1'b0;
+    end
+    pick_slot = 6'd0;
     for (int slot = 63; slot >= 0; slot--) begin
       if (host_free[slot]) begin
-        alloc_index = {alloc_host, slot[5:0]};
+        pick_slot = slot[5:0];
       end
     end
   end
@@ -322,7 +329,7 @@ module hiu_tracker
       if (rst) begin
         open_count <= 7'd0;
       end else begin
-        open_count <= open_count + {6'd0, alloc_valid && alloc_host == host[2:0]} - {4'd0, release_count};
+        open_count <= open_count + {6'd0, alloc_valid && alloc_index[8:6] == host[2:0]} - {4'd0, release_count};
       end
     end
 
