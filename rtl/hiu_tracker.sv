@@ -305,6 +305,22 @@ module hiu_tracker
     end
   end
 
+  // Count a silent free one cycle late, which keeps the lookup off the counters' path
+  logic       lookup_freed;
+  logic [2:0] lookup_freed_host;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_freed <= 1'b0;
+    end else begin
+      lookup_freed <= lookup_update & (lookup_state == ENTRY_FREE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_freed_host <= lookup_index[8:6];
+  end
+
   for (genvar host = 0; host < HOSTS; host++) begin : g_host
     logic [6:0] open_count;
     logic [2:0] release_count;
@@ -317,7 +333,7 @@ module hiu_tracker
       if (drs_free_valid && drs_free_index[8:6] == host[2:0]) begin
         release_count = release_count + 3'd1;
       end
-      if (lookup_update && lookup_state == ENTRY_FREE && lookup_index[8:6] == host[2:0]) begin
+      if (lookup_freed && lookup_freed_host == host[2:0]) begin
         release_count = release_count + 3'd1;
       end
       if (scan_update_valid && scan_update_row[6:4] == host[2:0]) begin

@@ -101,15 +101,29 @@ module hiu_write_buffer
     end
   end
 
-  // Find the first free line
+  // Find the next free line a cycle ahead, passing over the line taken now
   logic [127:0] line_free;
+  logic [LINE_W-1:0] next_line;
 
   always_comb begin
-    alloc_line = '0;
+    logic [127:0] candidates;
+    candidates = line_free;
+    if (alloc_valid) begin
+      candidates[alloc_line] = 1'b0;
+    end
+    next_line = '0;
     for (int line = 127; line >= 0; line--) begin
-      if (line_free[line]) begin
-        alloc_line = line[LINE_W-1:0];
+      if (candidates[line]) begin
+        next_line = line[LINE_W-1:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_pointer_rst) begin
+      alloc_line <= '0;
+    end else begin
+      alloc_line <= next_line;
     end
   end
 
