@@ -274,6 +274,7 @@ module hiu
   logic               queue_write_valid;
   logic [2:0]         queue_write_host;
   logic [63:0]        queue_write_word;
+  logic               line_alloc_pending;
   logic               line_alloc_valid;
   logic [2:0]         line_alloc_host;
   logic [511:0]       line_alloc_data;
@@ -327,6 +328,7 @@ module hiu
     .queue_write_valid  (queue_write_valid),
     .queue_write_host   (queue_write_host),
     .queue_write_word   (queue_write_word),
+    .line_alloc_pending (line_alloc_pending),
     .line_alloc_valid   (line_alloc_valid),
     .line_alloc_host    (line_alloc_host),
     .line_alloc_data    (line_alloc_data),
@@ -566,6 +568,7 @@ module hiu
   hiu_write_buffer u_write_buffer (
     .clk_core        (core_clock),
     .core_pointer_rst(core_pointer_rst),
+    .alloc_pending   (line_alloc_pending),
     .alloc_valid     (line_alloc_valid),
     .alloc_host      (line_alloc_host),
     .alloc_data      (line_alloc_data),

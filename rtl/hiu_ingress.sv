@@ -65,6 +65,7 @@ module hiu_ingress
   output logic                                    queue_write_valid,
   output logic [2:0]                              queue_write_host,
   output logic [63:0]                             queue_write_word,
+  output logic                                    line_alloc_pending,
   output logic                                    line_alloc_valid,
   output logic [2:0]                              line_alloc_host,
   output logic [511:0]                            line_alloc_data,
@@ -326,6 +327,7 @@ module hiu_ingress
   assign queue_write_host = c2_host;
   assign queue_write_word = {line_alloc_line, c2_host, c2_slot, c2_kind, c2_addr};
 
+  assign line_alloc_pending = c2_valid & (c2_kind == KIND_WRITE);
   assign line_alloc_valid = c2_accept & ~memory_down & (c2_kind == KIND_WRITE);
   assign line_alloc_host = c2_host;
   assign line_alloc_data = c2_data;
@@ -336,11 +338,21 @@ module hiu_ingress
   assign reject_read = (c2_kind == KIND_READ);
   assign reject_tag = c2_tag;
 
-  assign log_reject_valid = reject_valid;
-  assign log_reject_cause = c2_cause;
-  assign log_reject_host = c2_host;
-  assign log_reject_tag = c2_tag;
-  assign log_reject_addr = c2_addr;
+  // Log the rejection a cycle later, off the verdict's path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_reject_valid <= 1'b0;
+    end else begin
+      log_reject_valid <= reject_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    log_reject_cause <= c2_cause;
+    log_reject_host <= c2_host;
+    log_reject_tag <= c2_tag;
+    log_reject_addr <= c2_addr;
+  end
 
   assign pipeline_empty = ~req_port_valid
                         & ~rwd_port_valid

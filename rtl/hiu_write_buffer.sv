@@ -6,6 +6,7 @@ module hiu_write_buffer
   // Core side
   input  logic                clk_core,
   input  logic                core_pointer_rst,
+  input  logic                alloc_pending,
   input  logic                alloc_valid,
   input  logic [2:0]          alloc_host,
   input  logic [511:0]        alloc_data,
@@ -101,14 +102,15 @@ module hiu_write_buffer
     end
   end
 
-  // Find the next free line a cycle ahead, passing over the line taken now
+  // Find the next free line a cycle ahead. Pass over the present one whenever C2 holds a write,
+  // accepted or not, so that the search does not wait for the verdict.
   logic [127:0] line_free;
   logic [LINE_W-1:0] next_line;
 
   always_comb begin
     logic [127:0] candidates;
     candidates = line_free;
-    if (alloc_valid) begin
+    if (alloc_pending) begin
       candidates[alloc_line] = 1'b0;
     end
     next_line = '0;
