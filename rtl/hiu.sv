@@ -173,6 +173,7 @@ module hiu
   logic              mem_up;
   logic              mem_up_core;
   logic [HOSTS-1:0]  host_isolated;
+  logic [HOSTS-1:0]  host_isolated_next;
   logic [HOSTS-1:0]  isolated_mem;
   logic [HOSTS-1:0]  memory_error_mem;
   logic [HOSTS-1:0]  memory_error_core;
@@ -266,6 +267,7 @@ module hiu
   logic [HOSTS*3-1:0] reject_count;
   logic [2:0]         tracker_pick_host;
   logic               tracker_pick_exclude;
+  logic [2:0]         tracker_pick_exclude_host;
   logic [5:0]         tracker_pick_exclude_slot;
   logic [5:0]         tracker_pick_slot;
   logic               tracker_alloc_valid;
@@ -274,7 +276,6 @@ module hiu
   logic               queue_write_valid;
   logic [2:0]         queue_write_host;
   logic [63:0]        queue_write_word;
-  logic               line_alloc_pending;
   logic               line_alloc_valid;
   logic [2:0]         line_alloc_host;
   logic [511:0]       line_alloc_data;
@@ -312,6 +313,7 @@ module hiu
     .range_limit        (range_limit),
     .range_enable       (range_enable),
     .host_isolated      (host_isolated),
+    .host_isolated_next (host_isolated_next),
     .ready_enable       (ready_enable),
     .memory_down        (memory_down),
     .host_open          (host_open),
@@ -320,6 +322,7 @@ module hiu
     .reject_count       (reject_count),
     .tracker_pick_host  (tracker_pick_host),
     .tracker_pick_exclude(tracker_pick_exclude),
+    .tracker_pick_exclude_host(tracker_pick_exclude_host),
     .tracker_pick_exclude_slot(tracker_pick_exclude_slot),
     .tracker_pick_slot  (tracker_pick_slot),
     .tracker_alloc_valid(tracker_alloc_valid),
@@ -328,7 +331,6 @@ module hiu
     .queue_write_valid  (queue_write_valid),
     .queue_write_host   (queue_write_host),
     .queue_write_word   (queue_write_word),
-    .line_alloc_pending (line_alloc_pending),
     .line_alloc_valid   (line_alloc_valid),
     .line_alloc_host    (line_alloc_host),
     .line_alloc_data    (line_alloc_data),
@@ -391,6 +393,7 @@ module hiu
     .rst              (core_rst),
     .pick_host        (tracker_pick_host),
     .pick_exclude     (tracker_pick_exclude),
+    .pick_exclude_host(tracker_pick_exclude_host),
     .pick_exclude_slot(tracker_pick_exclude_slot),
     .pick_slot        (tracker_pick_slot),
     .alloc_valid      (tracker_alloc_valid),
@@ -457,6 +460,7 @@ module hiu
     .host_open        (host_open),
     .reject_count     (reject_count),
     .host_isolated    (host_isolated),
+    .host_isolated_next(host_isolated_next),
     .host_cause       (host_cause),
     .isolation_event  (isolation_event),
     .log_viral_valid  (log_viral_valid),
@@ -568,7 +572,6 @@ module hiu
   hiu_write_buffer u_write_buffer (
     .clk_core        (core_clock),
     .core_pointer_rst(core_pointer_rst),
-    .alloc_pending   (line_alloc_pending),
     .alloc_valid     (line_alloc_valid),
     .alloc_host      (line_alloc_host),
     .alloc_data      (line_alloc_data),

@@ -22,6 +22,7 @@ module hiu_containment
 
   // Isolation state
   output logic [HOSTS-1:0]    host_isolated,
+  output logic [HOSTS-1:0]    host_isolated_next,
   output logic [HOSTS*4-1:0]  host_cause,
   output logic [HOSTS-1:0]    isolation_event,
   output logic                log_viral_valid,
@@ -156,6 +157,8 @@ module hiu_containment
     end
 
     assign host_isolated[host] = isolated;
+    assign host_isolated_next[host] = isolate[host]
+                                    | (isolated & ~(release_request[host] & release_allowed[host]));
     assign host_cause[host*4 +: 4] = cause;
 
     // Queue a walk for every newly isolated host

@@ -45,6 +45,7 @@ module hiu_ingress
   input  logic [HOSTS*RANGES_PER_HOST*ADDR_W-1:0] range_limit,
   input  logic [HOSTS*RANGES_PER_HOST-1:0]        range_enable,
   input  logic [HOSTS-1:0]                        host_isolated,
+  input  logic [HOSTS-1:0]                        host_isolated_next,
 
   // Resource counts
   input  logic                                    ready_enable,
@@ -57,6 +58,7 @@ module hiu_ingress
   // Commit in C2
   output logic [2:0]                              tracker_pick_host,
   output logic                                    tracker_pick_exclude,
+  output logic [2:0]                              tracker_pick_exclude_host,
   output logic [5:0]                              tracker_pick_exclude_slot,
   input  logic [5:0]                              tracker_pick_slot,
   output logic                                    tracker_alloc_valid,
@@ -65,7 +67,6 @@ module hiu_ingress
   output logic                                    queue_write_valid,
   output logic [2:0]                              queue_write_host,
   output logic [63:0]                             queue_write_word,
-  output logic                                    line_alloc_pending,
   output logic                                    line_alloc_valid,
   output logic [2:0]                              line_alloc_host,
   output logic [511:0]                            line_alloc_data,
@@ -297,6 +298,7 @@ module hiu_ingress
   end
 
   logic [5:0]          c2_slot;
+  logic                c2_squash;
 
   always_ff @(posedge clk) begin
     if (c1_valid) begin
@@ -304,18 +306,20 @@ module hiu_ingress
       c2_data <= c1_data;
       c2_verdict <= c1_cause;
       c2_slot <= tracker_pick_slot;
+      c2_squash <= host_isolated_next[c1_host];
     end
   end
 
   assign {c2_host, c2_kind, c2_tag, c2_addr} = c2_header;
 
-  // Squash a request whose host was isolated at the last edge
-  assign c2_cause = (c2_verdict == CAUSE_NONE && host_isolated[c2_host]) ? CAUSE_ISOLATED : c2_verdict;
+  // Squash a request whose host was isolated at the edge that loaded C2
+  assign c2_cause = (c2_verdict == CAUSE_NONE && c2_squash) ? CAUSE_ISOLATED : c2_verdict;
   assign c2_accept = c2_valid & (c2_cause == CAUSE_NONE);
 
   // Pick the entry in C1, past the one that C2 may allocate now
   assign tracker_pick_host = c1_host;
-  assign tracker_pick_exclude = c2_valid & (c2_host == c1_host);
+  assign tracker_pick_exclude = c2_valid;
+  assign tracker_pick_exclude_host = c2_host;
   assign tracker_pick_exclude_slot = c2_slot;
 
   // Commit an accepted request
@@ -327,7 +331,6 @@ module hiu_ingress
   assign queue_write_host = c2_host;
   assign queue_write_word = {line_alloc_line, c2_host, c2_slot, c2_kind, c2_addr};
 
-  assign line_alloc_pending = c2_valid & (c2_kind == KIND_WRITE);
   assign line_alloc_valid = c2_accept & ~memory_down & (c2_kind == KIND_WRITE);
   assign line_alloc_host = c2_host;
   assign line_alloc_data = c2_data;

@@ -9,6 +9,7 @@ module hiu_tracker
   // Free entry of the host in C1, and allocation in C2
   input  logic [2:0]               pick_host,
   input  logic                     pick_exclude,
+  input  logic [2:0]               pick_exclude_host,
   input  logic [5:0]               pick_exclude_slot,
   output logic [5:0]               pick_slot,
   input  logic                     alloc_valid,
@@ -94,21 +95,27 @@ module hiu_tracker
   logic [1:0]          ndr_count;
   logic [1:0]          drs_count;
 
-  // Find the first free entry of the host, passing over the one that C2 may take now.
+  // Find the first free entry of every host, passing over the one that C2 may take now.
   // The pick is registered into C2, so the allocation itself needs no search.
-  always_comb begin
-    logic [63:0] host_free;
-    host_free = entry_free[pick_host*64 +: 64];
-    if (pick_exclude) begin
-      host_free[pick_exclude_slot] = 1'b0;
-    end
-    pick_slot = 6'd0;
-    for (int slot = 63; slot >= 0; slot--) begin
-      if (host_free[slot]) begin
-        pick_slot = slot[5:0];
+  logic [5:0] host_pick [HOSTS];
+
+  for (genvar host = 0; host < HOSTS; host++) begin : g_pick
+    always_comb begin
+      logic [63:0] host_free;
+      host_free = entry_free[host*64 +: 64];
+      if (pick_exclude && pick_exclude_host == host[2:0]) begin
+        host_free[pick_exclude_slot] = 1'b0;
+      end
+      host_pick[host] = 6'd0;
+      for (int slot = 63; slot >= 0; slot--) begin
+        if (host_free[slot]) begin
+          host_pick[host] = slot[5:0];
+        end
       end
     end
   end
+
+  assign pick_slot = host_pick[pick_host];
 
   // Drive the bank ports
   assign cpl_pop = cpl_available

@@ -6,7 +6,6 @@ module hiu_write_buffer
   // Core side
   input  logic                clk_core,
   input  logic                core_pointer_rst,
-  input  logic                alloc_pending,
   input  logic                alloc_valid,
   input  logic [2:0]          alloc_host,
   input  logic [511:0]        alloc_data,
@@ -102,43 +101,47 @@ module hiu_write_buffer
     end
   end
 
-  // Find the next free line a cycle ahead. Pass over the present one whenever C2 holds a write,
-  // accepted or not, so that the search does not wait for the verdict.
-  logic [127:0] line_free;
-  logic [LINE_W-1:0] next_line;
+  // Hold the next line out of the free map, and take a new one whenever it is used.
+  // The search then starts from flops alone.
+  logic [127:0]      line_free;
+  logic [127:0]      first_free;
+  logic [LINE_W-1:0] first_line;
+  logic              any_free;
+  logic              line_held;
+  logic              refill;
 
   always_comb begin
-    logic [127:0] candidates;
-    candidates = line_free;
-    if (alloc_pending) begin
-      candidates[alloc_line] = 1'b0;
-    end
-    next_line = '0;
-    for (int line = 127; line >= 0; line--) begin
-      if (candidates[line]) begin
-        next_line = line[LINE_W-1:0];
+    logic seen;
+    seen = 1'b0;
+    first_line = '0;
+    for (int line = 0; line < 128; line++) begin
+      first_free[line] = line_free[line] & ~seen;
+      if (first_free[line]) begin
+        first_line = line[LINE_W-1:0];
       end
+      seen = seen | line_free[line];
     end
+    any_free = seen;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (core_pointer_rst) begin
-      alloc_line <= '0;
-    end else begin
-      alloc_line <= next_line;
-    end
-  end
+  assign refill = ~line_held | alloc_valid;
 
   always_ff @(posedge clk_core) begin
     if (core_pointer_rst) begin
       line_free <= '1;
+      line_held <= 1'b0;
+      alloc_line <= '0;
     end else begin
       for (int line = 0; line < 128; line++) begin
         if (return_pop && returned_line == line[LINE_W-1:0]) begin
           line_free[line] <= 1'b1;
-        end else if (alloc_valid && alloc_line == line[LINE_W-1:0]) begin
+        end else if (refill && first_free[line]) begin
           line_free[line] <= 1'b0;
         end
+      end
+      if (refill) begin
+        line_held <= any_free;
+        alloc_line <= first_line;
       end
     end
   end
@@ -164,10 +167,11 @@ module hiu_write_buffer
   always_ff @(posedge clk_core) begin
     if (!core_pointer_rst) begin
       if (alloc_valid) begin
-        assert (line_free[alloc_line]);
+        assert (line_held);
       end
       if (return_pop) begin
         assert (!line_free[returned_line]);
+        assert (!(line_held && returned_line == alloc_line));
       end
     end
   end
