@@ -33,8 +33,10 @@ Clocks and resets
 
 The three functional clocks are asynchronous to each other. Every port is sampled and driven on the rising edge of
 its clock. Each reset is active low, may be asserted and released at any time, and must stay low for at least four
-cycles of its own clock and 12 ns. Inside the block each reset is synchronized to its own clock by two flops, so it
-takes effect on the second rising edge of that clock after the pin changes.
+cycles of its own clock and 12 ns. Inside the block each reset is synchronized to its own clock by two flops and then
+acts synchronously, so the block's registers take it at the third rising edge of that clock after the pin changes.
+Outputs therefore reach their reset values after that edge, and leave them no earlier than the third edge after the
+pin rises.
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. ``scan_in`` is ignored then, and ``scan_out`` is 0.
 
@@ -399,7 +401,7 @@ Resets
 Core reset alone (``rst_core_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. From the second ``clk_core`` edge after ``rst_core_n`` falls, every ``cxl_m2s_*_ready`` bit and every
+1. From the third ``clk_core`` edge after ``rst_core_n`` falls, every ``cxl_m2s_*_ready`` bit and every
    ``cxl_s2m_*_valid`` is low. Requests in the block are lost, and no header is sent for them. Ranges, isolation
    state, the error log and the interrupt status return to their reset values.
 2. The memory side learns of the reset through synchronizers. It drops its queued headers, lets the requests already
@@ -416,7 +418,7 @@ Memory reset alone (``rst_mem_n``)
 
 A memory reset also resets the DRAM controller, so every request at memory is lost.
 
-1. From the second ``clk_mem`` edge after ``rst_mem_n`` falls, ``mem_req_valid`` and ``mem_cpl_ready`` are low.
+1. From the third ``clk_mem`` edge after ``rst_mem_n`` falls, ``mem_req_valid`` and ``mem_cpl_ready`` are low.
 2. Within eight ``clk_core`` cycles every ``cxl_m2s_*_ready`` bit is low, and it stays low until recovery ends.
    Requests already in the block's pipeline are accepted or rejected as usual.
 3. After ``rst_mem_n`` rises, the containment unit flushes all 512 entries. Every open request gets exactly one
