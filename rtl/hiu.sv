@@ -257,8 +257,6 @@ module hiu
   );
 
   // Ingress
-  logic [HOSTS-1:0]   req_ready;
-  logic [HOSTS-1:0]   rwd_ready;
   logic               recovering;
   logic               ready_enable;
   logic               memory_down;
@@ -296,13 +294,13 @@ module hiu
     .clk                (core_clock),
     .rst                (core_rst),
     .cxl_m2s_req_valid  (cxl_m2s_req_valid),
-    .cxl_m2s_req_ready  (req_ready),
+    .cxl_m2s_req_ready  (cxl_m2s_req_ready),
     .cxl_m2s_req_host   (cxl_m2s_req_host),
     .cxl_m2s_req_opcode (cxl_m2s_req_opcode),
     .cxl_m2s_req_tag    (cxl_m2s_req_tag),
     .cxl_m2s_req_addr   (cxl_m2s_req_addr),
     .cxl_m2s_rwd_valid  (cxl_m2s_rwd_valid),
-    .cxl_m2s_rwd_ready  (rwd_ready),
+    .cxl_m2s_rwd_ready  (cxl_m2s_rwd_ready),
     .cxl_m2s_rwd_host   (cxl_m2s_rwd_host),
     .cxl_m2s_rwd_opcode (cxl_m2s_rwd_opcode),
     .cxl_m2s_rwd_tag    (cxl_m2s_rwd_tag),
@@ -349,9 +347,6 @@ module hiu
     .pipeline_empty     (pipeline_empty)
   );
 
-  // Hold the ready bits low from the second edge of a core reset
-  assign cxl_m2s_req_ready = req_ready & {HOSTS{~core_rst}};
-  assign cxl_m2s_rwd_ready = rwd_ready & {HOSTS{~core_rst}};
 
   // Tracker
   logic               scan_read_valid;
@@ -487,19 +482,17 @@ module hiu
   );
 
   // Merger
-  logic ndr_valid;
-  logic drs_valid;
 
   hiu_merger u_merger (
     .clk               (core_clock),
     .rst               (core_rst),
-    .cxl_s2m_ndr_valid (ndr_valid),
+    .cxl_s2m_ndr_valid (cxl_s2m_ndr_valid),
     .cxl_s2m_ndr_ready (cxl_s2m_ndr_ready),
     .cxl_s2m_ndr_host  (cxl_s2m_ndr_host),
     .cxl_s2m_ndr_opcode(cxl_s2m_ndr_opcode),
     .cxl_s2m_ndr_tag   (cxl_s2m_ndr_tag),
     .cxl_s2m_ndr_poison(cxl_s2m_ndr_poison),
-    .cxl_s2m_drs_valid (drs_valid),
+    .cxl_s2m_drs_valid (cxl_s2m_drs_valid),
     .cxl_s2m_drs_ready (cxl_s2m_drs_ready),
     .cxl_s2m_drs_host  (cxl_s2m_drs_host),
     .cxl_s2m_drs_opcode(cxl_s2m_drs_opcode),
@@ -536,8 +529,6 @@ module hiu
     .drs_free_index    (drs_free_index)
   );
 
-  assign cxl_s2m_ndr_valid = ndr_valid & ~core_rst;
-  assign cxl_s2m_drs_valid = drs_valid & ~core_rst;
 
   // Header queue
   logic        read_enable;
@@ -595,8 +586,6 @@ module hiu
   logic               discard_room;
   logic               cpl_transfer;
   logic               stale;
-  logic               issue_valid;
-  logic               completion_ready;
 
   hiu_mem_issue u_mem_issue (
     .clk            (mem_clock),
@@ -620,7 +609,7 @@ module hiu
     .discard_index  (discard_index),
     .discard_room   (discard_room),
     .cpl_transfer   (cpl_transfer),
-    .mem_req_valid  (issue_valid),
+    .mem_req_valid  (mem_req_valid),
     .mem_req_ready  (mem_req_ready),
     .mem_req_opcode (mem_req_opcode),
     .mem_req_addr   (mem_req_addr),
@@ -638,7 +627,7 @@ module hiu
     .mem_pointer_rst (mem_pointer_rst),
     .stale           (stale),
     .mem_cpl_valid   (mem_cpl_valid),
-    .mem_cpl_ready   (completion_ready),
+    .mem_cpl_ready   (mem_cpl_ready),
     .mem_cpl_index   (mem_cpl_index),
     .mem_cpl_error   (mem_cpl_error),
     .cpl_transfer    (cpl_transfer),
@@ -656,9 +645,5 @@ module hiu
     .head_discard    (cpl_discard),
     .head_pop        (cpl_pop)
   );
-
-  // Hold the memory port low from the second edge of a memory reset
-  assign mem_req_valid = issue_valid & ~mem_rst;
-  assign mem_cpl_ready = completion_ready & ~mem_rst;
 
 endmodule

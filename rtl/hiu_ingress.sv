@@ -299,7 +299,10 @@ module hiu_ingress
 
   logic [5:0]          c2_slot;
   logic                c2_squash;
+  logic                c2_write;
+  logic [2:0]          c2_pick_host;
 
+  // Keep own copies of the host and kind for the searches and counters, away from the header's fanout
   always_ff @(posedge clk) begin
     if (c1_valid) begin
       c2_header <= c1_header;
@@ -307,6 +310,8 @@ module hiu_ingress
       c2_verdict <= c1_cause;
       c2_slot <= tracker_pick_slot;
       c2_squash <= host_isolated_next[c1_host];
+      c2_write <= (c1_header[HEADER_W-4 -: 2] == KIND_WRITE);
+      c2_pick_host <= c1_host;
     end
   end
 
@@ -319,7 +324,7 @@ module hiu_ingress
   // Pick the entry in C1, past the one that C2 may allocate now
   assign tracker_pick_host = c1_host;
   assign tracker_pick_exclude = c2_valid;
-  assign tracker_pick_exclude_host = c2_host;
+  assign tracker_pick_exclude_host = c2_pick_host;
   assign tracker_pick_exclude_slot = c2_slot;
 
   // Commit an accepted request
@@ -331,8 +336,8 @@ module hiu_ingress
   assign queue_write_host = c2_host;
   assign queue_write_word = {line_alloc_line, c2_host, c2_slot, c2_kind, c2_addr};
 
-  assign line_alloc_valid = c2_accept & ~memory_down & (c2_kind == KIND_WRITE);
-  assign line_alloc_host = c2_host;
+  assign line_alloc_valid = c2_accept & ~memory_down & c2_write;
+  assign line_alloc_host = c2_pick_host;
   assign line_alloc_data = c2_data;
 
   // Reject and log the others
