@@ -312,20 +312,25 @@ module hiu_tracker
     end
   end
 
-  // Count a silent free one cycle late, which keeps the lookup off the counters' path
+  // Count silent frees one cycle late, which keeps the decisions off the counters' path
   logic       lookup_freed;
   logic [2:0] lookup_freed_host;
+  logic [2:0] scan_freed;
+  logic [2:0] scan_freed_host;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_freed <= 1'b0;
+      scan_freed <= 3'd0;
     end else begin
       lookup_freed <= lookup_update & (lookup_state == ENTRY_FREE);
+      scan_freed <= scan_update_valid ? scan_frees : 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     lookup_freed_host <= lookup_index[8:6];
+    scan_freed_host <= scan_update_row[6:4];
   end
 
   for (genvar host = 0; host < HOSTS; host++) begin : g_host
@@ -343,8 +348,8 @@ module hiu_tracker
       if (lookup_freed && lookup_freed_host == host[2:0]) begin
         release_count = release_count + 3'd1;
       end
-      if (scan_update_valid && scan_update_row[6:4] == host[2:0]) begin
-        release_count = release_count + scan_frees;
+      if (scan_freed_host == host[2:0]) begin
+        release_count = release_count + scan_freed;
       end
     end
 
