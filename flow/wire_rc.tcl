@@ -1,0 +1,11 @@
+# Wire parasitics for estimates
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires on M5, where they are routed, in place of the platform's 51 ohm/um average
+set_wire_rc -clock -layer M5
+
+# Give M8 and M9 the extraction rules' resistance, because the platform leaves them at zero and the drop analysis
+# stops on such a layer
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
