@@ -120,6 +120,7 @@ module hiu_containment
     logic [3:0] cause;
     logic [6:0] poison_pending;
     logic [2:0] poison_added;
+    logic [2:0] poison_added_late;
     logic [1:0] poison_removed;
 
     always_comb begin
@@ -188,17 +189,21 @@ module hiu_containment
       end
     end
 
+    // Add the pushes a cycle late, off the row decision's path
     always_ff @(posedge clk) begin
       if (rst) begin
+        poison_added_late <= 3'd0;
         poison_pending <= 7'd0;
       end else begin
-        poison_pending <= poison_pending + {4'd0, poison_added} - {5'd0, poison_removed};
+        poison_added_late <= poison_added;
+        poison_pending <= poison_pending + {4'd0, poison_added_late} - {5'd0, poison_removed};
       end
     end
 
     assign release_allowed[host] = isolated
                                  & (host_open[host*7 +: 7] == 7'd0)
                                  & (poison_pending == 7'd0)
+                                 & (poison_added_late == 3'd0)
                                  & (reject_count[host*3 +: 3] == 3'd0)
                                  & ~walk_pending[host]
                                  & ~(walk_active & walk_host == host[2:0]);
