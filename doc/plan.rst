@@ -1,0 +1,445 @@
+Micro-architecture
+==================
+
+Charadrius-HIU is built as one flat level, ``hiu``, with three functional clock domains. The core domain
+(``clk_core``, 1.0 ns) holds the ingress, the tracker, containment, the merger and the registers. The memory
+domain (``clk_mem``, 1.25 ns) holds memory issue and the completion input. The APB domain (``pclk``) holds only
+the register bridge. Three memories cross from core to memory (the header queue and the eight write-buffer banks),
+and one FIFO of flops crosses back (the completion crossing). This page describes each unit as you will find it in
+``rtl/``, and derives the sizes of its buffers. What is seen at the ports is specified in :doc:`interface`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module (instance)
+     - Domain
+     - Function
+   * - ``hiu_ingress`` (``u_ingress``)
+     - core
+     - Port registers and skid buffers of both M2S streams, stream select, the C1 check, the C2 commit and the
+       per-host ready bits
+   * - ``hiu_range_check``
+     - core
+     - Inclusive 46-bit compares of an address against the ranges of one host
+   * - ``hiu_tracker`` (``u_tracker``)
+     - core
+     - 512 entries in four banks, entry states in flops, free-entry search, completion lookup and open counts
+   * - ``hiu_containment`` (``u_containment``)
+     - core
+     - Isolation bits and causes, the walk, the flush after a memory reset and the poison queue
+   * - ``hiu_merger`` (``u_merger``)
+     - core
+     - NDR and DRS output buffers, the rejection queue and the transfer reports that free entries
+   * - ``hiu_header_queue`` (``u_header_queue``)
+     - core to memory
+     - Eight 16-entry host FIFOs in one macro, Gray pointers, round-robin read
+   * - ``hiu_write_buffer`` (``u_write_buffer``)
+     - core to memory
+     - 128 lines in eight macros, the free-line map, line counts and the line return FIFO
+   * - ``hiu_mem_issue`` (``u_mem_issue``)
+     - memory
+     - M1 isolation check and line read, discard notices, the output buffer and the count of requests at memory
+   * - ``hiu_completion_cross`` (``u_completion_cross``)
+     - memory to core
+     - Completion port, the memory-side error flags and the 16-entry completion FIFO
+   * - ``hiu_regs`` (``u_regs``)
+     - APB and core
+     - APB bridge, ranges, host state, error log and interrupt
+
+Core pipeline
+-------------
+
+Every M2S port is sampled into a port register on each edge, together with the fact that the beat transferred
+(valid and the ready bit of its host). This register is C0. A beat that is not selected at once moves into the
+two-entry skid buffer of its stream. The stream select takes one beat per cycle, from the skid buffer head or
+straight from the port register, and alternates between the streams when both have a beat. On its way into C1 the
+beat also picks the base, limit and enable of its host's ranges, so that C1 holds only the compares.
+
+In C1 the address is compared with every range of the host, and the isolation bit of the host is read. The
+verdict is registered into C2 with this priority: poisoned RwD beat (cause 3), isolated host (cause 2), no range
+hit (cause 1). C1 also takes the first free entry of the host and registers it into C2. The tracker searches the
+64 entries of every host in parallel and passes over the entry that C2 holds, whether or not C2 allocates it.
+The pick always exists, because a beat counts against its host's entries from the edge at which it transfers.
+
+On the edge into C2 the next value of the host's isolation bit is registered as well. A request whose host is
+isolated at that edge is squashed and rejected with cause 2, so no allocation can slip behind a walk. An accepted
+request writes its tracker word, its header-queue word and, for a write, its line, all on the same edge. Every
+search is finished before C2, so C2 starts from flops only. A rejected request is pushed into the rejection queue,
+and its log entry is registered once more before it reaches the error log.
+
+.. list-table:: Words written in C2
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Content
+   * - tracker bank ``index[1:0]``, row ``index[8:2]``
+     - [15:0] tag, [55:16] address bits 39:0, [57:56] kind, [63:58] zero
+     - read back by lookups, the walk and the flush
+   * - header queue, row ``16h + write pointer``
+     - [45:0] address, [47:46] memory opcode, [56:48] index, [63:57] line
+     - read by memory issue
+   * - write buffer, line ``line`` of bank ``b``
+     - line bits ``64b+63`` to ``64b``
+     - read by memory issue for a write
+
+The kind code equals the memory opcode: 0 read, 1 write, 2 invalidate.
+
+Per-host ready bits
+~~~~~~~~~~~~~~~~~~~
+
+Each host has four resources, and the two ready bits of a host are computed together from all of them. A beat is
+counted against every resource from the edge at which it transfers, because its verdict is not known yet. C2 gives
+back what the verdict does not need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Limit
+     - Count used for host h
+   * - tracker entries
+     - 64
+     - entries not free, plus beats between the port and C2
+   * - header queue
+     - 16
+     - write pointer minus synchronized read pointer, plus beats between the port and C2
+   * - rejection credits
+     - 4
+     - rejected headers not yet transferred, plus beats between the port and C2
+   * - write-buffer lines (RwD only)
+     - 8 reserved, then the shared pool
+     - lines held, plus RwD beats between the port and C2
+
+Because the ready bits are registered, a beat may still transfer under the bits that are high now. The count
+therefore also adds the beats in the port registers and every ready bit of the host that is high. Both bits are
+set when two requests' worth is free on every resource, and one of them is set, in turn, when one request's worth
+is free. The RwD bit also needs a line, either one of the host's eight reserved lines or a shared one. The shared
+use is the sum over hosts of the lines held beyond eight. It is registered one cycle late, so a shared line is
+granted only while that sum is 60 or less, which covers the beats that can arrive in the meantime. Each stream
+also drops its bits when its skid buffer could overflow, counting the beat in the port register and one that may
+transfer now.
+
+The write buffer keeps its next line out of the free map, so the line of a write is ready before C2. A new line
+is taken from the map on the edge that uses the present one.
+
+Every ready bit is low while the memory side is not up (reset, or still draining after a core reset), while the
+crossing pointers are in reset and while a recovery from a memory reset runs.
+
+Memory pipeline
+---------------
+
+M0 picks the next non-empty host queue round-robin and reads its header. In M1 the header is checked against the
+memory-side isolation bit of its host (the synchronized core bit, or the memory error flag set locally). A header
+of an isolated host is discarded, and a discard notice with its index goes to the completion crossing. Otherwise
+a write reads its line from the eight banks. The line of a write is returned to the core as soon as it is read or
+discarded, because the macro holds the read word until its next read. M2 pushes the request into the two-entry
+output buffer, whose head drives the ``mem_req_*`` pins.
+
+The pipeline stalls only on the registered spare entry of the output buffer, so ``mem_req_ready`` reaches only
+the output buffer itself and never a macro enable. With ready high the buffer holds one entry and takes one a
+cycle, which sustains one request per memory cycle. The check is made when the header leaves M1, not when it is
+read, so a header that waits in M1 is checked against the isolation bits of that cycle.
+
+Tracker
+-------
+
+Index ``i`` lives in row ``i[8:2]`` of bank ``i[1:0]``, so host h owns rows 16h to 16h+15 of all four banks and
+``index[8:6]`` names the host. Both ports of every bank run on ``clk_core``. The read port serves, one at a time,
+completion lookups and the row reads of the walk and the flush.
+
+.. list-table:: Entry states (two flops per entry)
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - FREE
+     - may be allocated
+   * - 1
+     - OPEN
+     - allocated, queued or at memory
+   * - 2
+     - POISONED
+     - reached by a walk before its fate was known
+   * - 3
+     - RESPONDING
+     - its last header is queued toward the west port
+
+A lookup pops one entry of the completion crossing and reads its row. In the next cycle the word and the state
+decide the answer.
+
+.. list-table:: Completion and discard decisions
+   :header-rows: 1
+
+   * - State
+     - Completion
+     - Discard notice
+   * - OPEN, read
+     - DRS with data, poisoned by the error bit, RESPONDING
+     - poisoned DRS with nodata, RESPONDING
+   * - OPEN, write or invalidate
+     - NDR, poisoned by the error bit, RESPONDING
+     - poisoned NDR, RESPONDING
+   * - POISONED, read
+     - poisoned DRS with data, RESPONDING
+     - poisoned DRS with nodata, RESPONDING
+   * - POISONED, write or invalidate
+     - FREE, no header
+     - FREE, no header
+
+A completion with its error bit set is also logged with cause 5, with the tag and address bits 39:0 of the
+word. A RESPONDING entry becomes FREE one cycle after its header transfers at the west port. A lookup is admitted
+only while both completion header queues (two entries each) can take its result, and never while a walk runs or
+waits or a recovery runs.
+
+Containment
+-----------
+
+Isolation timing
+~~~~~~~~~~~~~~~~
+
+A viral report is sampled at the error edge E, and a poisoned RwD beat is known in its port register from E.
+The isolation bit of the host is set at E+1. A beat that transferred at E reaches C1 at E+1 at the earliest and
+sees the bit. A beat already in C2 at E+1 is squashed. The same bit starts a walk.
+
+On the memory side the bit passes a two-flop synchronizer, so it is applied in M1 from the third memory edge after
+E+1 at the latest. Up to three headers that left M1 before then (M2 and the two buffer entries) can still
+transfer, so with ``mem_req_ready`` high the last request of the host transfers by the sixth memory edge after
+E+1. The interface allows eight.
+
+A memory error is seen at the completion port register at the memory edge E. The memory error flag of the host is
+set at E+1 and applies in M1 at once, so the last request of the host transfers at E+3. The flag crosses to the
+core by a synchronizer, and its rising edge isolates the host with cause 5. The flag is cleared once the
+synchronized core isolation bit is seen, and at a core reset.
+
+Walk
+~~~~
+
+A walk starts when a walk is pending, no walk or flush runs, no lookup is in flight and the poison queue is empty.
+Pending walks are taken lowest host first. The walk reads one row of all four banks per cycle, rows 16h to 16h+15,
+and decides each row one cycle later. Every OPEN entry becomes POISONED, and for each write or invalidate a
+poisoned NDR is pushed into the poison queue lane of its bank. RESPONDING and POISONED entries are left alone.
+
+Without contention a viral walk runs as follows: isolation at E+1, walk start at E+2, sixteen reads until E+17
+and the last decision at E+18. The merger takes poison-queue NDRs first, one a cycle, so with 64 open writes the
+last poisoned NDR transfers at about E+70, and a simulation of this case gave 70 cycles. A memory error adds the
+port register, the flag and the synchronizer, about six core cycles.
+
+Poison queue
+~~~~~~~~~~~~
+
+The poison queue is four lanes of sixteen entries, one lane per tracker bank, so a row can push four entries in
+one cycle. A host owns sixteen rows, so one walk pushes at most sixteen entries into a lane, and a walk starts
+only with every lane empty. Each lane is written through its own clock gate, enabled by its push. A lane entry
+holds the port (NDR or DRS), host, tag, index and whether the transfer frees the entry.
+
+Flush after a memory reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronized memory reset sets the recovery flag in the core. The flush starts once the memory reset has
+ended in the core domain, the ingress pipeline is empty, and no walk or lookup is in flight. It reads rows 0 to
+127 in order, one row a cycle, but only while every lane holds 14 entries or fewer, which leaves room for the row
+being decided and the row being read.
+
+.. list-table:: Flush decisions
+   :header-rows: 1
+
+   * - State
+     - Action
+   * - OPEN, read
+     - poisoned DRS with nodata, RESPONDING
+   * - OPEN, write or invalidate
+     - poisoned NDR, RESPONDING
+   * - POISONED, read
+     - poisoned DRS with nodata, RESPONDING
+   * - POISONED, write or invalidate
+     - FREE, no header
+   * - FREE, RESPONDING
+     - unchanged
+
+The recovery flag clears when the last row is decided. The ready bits then rise, because every line was freed by
+the reset of the crossing. In a simulation of a memory reset in mid-traffic the ready bits rose 203 core cycles after
+``rst_mem_n`` rose, with a walk of another host shortly before the reset. With 512 open entries of one kind the flush is paced by one header a cycle, and recovery then
+takes more than the 256 cycles that the interface states.
+
+Release
+~~~~~~~
+
+A release request from the registers takes effect only when the host is isolated, its open count is zero, no
+poisoned header of the host waits in the poison queue or the output buffers, its rejection count is zero, and no
+walk of the host is pending or running. The ``release_allowed`` bits give this condition to the registers.
+
+Merger
+------
+
+Each S2M port has a two-entry output buffer, and its head drives the pins. The port's ready input reaches only
+that buffer. A new header is loaded only while the spare entry is empty, which is a registered condition. The
+sources are taken in this order: a poison queue lane whose head is for this port, then the completion header
+queue, then the rejection queue. The rejection queue holds four entries per host and picks hosts round-robin,
+separately for NDR and DRS, so a host whose rejections cannot drain stalls only itself.
+
+A transfer is reported one cycle later. It frees the entry for completion and flush headers, returns a rejection
+credit for rejections, and lowers the poison count of the host for poison-queue headers.
+
+Clocks and resets
+-----------------
+
+Each functional clock passes ``hiu_clock_mux`` at its root, which selects ``scan_clk`` when ``test_mode`` is 1.
+The clock gates of the poison queue have ``scan_en | test_mode`` at their test enable.
+
+Each reset pin is synchronized by ``hiu_sync`` in its own domain and in the other functional domain (the APB reset
+is synchronized inside ``hiu_regs``). Every register takes the synchronized reset at the third edge after the pin
+falls, and every port output comes straight from a register.
+
+A half of a crossing stops at once when either reset is seen in its domain (``core_stop``, ``mem_stop``). Its
+pointers are cleared four cycles later (``core_pointer_rst``, ``mem_pointer_rst``), and they are released four
+cycles after the stop ends. The delay lets the other half see the reset and stop reading before a pointer jumps
+to zero, because a Gray pointer that resets changes several bits at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - Memory side
+   * - core reset
+     - all state lost, ready bits low, no allocation until the memory side reports that it is up
+     - queued headers dropped, output buffer drains, completions of earlier requests dropped until the count of
+       requests at memory is zero (``stale``)
+   * - memory reset
+     - ready bits low at the third edge, accepted requests allocate but write no header or line, then the flush
+     - all state lost, ``mem_req_valid`` and ``mem_cpl_ready`` low
+
+After a core reset the memory side reports ``mem_up`` when it is out of reset, its pointers are released and no
+request from before the reset is outstanding. In a simulation of a core reset in mid-traffic the ready bits rose 113 core
+cycles after ``rst_core_n`` rose, most of it spent waiting for memory to return the earlier requests.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - header queue pointers
+     - core and memory
+     - memory and core
+     - Gray, ``hiu_sync`` per host
+   * - line return pointers
+     - memory and core
+     - core and memory
+     - Gray, ``hiu_sync``
+   * - completion FIFO pointers
+     - memory and core
+     - core and memory
+     - Gray, ``hiu_sync``
+   * - header queue and write buffer words
+     - core
+     - memory
+     - macro, qualified by the header queue pointers
+   * - completion and line return words
+     - memory
+     - core
+     - flops, qualified by the FIFO pointers
+   * - isolation bits
+     - core
+     - memory
+     - ``hiu_sync``, eight bits
+   * - memory error flags
+     - memory
+     - core
+     - ``hiu_sync``, eight bits
+   * - ``mem_up``
+     - memory
+     - core
+     - ``hiu_sync``
+   * - reset pins
+     - pins
+     - both domains
+     - ``hiu_sync`` with its reset tied low
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Reason
+   * - skid buffer per stream
+     - 2 beats
+     - a stream keeps one beat a cycle with its ready bits computed a cycle ahead
+   * - header queue per host
+     - 16
+     - covers the pointer round trip of about ten core cycles at one header a cycle
+   * - completion FIFO
+     - 16
+     - a walk holds it for about 20 core cycles, which is 16 memory cycles of completions
+   * - poison queue
+     - 4 lanes of 16
+     - one host's 64 entries, four per row
+   * - rejection queue
+     - 4 per host
+     - the credits of the ready bits
+   * - output buffers
+     - 2 per port
+     - one header or request a cycle with a registered stall
+   * - line return FIFO
+     - 16
+     - at most one line a memory cycle, taken one a core cycle
+
+Size
+----
+
+Synthesis of the RTL with ``RANGES_PER_HOST`` at 2, before scan insertion, gives 55,297 cells, of which 12,721 are
+flops, besides the thirteen macros. The flops divide between the units as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Largest groups
+   * - ``u_ingress``
+     - 3,477
+     - port registers, skid buffers, C1 and C2 (512-bit line in each), ready counters
+   * - ``u_regs``
+     - 2,757
+     - ranges, error log, bridge
+   * - ``u_containment``
+     - 2,149
+     - poison queue (64 entries of 30 bits)
+   * - ``u_tracker``
+     - 1,284
+     - entry states (1,024)
+   * - ``u_mem_issue``
+     - 1,210
+     - output buffer (two requests of 569 bits)
+   * - ``u_merger``
+     - 796
+     - rejection queue, output buffers
+   * - ``u_write_buffer``
+     - 392
+     - free-line map, line return FIFO
+   * - ``u_header_queue``
+     - 323
+     - pointers and their synchronizers
+   * - ``u_completion_cross``
+     - 283
+     - completion FIFO
+   * - synchronizers and reset delays at the top
+     - 50
+     -
+
+Floorplan
+---------
