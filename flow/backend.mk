@@ -24,7 +24,6 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Global route
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 

@@ -36,7 +36,7 @@ $(BE_RESULTS)/4_cts.odb: $(BE_RESULTS)/3_3_place_gp.odb flow/cts.tcl flow/post_c
 
 route: $(BE_RESULTS)/5_route.odb
 
-$(BE_RESULTS)/5_route.odb: $(BE_RESULTS)/4_cts.odb flow/fastroute.tcl flow/pre_grt.tcl flow/post_grt.tcl $(BE_FLOW_FILES)
+$(BE_RESULTS)/5_route.odb: $(BE_RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl $(BE_FLOW_FILES)
 	@echo "Routing in $(BE_VARIANT)"
 	rm -f $(BE_RESULTS)/[56]_*
 	$(BE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
