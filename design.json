@@ -33,11 +33,13 @@
   "bench": {
     "top": "hiu_tb",
     "files": ["tb/hiu_tb_pkg.sv", "tb/hiu_ref_model.sv", "tb/hiu_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=isolate_viral", "+test=isolate_poison", "+test=isolate_memory",
+                 "+test=isolate_pair", "+test=ranges", "+test=reset_core", "+test=reset_mem", "+test=reset_apb",
+                 "+test=registers", "+test=backpressure", "+test=flow"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hiu_ref_model.sv",

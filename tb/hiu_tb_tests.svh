@@ -1,0 +1,1201 @@
+// Charadrius-HIU testbench runs
+
+  int walk_worst;
+  int walk_measured;
+  int ranges_per_host;
+  bit check_mem_recovery_time = 1;
+
+  // Waits that end just after a rising edge, away from the drivers and monitors
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge clk_core);
+    #0.05;
+  endtask
+
+  task automatic pclk_wait(int cycles);
+    repeat (cycles) @(posedge pclk);
+    #0.05;
+  endtask
+
+  task automatic stop_on_errors();
+    if (error_count >= error_limit) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $fatal(1, "error limit");
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // APB access
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error, output bit aborted);
+    int guard = 0;
+    while (apb_op_pending || apb_state != 0) pclk_wait(1);
+    apb_op_write = write;
+    apb_op_addr = addr;
+    apb_op_wdata = wdata;
+    apb_op_done = 0;
+    apb_op_pending = 1;
+    while (!apb_op_done && guard < 200) begin
+      pclk_wait(1);
+      guard++;
+    end
+    if (!apb_op_done) report_error($sformatf("APB access to 0x%03h never completed", addr));
+    rdata = apb_op_rdata;
+    error = apb_op_error;
+    aborted = apb_op_aborted;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(1, addr, data, rdata, error, aborted);
+    if (error != expect_error)
+      report_error($sformatf("APB write 0x%08h to 0x%03h ended with pslverr %0b, expected %0b", data, addr, error,
+                             expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, output bit error);
+    bit aborted;
+    apb_access(0, addr, '0, data, error, aborted);
+  endtask
+
+  // Read a register and compare it with the model where the model knows its value
+  task automatic apb_check(logic [11:0] addr);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    bit expected_error;
+    bit known;
+    apb_read(addr, data, error);
+    model.expected_read(addr, expected, expected_error, known);
+    if (error != expected_error)
+      report_error($sformatf("APB read of 0x%03h ended with pslverr %0b, expected %0b", addr, error,
+                             expected_error));
+    else if (error && data != 0)
+      report_error($sformatf("APB read of 0x%03h with pslverr returned 0x%08h, expected 0", addr, data));
+    else if (known && data != expected)
+      report_error($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", addr, data, expected));
+  endtask
+
+  task automatic check_host_open(int host, int expected);
+    logic [31:0] data;
+    bit error;
+    apb_read(host_open_addr(host), data, error);
+    if (error || data != expected)
+      report_error($sformatf("HOST_OPEN of host %0d reads %0d (pslverr %0b), expected %0d", host, data, error,
+                             expected));
+  endtask
+
+  task automatic check_host_state(int host);
+    apb_check(host_state_addr(host));
+  endtask
+
+  // Range writes leave the check open until the last one has completed
+  task automatic program_range(int host, int range, logic [45:0] base, logic [45:0] limit, bit enable);
+    model.range_unstable[host]++;
+    apb_write(range_addr(host, range, 0), base[31:0]);
+    apb_write(range_addr(host, range, 1), {enable, 17'd0, base[45:32]});
+    apb_write(range_addr(host, range, 2), limit[31:0]);
+    apb_write(range_addr(host, range, 3), {18'd0, limit[45:32]});
+    model.range_unstable[host]--;
+  endtask
+
+  function automatic logic [45:0] default_base(int host);
+    return {3'(host), 43'h0};
+  endfunction
+
+  function automatic logic [45:0] default_limit(int host);
+    return {3'(host), 43'h0} + 46'h0_0FFF_FFFF;
+  endfunction
+
+  task automatic program_default_ranges();
+    for (int host = 0; host < HOSTS; host++)
+      program_range(host, 0, default_base(host), default_limit(host), 1);
+  endtask
+
+  // Release, with the outcome the test predicts
+  task automatic release_host(int host, bit expect_ok);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    model.release_pending[host] = 1;
+    apb_access(1, host_state_addr(host), 32'h8000_0000, rdata, error, aborted);
+    if (expect_ok && error) report_error($sformatf("release of host %0d refused with pslverr", host));
+    if (!expect_ok && !error) report_error($sformatf("release of host %0d accepted, expected pslverr", host));
+    if (!error) model.release_host(host);
+    model.release_pending[host] = 0;
+    if (error) $display("[%0.1f ns] release of host %0d refused", $realtime, host);
+    else $display("[%0.1f ns] release of host %0d done", $realtime, host);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Traffic helpers
+
+  task automatic send_beat(int stream, int host, logic [3:0] opcode, logic [45:0] addr, bit poison = 0,
+                           bit pick_address = 0);
+    directed_t beat;
+    beat.host = host;
+    beat.opcode = opcode;
+    beat.addr = addr;
+    beat.poison = poison;
+    beat.pick_address = pick_address;
+    if (stream == STREAM_REQ) directed_req.push_back(beat);
+    else directed_rwd.push_back(beat);
+  endtask
+
+  task automatic send_reads(int host, int count);
+    for (int beat = 0; beat < count; beat++) send_beat(STREAM_REQ, host, 4'd1, '0, 0, 1);
+  endtask
+
+  task automatic send_writes(int host, int count);
+    for (int beat = 0; beat < count; beat++) send_beat(STREAM_RWD, host, 4'($urandom_range(15)), '0, 0, 1);
+  endtask
+
+  task automatic wait_directed(string label, int timeout_cycles = 4000);
+    int waited = 0;
+    while ((directed_req.size() > 0 || directed_rwd.size() > 0) && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (waited >= timeout_cycles) begin
+      report_error($sformatf("%s: %0d Req and %0d RwD beats never transferred", label, directed_req.size(),
+                             directed_rwd.size()));
+      $display("  ready bits 0x%02h/0x%02h, open requests by host %0d %0d %0d %0d %0d %0d %0d %0d", cxl_m2s_req_ready,
+               cxl_m2s_rwd_ready, model.open_requests(0), model.open_requests(1), model.open_requests(2),
+               model.open_requests(3), model.open_requests(4), model.open_requests(5), model.open_requests(6),
+               model.open_requests(7));
+    end
+  endtask
+
+  task automatic wait_at_memory(int host, int count, string label, int timeout_cycles = 4000);
+    int waited = 0;
+    while (model.at_memory_count(host) < count && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (waited >= timeout_cycles)
+      report_error($sformatf("%s: host %0d has %0d requests at memory, expected %0d", label, host,
+                             model.at_memory_count(host), count));
+  endtask
+
+  task automatic wait_walk(int host, string label, int timeout_cycles = 3000);
+    int waited = 0;
+    while (!model.walk_done[host] && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (!model.walk_done[host])
+      report_error($sformatf("%s: walk of host %0d did not answer its %0d open writes within %0d cycles", label,
+                             host, model.walk_remaining[host], timeout_cycles));
+  endtask
+
+  // Walk length from the error edge to the last poisoned NDR of the host
+  task automatic report_walk(int host, string label, bit uncontended);
+    int cycles = model.walk_cycles[host];
+    if (uncontended) $display("[%0.1f ns] walk of host %0d after %s: %0d core cycles", $realtime, host, label, cycles);
+    else $display("[%0.1f ns] walk of host %0d after %s: %0d core cycles, contended", $realtime, host, label, cycles);
+    if (!uncontended) return;
+    if (cycles < 0) begin
+      report_error($sformatf("walk of host %0d after %s gave no poisoned NDR", host, label));
+      return;
+    end
+    walk_measured++;
+    if (cycles > walk_worst) walk_worst = cycles;
+    if (cycles > WALK_LIMIT_CYCLES)
+      report_error($sformatf("walk of host %0d after %s took %0d core cycles, limit %0d", host, label, cycles,
+                             WALK_LIMIT_CYCLES));
+  endtask
+
+  task automatic start_traffic(logic [7:0] req_mask, logic [7:0] rwd_mask);
+    req_host_mask = req_mask;
+    rwd_host_mask = rwd_mask;
+    traffic_on = 1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    same_host = -1;
+    core_wait(2);
+  endtask
+
+  task automatic wait_ready_all(string label, int timeout_cycles = 2000);
+    int waited = 0;
+    while ((cxl_m2s_req_ready != 8'hFF || cxl_m2s_rwd_ready != 8'hFF) && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (waited >= timeout_cycles)
+      report_error($sformatf("%s: ready bits 0x%02h/0x%02h after %0d cycles", label, cxl_m2s_req_ready,
+                             cxl_m2s_rwd_ready, timeout_cycles));
+  endtask
+
+  // Stop the offers and let every open request complete
+  task automatic drain(string label, int timeout_cycles = 20000);
+    int waited = 0;
+    traffic_on = 0;
+    same_host = -1;
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    mem_ready_mode = 0;
+    hold_hosts = '0;
+    wait_directed(label);
+    while ((model.open_total() > 0 || mem_list.size() > 0) && waited < timeout_cycles) begin
+      core_wait(10);
+      waited += 10;
+    end
+    if (waited >= timeout_cycles) begin
+      report_error($sformatf("%s: %0d requests still open and %0d at memory after %0d cycles", label,
+                             model.open_total(), mem_list.size(), timeout_cycles));
+      model.list_open(12);
+    end
+    core_wait(30);
+    $display("[%0.1f ns] %s drained", $realtime, label);
+    stop_on_errors();
+  endtask
+
+  // Pop every log entry and compare it with the events the model saw
+  task automatic check_log(string label);
+    logic [31:0] status;
+    logic [31:0] head;
+    logic [31:0] addr_low;
+    logic [31:0] addr_high;
+    bit error;
+    int count;
+    int required;
+    int total;
+    bit overflow;
+    required = model.log_required();
+    total = model.log_expected.size();
+    apb_read(REG_LOG_STATUS, status, error);
+    count = status[4:0];
+    overflow = status[8];
+    if (error || status[31:9] != 0 || status[7:5] != 0)
+      report_error($sformatf("%s: LOG_STATUS reads 0x%08h (pslverr %0b)", label, status, error));
+    if (count < (required < LOG_DEPTH ? required : LOG_DEPTH) || count > (total < LOG_DEPTH ? total : LOG_DEPTH))
+      report_error($sformatf("%s: log holds %0d entries, the model expects %0d to %0d", label, count, required,
+                             total));
+    if (model.log_overflow && !overflow) report_error($sformatf("%s: log overflow bit not set", label));
+    if (!model.log_overflow_possible && overflow) report_error($sformatf("%s: log overflow bit set", label));
+
+    for (int entry = 0; entry < count; entry++) begin
+      apb_read(REG_LOG_HEAD, head, error);
+      apb_read(REG_LOG_ADDR_LO, addr_low, error);
+      apb_read(REG_LOG_ADDR_HI, addr_high, error);
+      if (head[15:7] != 0 || addr_high[31:14] != 0)
+        report_error($sformatf("%s: log entry has undefined bits set: head 0x%08h addr high 0x%08h", label, head,
+                               addr_high));
+      model.log_pop_check(head[3:0], head[6:4], head[31:16], {addr_high[13:0], addr_low}, 40.0);
+      apb_write(REG_LOG_POP, 32'h1);
+    end
+
+    apb_read(REG_LOG_STATUS, status, error);
+    if (status[4:0] != 0) report_error($sformatf("%s: log holds %0d entries after popping", label, status[4:0]));
+    if (overflow) begin
+      apb_write(REG_LOG_POP, 32'h100);
+      apb_read(REG_LOG_STATUS, status, error);
+      if (status[8]) report_error($sformatf("%s: LOG_POP did not clear the overflow bit", label));
+    end
+    else begin
+      foreach (model.log_expected[position])
+        if (!model.log_expected[position].optional)
+          report_error($sformatf("%s: log lacks cause %0d of host %0d tag 0x%04h", label,
+                                 model.log_expected[position].cause, model.log_expected[position].host,
+                                 model.log_expected[position].tag));
+    end
+    model.log_expected.delete();
+    model.log_overflow = 0;
+    model.log_overflow_possible = 0;
+    if (overflow) $display("[%0.1f ns] %s: %0d log entries checked, overflow", $realtime, label, count);
+    else $display("[%0.1f ns] %s: %0d log entries checked", $realtime, label, count);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Start and end of a run
+
+  task automatic start_run(bit program_ranges = 1);
+    logic [31:0] data;
+    bit error;
+    void'($urandom(seed));
+    model.core_period = core_period;
+    walk_worst = -1;
+    walk_measured = 0;
+    $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
+
+    // Hold every reset for four cycles of its clock and 12 ns
+    #45.3;
+    rst_core_n = 1;
+    #1.7;
+    rst_mem_n = 1;
+    #5.1;
+    apb_presetn = 1;
+    wait_ready_all("start");
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+
+    apb_check(REG_ID);
+    apb_read(REG_CONFIG, data, error);
+    ranges_per_host = data[2:0];
+    if (error || ranges_per_host < 1 || ranges_per_host > MAX_RANGES || data[15:8] != 8'd8 ||
+        data[31:16] != 0 || data[7:3] != 0) begin
+      report_error($sformatf("CONFIG reads 0x%08h", data));
+      if (ranges_per_host < 1 || ranges_per_host > MAX_RANGES) ranges_per_host = 1;
+    end
+    model.ranges_per_host = ranges_per_host;
+    $display("CONFIG: %0d ranges per host", ranges_per_host);
+    if (program_ranges) program_default_ranges();
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] data;
+    bit error;
+    drain("end of run");
+    wait_ready_all("end of run", 500);
+    for (int host = 0; host < HOSTS; host++) begin
+      apb_read(host_open_addr(host), data, error);
+      if (data != 0) report_error($sformatf("HOST_OPEN of host %0d reads %0d at the end", host, data));
+    end
+    for (int index = 0; index < INDICES; index++)
+      if (model.data_pending[index] != null)
+        report_error($sformatf("data beat under index %0d never paired: %s", index,
+                               model.data_pending[index].describe()));
+    void'(model.never_issued());
+    for (int host = 0; host < HOSTS; host++)
+      $display("host %0d: %0d accepted, %0d rejected, %0d issued, %0d headers (%0d poisoned)", host,
+               model.accepted[host], model.rejected[host], model.issued[host], model.headers[host],
+               model.poisoned_headers[host]);
+    $display("read data beats paired: %0d, longest APB wait: %0d pclk cycles", model.data_beats, apb_wait_max);
+    if (walk_measured > 0) $display("FIGURE uncontended_walk_cycles %0d", walk_worst);
+    if (error_count == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $fatal(1, "bench failed");
+    end
+    $finish;
+  endtask
+
+  // Stop a run early once errors pile up
+  always @(posedge pclk) stop_on_errors();
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run 1: sustained workload and throughput
+
+  task automatic measure_window(int edges);
+    measure_edges = 0;
+    measure_requests = 0;
+    measure_writes = 0;
+    measuring = 1;
+    while (measure_edges < edges) core_wait(10);
+    measuring = 0;
+  endtask
+
+  task automatic test_workload();
+    int requests_per_kcycle;
+    int writes_per_kcycle;
+    start_run();
+    latency_min = 30;
+    latency_max = 34;
+    read_percent = 60;
+
+    $display("phase mixed: reads, invalidates and writes from all eight hosts");
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(1500);
+    measure_window(2400);
+    requests_per_kcycle = measure_requests * 1000 / measure_edges;
+    $display("mixed window: %0d requests in %0d clk_mem cycles", measure_requests, measure_edges);
+    $display("FIGURE mem_requests_per_kcycle %0d", requests_per_kcycle);
+    if (requests_per_kcycle < 1000)
+      $display("mem_requests_per_kcycle is %0d, short of the goal of 1000", requests_per_kcycle);
+
+    $display("phase writes: write lines from all eight hosts");
+    start_traffic(8'h00, 8'hFF);
+    core_wait(500);
+    measure_window(2400);
+    writes_per_kcycle = measure_writes * 1000 / measure_edges;
+    $display("write window: %0d write lines in %0d clk_mem cycles", measure_writes, measure_edges);
+    $display("FIGURE mem_write_lines_per_kcycle %0d", writes_per_kcycle);
+    if (writes_per_kcycle < 1000)
+      $display("mem_write_lines_per_kcycle is %0d, short of the goal of 1000", writes_per_kcycle);
+
+    drain("workload");
+    check_log("workload");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Runs 2 to 4: isolation by each event, with the walk length
+
+  // Fill a host with open writes that memory holds, while the other hosts run
+  task automatic hold_open_writes(int host, int writes, int reads);
+    int waited = 0;
+    req_host_mask[host] = 0;
+    rwd_host_mask[host] = 0;
+    while ((model.open_requests(host) > 0 || model.at_memory_count(host) > 0) && waited < 4000) begin
+      core_wait(10);
+      waited += 10;
+    end
+    hold_hosts[host] = 1;
+    send_writes(host, writes);
+    send_reads(host, reads);
+    wait_directed($sformatf("open requests of host %0d", host));
+    wait_at_memory(host, writes + reads, "held requests");
+    $display("[%0.1f ns] host %0d holds %0d writes and %0d reads at memory", $realtime, host, writes, reads);
+  endtask
+
+  // Let memory answer, then release the host once nothing of it is open
+  task automatic recover_host(int host);
+    int waited = 0;
+    logic [7:0] req_mask = req_host_mask;
+    logic [7:0] rwd_mask = rwd_host_mask;
+    req_host_mask[host] = 0;
+    rwd_host_mask[host] = 0;
+    hold_hosts[host] = 0;
+    while ((model.open_requests(host) > 0 || model.at_memory_count(host) > 0) && waited < 4000) begin
+      core_wait(10);
+      waited += 10;
+    end
+    core_wait(40);
+    check_host_open(host, 0);
+    check_host_state(host);
+    release_host(host, 1);
+    check_host_state(host);
+    req_host_mask = req_mask;
+    rwd_host_mask = rwd_mask;
+  endtask
+
+  task automatic test_isolate_viral();
+    logic [7:0] others;
+    start_run();
+    apb_write(REG_IRQ_ENABLE, 32'h0FF);
+
+    $display("phase viral walk: host 3 with 64 open writes packed in its rows");
+    others = 8'hFF & ~8'h08;
+    start_traffic(others, others);
+    hold_open_writes(3, 64, 0);
+    check_host_open(3, 64);
+    viral_queue.push_back(3);
+    wait_walk(3, "viral");
+    report_walk(3, "viral", 1);
+    check_host_open(3, 64);
+    check_host_state(3);
+    release_host(3, 0);
+    recover_host(3);
+
+    $display("phase accepted again: host 3 after release");
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(400);
+
+    $display("phase queued headers: host 4 with reads at memory and requests queued behind a stalled port");
+    start_traffic(8'hFF & ~8'h10, 8'hFF & ~8'h10);
+    hold_open_writes(4, 4, 6);
+    mem_ready_mode = 1;
+    core_wait(20);
+    send_reads(4, 6);
+    send_writes(4, 6);
+    send_beat(STREAM_REQ, 4, 4'd0, '0, 0, 1);
+    wait_directed("queued requests of host 4");
+    core_wait(20);
+    viral_queue.push_back(4);
+    core_wait(40);
+    mem_ready_mode = 0;
+    wait_walk(4, "viral with queued headers");
+    report_walk(4, "viral with queued headers", 0);
+    core_wait(200);
+    recover_host(4);
+    $display("host 4: %0d headers, %0d poisoned", model.headers[4], model.poisoned_headers[4]);
+
+    drain("isolate_viral");
+    check_log("isolate_viral");
+    finish_run();
+  endtask
+
+  task automatic test_isolate_poison();
+    logic [7:0] others;
+    start_run();
+    apb_write(REG_IRQ_ENABLE, 32'h1FF);
+
+    $display("phase poisoned write: host 1 with open writes and reads");
+    others = 8'hFF & ~8'h02;
+    start_traffic(others, others);
+    hold_open_writes(1, 48, 8);
+    send_beat(STREAM_REQ, 1, 4'd2, '0, 0, 1);
+    send_beat(STREAM_RWD, 1, 4'd0, '0, 1, 1);
+    send_beat(STREAM_RWD, 1, 4'd0, '0, 0, 1);
+    wait_directed("poisoned beat");
+    wait_walk(1, "poisoned write");
+    report_walk(1, "poisoned write", 1);
+    check_host_state(1);
+    release_host(1, 0);
+    recover_host(1);
+
+    $display("phase second poisoned write on an isolated host");
+    hold_open_writes(6, 20, 0);
+    viral_queue.push_back(6);
+    core_wait(3);
+    send_beat(STREAM_RWD, 6, 4'd0, '0, 1, 1);
+    wait_walk(6, "viral then poison");
+    report_walk(6, "viral then poison", 1);
+    check_host_state(6);
+    recover_host(6);
+
+    drain("isolate_poison");
+    check_log("isolate_poison");
+    finish_run();
+  endtask
+
+  task automatic test_isolate_memory();
+    logic [7:0] others;
+    int issued_before;
+    int busiest;
+    start_run();
+    apb_write(REG_IRQ_ENABLE, 32'h0FF);
+
+    $display("phase memory error: host 2 with open writes");
+    others = 8'hFF & ~8'h04;
+    start_traffic(others, others);
+    hold_open_writes(2, 56, 0);
+    error_host = 2;
+    error_kind = KIND_WRITE;
+    release_credits[2] = 1;
+    wait_walk(2, "memory error");
+    report_walk(2, "memory error", 1);
+    check_host_state(2);
+    recover_host(2);
+
+    $display("phase read error: poisoned DRS with data for host 5");
+    others = 8'hFF & ~8'h20;
+    start_traffic(others, others);
+    hold_open_writes(5, 6, 4);
+    error_host = 5;
+    error_kind = KIND_READ;
+    release_credits[5] = 1;
+    core_wait(100);
+    if (!model.isolated[5]) report_error("read completion with an error did not isolate host 5");
+    wait_walk(5, "read error");
+    report_walk(5, "read error", 1);
+    recover_host(5);
+
+    $display("phase waiting DRS: host 6 reads while DRS ready is low");
+    start_traffic(8'h40, 8'hBF);
+    read_percent = 100;
+    drs_ready_mode = 1;
+    issued_before = model.issued[6];
+    core_wait(600);
+    busiest = model.issued[6] - issued_before;
+    $display("host 6 issued %0d reads while its DRS headers waited", busiest);
+    if (busiest > INDICES_PER_HOST)
+      report_error($sformatf("host 6 issued %0d reads with no DRS header transferred", busiest));
+    drs_ready_mode = 2;
+    drs_ready_percent = 20;
+    core_wait(800);
+    read_percent = 70;
+
+    drain("isolate_memory");
+    check_log("isolate_memory");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run 5: two walks in a row, and one walk beside seven busy hosts
+
+  task automatic test_isolate_pair();
+    longint cycles_before;
+    int transfers_before;
+    int transfers_after;
+    int limit;
+    start_run();
+
+    $display("phase two walks: hosts 1 and 2 with 64 open writes each, isolated 10 cycles apart");
+    start_traffic(8'hF9, 8'hF9);
+    hold_open_writes(1, 64, 0);
+    hold_open_writes(2, 64, 0);
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 40;
+    viral_queue.push_back(1);
+    core_wait(10);
+    viral_queue.push_back(2);
+    core_wait(150);
+    ndr_ready_mode = 1;
+    core_wait(60);
+    ndr_ready_mode = 0;
+    wait_walk(1, "first of two");
+    wait_walk(2, "second of two");
+    report_walk(1, "first of two", 0);
+    report_walk(2, "second of two", 0);
+    recover_host(1);
+    recover_host(2);
+
+    $display("phase busy neighbours: host 6 isolated while seven hosts run at full rate");
+    start_traffic(8'hBF, 8'hBF);
+    hold_open_writes(6, 40, 0);
+    hold_hosts[6] = 0;
+    core_wait(20);
+    watch_cpl_ready = 1;
+    cpl_ready_low_max = 0;
+    transfers_before = 0;
+    for (int host = 0; host < HOSTS; host++) transfers_before += transfers_req[host] + transfers_rwd[host];
+    cycles_before = core_cycle;
+    viral_queue.push_back(6);
+    wait_walk(6, "beside busy hosts");
+    report_walk(6, "beside busy hosts", 0);
+    core_wait(200);
+    transfers_after = 0;
+    for (int host = 0; host < HOSTS; host++) transfers_after += transfers_req[host] + transfers_rwd[host];
+    watch_cpl_ready = 0;
+    limit = int'(WALK_LIMIT_CYCLES * core_period / mem_period) + QUEUE_PER_HOST;
+    $display("longest stretch of mem_cpl_ready low: %0d clk_mem cycles; %0d beats of other hosts in %0d cycles",
+             cpl_ready_low_max, transfers_after - transfers_before, core_cycle - cycles_before);
+    if (cpl_ready_low_max > limit)
+      report_error($sformatf("mem_cpl_ready low for %0d clk_mem cycles during one walk", cpl_ready_low_max));
+    if ((transfers_after - transfers_before) * 2 < core_cycle - cycles_before)
+      report_error("other hosts fell below half rate during the walk of host 6");
+    recover_host(6);
+
+    drain("isolate_pair");
+    check_log("isolate_pair");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run 6: range check and error log
+
+  task automatic probe(int host, logic [45:0] addr);
+    send_beat(STREAM_REQ, host, 4'd1, addr);
+    send_beat(STREAM_RWD, host, 4'd5, addr);
+    send_beat(STREAM_REQ, host, 4'd9, addr);
+  endtask
+
+  task automatic test_ranges();
+    logic [45:0] base;
+    logic [45:0] limit;
+    start_run();
+    apb_write(REG_IRQ_ENABLE, 32'h100);
+
+    $display("phase edges: host 2, every range at its base and limit");
+    for (int range = 0; range < ranges_per_host; range++) begin
+      base = 46'h100_0000_0000 * (range + 1) + 46'h1234;
+      limit = base + 46'h1_0000;
+      program_range(2, range, base, limit, 1);
+      probe(2, base - 1);
+      probe(2, base);
+      probe(2, limit);
+      probe(2, limit + 1);
+      wait_directed("range edges");
+      drain("range edges");
+      check_log($sformatf("range %0d edges", range));
+    end
+
+    $display("phase disabled: host 2 ranges switched off one by one");
+    for (int range = 0; range < ranges_per_host; range++) begin
+      base = 46'h100_0000_0000 * (range + 1) + 46'h1234;
+      limit = base + 46'h1_0000;
+      program_range(2, range, base, limit, 0);
+      probe(2, base + 5);
+      wait_directed("disabled range");
+      drain("disabled range");
+      check_log($sformatf("range %0d disabled", range));
+    end
+
+    $display("phase extremes: full address space, empty range, unused range registers");
+    program_range(6, 0, '0, '1, 1);
+    probe(6, '0);
+    probe(6, '1);
+    program_range(5, 0, 46'h200, 46'h100, 1);
+    probe(5, 46'h180);
+    probe(5, 46'h200);
+    wait_directed("extremes");
+    drain("extremes");
+    check_log("extremes");
+    for (int range = ranges_per_host; range < MAX_RANGES; range++) begin
+      for (int word = 0; word < 4; word++) apb_write(range_addr(1, range, word), 32'hFFFF_FFFF);
+      for (int word = 0; word < 4; word++) apb_check(range_addr(1, range, word));
+    end
+    for (int range = 0; range < ranges_per_host; range++)
+      for (int word = 0; word < 4; word++) apb_check(range_addr(2, range, word));
+
+    $display("phase overflow: 24 rejected requests of host 2");
+    for (int beat = 0; beat < 8; beat++) probe(2, 46'h3FFF_0000_0000 + beat);
+    wait_directed("overflow");
+    drain("overflow");
+    check_log("overflow");
+
+    $display("phase random: traffic with addresses anywhere");
+    program_default_ranges();
+    random_addresses = 1;
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(300);
+    random_addresses = 0;
+    drain("random addresses");
+    check_log("random addresses");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Runs 7 to 9: each reset alone in mid-traffic
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit error;
+    start_run();
+
+    $display("phase core reset: traffic, held completions and an APB access during reset");
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(600);
+    hold_hosts[5] = 1;
+    core_wait(100);
+    viral_queue.push_back(3);
+    core_wait(50);
+    #0.37;
+    rst_core_n = 0;
+    core_wait(4);
+    traffic_on = 0;
+    send_beat(STREAM_REQ, 0, 4'd1, default_base(0) + 46'h40);
+    send_beat(STREAM_RWD, 7, 4'd0, default_base(7) + 46'h80);
+    apb_read(REG_ID, data, error);
+    if (!error || data != 0)
+      report_error($sformatf("ID read during core reset gave 0x%08h pslverr %0b", data, error));
+    apb_read(host_state_addr(3), data, error);
+    if (!error || data != 0)
+      report_error($sformatf("HOST_STATE read during core reset gave 0x%08h pslverr %0b", data, error));
+    core_wait(20);
+    #0.21;
+    rst_core_n = 1;
+    core_wait(60);
+    hold_hosts[5] = 0;
+    wait_directed("first beats after core reset");
+    wait_ready_all("after core reset");
+    drain("core reset");
+    apb_check(host_state_addr(3));
+    apb_check(range_addr(0, 0, 1));
+    apb_check(REG_IRQ_ENABLE);
+    check_log("core reset");
+
+    $display("phase second core reset: S2M ready low, headers waiting");
+    program_default_ranges();
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(400);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    core_wait(100);
+    #0.63;
+    rst_core_n = 0;
+    core_wait(14);
+    traffic_on = 0;
+    send_beat(STREAM_RWD, 2, 4'd0, '0);
+    rst_core_n = 1;
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    wait_directed("first beat after second core reset");
+    drain("second core reset");
+    check_log("second core reset");
+
+    program_default_ranges();
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(300);
+    finish_run();
+  endtask
+
+  task automatic test_reset_mem();
+    logic [7:0] others;
+    int open_count;
+    start_run();
+
+    $display("phase memory reset: traffic from all hosts, S2M ready high");
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(600);
+    #0.44;
+    rst_mem_n = 0;
+    core_wait(20);
+    send_beat(STREAM_RWD, 7, 4'd0, '0, 0, 1);
+    #0.13;
+    rst_mem_n = 1;
+    wait_directed("write of host 7 after memory reset");
+    core_wait(300);
+    drain("memory reset");
+    check_log("memory reset");
+
+    $display("phase walk then memory reset: host 4 with an issued write answered by the walk");
+    others = 8'hFF & ~8'h10;
+    start_traffic(others, others);
+    hold_open_writes(4, 3, 1);
+    viral_queue.push_back(4);
+    wait_walk(4, "viral before memory reset");
+    core_wait(20);
+    #0.52;
+    rst_mem_n = 0;
+    core_wait(15);
+    rst_mem_n = 1;
+    core_wait(400);
+    drain("walk then memory reset");
+    check_host_open(4, 0);
+    release_host(4, 1);
+    check_log("walk then memory reset");
+
+    $display("phase flush: every host holds open writes, S2M ready low");
+    check_mem_recovery_time = 0;
+    stop_traffic();
+    for (int host = 0; host < HOSTS; host++) hold_hosts[host] = 1;
+    for (int host = 0; host < HOSTS; host++) send_writes(host, 64);
+    wait_directed("open writes", 6000);
+    core_wait(200);
+    open_count = model.open_total();
+    $display("[%0.1f ns] %0d open requests before the memory reset", $realtime, open_count);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    #0.29;
+    rst_mem_n = 0;
+    core_wait(16);
+    rst_mem_n = 1;
+    core_wait(300);
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 50;
+    core_wait(300);
+    drain("flush", 8000);
+    check_mem_recovery_time = 1;
+    check_log("flush");
+
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(300);
+    finish_run();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    start_run();
+
+    $display("phase APB reset during a write, with an interrupt pending");
+    start_traffic(8'hF7, 8'hF7);
+    apb_write(REG_IRQ_ENABLE, 32'h008);
+    viral_queue.push_back(3);
+    pclk_wait(10);
+    fork
+      apb_access(1, REG_IRQ_ENABLE, 32'h1FF, data, error, aborted);
+      begin
+        pclk_wait(2);
+        #1.3;
+        apb_presetn = 0;
+        model.irq_enable_known = 0;
+      end
+    join
+    if (!aborted) $display("the write completed before the APB reset");
+    pclk_wait(5);
+
+    // Queue a read so that it starts in the first pclk cycle after the reset
+    apb_op_write = 0;
+    apb_op_addr = REG_IRQ_ENABLE;
+    apb_op_done = 0;
+    apb_op_pending = 1;
+    #3.3;
+    apb_presetn = 1;
+    while (!apb_op_done) pclk_wait(1);
+    if (apb_op_error || (apb_op_rdata != 32'h008 && apb_op_rdata != 32'h1FF))
+      report_error($sformatf("first read after APB reset gave 0x%08h pslverr %0b", apb_op_rdata, apb_op_error));
+    else model.register_written(REG_IRQ_ENABLE, apb_op_rdata);
+
+    apb_check(REG_IRQ_STATUS);
+    apb_check(host_state_addr(3));
+    for (int host = 0; host < HOSTS; host++) apb_check(range_addr(host, 0, 1));
+    apb_check(range_addr(5, 0, 2));
+    core_wait(300);
+    stop_traffic();
+    drain("APB reset");
+    recover_host(3);
+    check_log("APB reset");
+
+    $display("phase APB reset while idle");
+    pclk_wait(3);
+    apb_presetn = 0;
+    pclk_wait(5);
+    apb_op_write = 1;
+    apb_op_addr = REG_IRQ_ENABLE;
+    apb_op_wdata = 32'h0;
+    apb_op_done = 0;
+    apb_op_pending = 1;
+    #1.1;
+    apb_presetn = 1;
+    while (!apb_op_done) pclk_wait(1);
+    if (apb_op_error) report_error("first write after the APB reset ended with pslverr");
+    apb_check(REG_IRQ_ENABLE);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run 10: every register
+
+  task automatic test_registers();
+    logic [11:0] unmapped [$];
+    logic [31:0] data;
+    bit error;
+    start_run(0);
+
+    $display("phase reset values");
+    apb_check(REG_ID);
+    apb_check(REG_CONFIG);
+    apb_check(REG_IRQ_STATUS);
+    apb_check(REG_IRQ_ENABLE);
+    apb_read(REG_LOG_STATUS, data, error);
+    if (data != 0 || error) report_error($sformatf("LOG_STATUS reads 0x%08h after reset", data));
+    apb_read(REG_LOG_HEAD, data, error);
+    if (data != 0 || error) report_error($sformatf("LOG_HEAD reads 0x%08h after reset", data));
+    apb_read(REG_LOG_ADDR_LO, data, error);
+    if (data != 0 || error) report_error($sformatf("LOG_ADDR_LO reads 0x%08h after reset", data));
+    apb_read(REG_LOG_ADDR_HI, data, error);
+    if (data != 0 || error) report_error($sformatf("LOG_ADDR_HI reads 0x%08h after reset", data));
+    for (int host = 0; host < HOSTS; host++) begin
+      apb_check(host_state_addr(host));
+      check_host_open(host, 0);
+      for (int range = 0; range < MAX_RANGES; range++)
+        for (int word = 0; word < 4; word++) apb_check(range_addr(host, range, word));
+    end
+
+    $display("phase unmapped addresses and read-only writes");
+    unmapped = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h034, 12'h0FC, 12'h108, 12'h10C, 12'h150, 12'h17C,
+                 12'h388, 12'h500, 12'h7F0, 12'hFFC};
+    foreach (unmapped[position]) begin
+      apb_check(unmapped[position]);
+      apb_write(unmapped[position], 32'hFFFF_FFFF, 1);
+    end
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_CONFIG, 32'hFFFF_FFFF);
+    apb_write(REG_LOG_STATUS, 32'hFFFF_FFFF);
+    apb_write(host_open_addr(4), 32'h7F);
+    apb_check(REG_ID);
+    apb_check(REG_CONFIG);
+    check_host_open(4, 0);
+
+    $display("phase read and write registers");
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_check(REG_IRQ_ENABLE);
+    for (int host = 0; host < HOSTS; host++)
+      for (int range = 0; range < MAX_RANGES; range++) begin
+        apb_write(range_addr(host, range, 0), $urandom);
+        apb_write(range_addr(host, range, 1), $urandom & 32'h7FFF_FFFF);
+        apb_write(range_addr(host, range, 2), $urandom);
+        apb_write(range_addr(host, range, 3), $urandom);
+        for (int word = 0; word < 4; word++) apb_check(range_addr(host, range, word));
+      end
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    program_default_ranges();
+
+    $display("phase interrupt: isolation of host 3");
+    start_traffic(8'hFF, 8'hFF);
+    apb_write(REG_IRQ_ENABLE, 32'h008);
+    viral_queue.push_back(3);
+    pclk_wait(12);
+    apb_check(REG_IRQ_STATUS);
+    check_host_state(3);
+    if (!irq) report_error("irq low with IRQ_STATUS bit 3 enabled");
+
+    $display("phase release without permission");
+    release_host(5, 0);
+    check_host_state(5);
+    start_traffic(8'hFB, 8'hFB);
+    hold_open_writes(2, 10, 0);
+    viral_queue.push_back(2);
+    pclk_wait(10);
+    check_host_open(2, 10);
+    release_host(2, 0);
+    check_host_state(2);
+
+    $display("phase release with permission");
+    stop_traffic();
+    drain("before release");
+    recover_host(3);
+    check_host_state(2);
+    apb_check(REG_IRQ_STATUS);
+    apb_write(REG_IRQ_STATUS, 32'h0000_0108);
+    pclk_wait(8);
+    apb_check(REG_IRQ_STATUS);
+    if (irq) report_error("irq high after IRQ_STATUS bit 3 was cleared");
+
+    $display("phase log interrupt");
+    apb_write(REG_IRQ_ENABLE, 32'h100);
+    send_beat(STREAM_REQ, 0, 4'd1, 46'h3FFF_FFFF_FFFF);
+    wait_directed("rejected read");
+    pclk_wait(8);
+    apb_check(REG_IRQ_STATUS);
+    if (!irq) report_error("irq low with the log not empty and IRQ_ENABLE bit 8 set");
+    check_log("registers");
+    pclk_wait(8);
+    if (irq) report_error("irq high with the log empty");
+
+    $display("phase open counts under traffic");
+    start_traffic(8'hFF, 8'hFF);
+    for (int round = 0; round < 3; round++)
+      for (int host = 0; host < HOSTS; host++) begin
+        apb_read(host_open_addr(host), data, error);
+        if (error || data > INDICES_PER_HOST)
+          report_error($sformatf("HOST_OPEN of host %0d reads %0d under traffic", host, data));
+      end
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run 11: back-pressure on every stream
+
+  task automatic test_backpressure();
+    start_run();
+    start_traffic(8'hFF, 8'hFF);
+
+    $display("phase S2M ready patterns");
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 30;
+    drs_ready_mode = 2;
+    drs_ready_percent = 60;
+    core_wait(1200);
+    ndr_ready_mode = 1;
+    core_wait(150);
+    ndr_ready_mode = 0;
+    drs_ready_mode = 1;
+    core_wait(150);
+    drs_ready_mode = 0;
+
+    $display("phase mem_req_ready patterns");
+    mem_ready_mode = 2;
+    mem_ready_percent = 40;
+    core_wait(1200);
+    mem_ready_mode = 3;
+    mem_ready_on = 3;
+    mem_ready_off = 5;
+    core_wait(1000);
+    mem_ready_mode = 0;
+
+    $display("phase completion bursts");
+    for (int burst = 0; burst < 3; burst++) begin
+      hold_hosts = 8'hFF;
+      core_wait(250);
+      hold_hosts = 8'h00;
+      core_wait(250);
+    end
+
+    $display("phase everything at once");
+    latency_min = 5;
+    latency_max = 80;
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 50;
+    drs_ready_mode = 2;
+    drs_ready_percent = 50;
+    mem_ready_mode = 2;
+    mem_ready_percent = 60;
+    core_wait(1500);
+    drain("backpressure");
+    check_log("backpressure");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run 12: flow control of one host (R1, R2 and a host out of resources)
+
+  task automatic test_flow();
+    logic [31:0] data;
+    bit error;
+    int headers_before;
+    int transfers_before;
+    int transfers_after;
+    start_run();
+
+    $display("phase one queue slot: host 5 on both streams every cycle, memory mostly stalled");
+    focus_host = 5;
+    check_occupancy = 1;
+    mem_ready_mode = 1;
+    same_host = 5;
+    traffic_on = 1;
+    core_wait(300);
+    mem_ready_mode = 3;
+    mem_ready_on = 1;
+    mem_ready_off = 12;
+    core_wait(1500);
+    $display("host 5: at most %0d accepted requests short of the east port", waiting_max);
+    drain("one queue slot");
+
+    $display("phase one tracker entry: host 5 with 64 requests held at memory");
+    occupancy_max = 0;
+    hold_hosts[5] = 1;
+    same_host = 5;
+    traffic_on = 1;
+    wait_at_memory(5, INDICES_PER_HOST, "full tracker");
+    for (int round = 0; round < 16; round++) begin
+      release_credits[5] = 1;
+      core_wait(40);
+      apb_read(host_open_addr(5), data, error);
+      if (error || data > INDICES_PER_HOST)
+        report_error($sformatf("HOST_OPEN of host 5 reads %0d", data));
+    end
+    $display("host 5: at most %0d entries held, by the ports", occupancy_max);
+    check_occupancy = 0;
+    drain("one tracker entry");
+
+    $display("phase rejected flood: host 6 isolated under NDR back-pressure, host 0 reading");
+    viral_queue.push_back(6);
+    core_wait(20);
+    read_percent = 100;
+    start_traffic(8'h01, 8'h40);
+    core_wait(200);
+    for (int round = 0; round < 4; round++) begin
+      ndr_ready_mode = 1;
+      headers_before = model.headers[0];
+      core_wait(50);
+      $display("NDR ready low for 50 cycles: %0d headers of host 0", model.headers[0] - headers_before);
+      if (model.headers[0] - headers_before < 10)
+        report_error("host 0 reads stalled behind rejected writes of host 6");
+      ndr_ready_mode = 0;
+      core_wait(30);
+    end
+    read_percent = 70;
+    drain("rejected flood");
+    check_log("rejected flood");
+    recover_host(6);
+
+    $display("phase host out of resources: host 2 held at memory, the others offered");
+    hold_hosts[2] = 1;
+    start_traffic(8'hFF, 8'hFF);
+    wait_at_memory(2, INDICES_PER_HOST, "host 2 full", 6000);
+    offer_blind = 1;
+    transfers_before = 0;
+    for (int host = 0; host < HOSTS; host++)
+      if (host != 2) transfers_before += transfers_req[host] + transfers_rwd[host];
+    core_wait(500);
+    transfers_after = 0;
+    for (int host = 0; host < HOSTS; host++)
+      if (host != 2) transfers_after += transfers_req[host] + transfers_rwd[host];
+    offer_blind = 0;
+    $display("other hosts transferred %0d beats in 500 cycles while host 2 was full",
+             transfers_after - transfers_before);
+    if (transfers_after - transfers_before < 300) report_error("other hosts stalled while host 2 was full");
+    drain("host out of resources");
+    check_log("host out of resources");
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Run selection, one process for each run so that each compiles on its own
+
+  string tests [$] = '{"workload", "isolate_viral", "isolate_poison", "isolate_memory", "isolate_pair", "ranges",
+                       "reset_core", "reset_mem", "reset_apb", "registers", "backpressure", "flow"};
+
+  initial begin
+    bit known = 0;
+    #0.5;
+    foreach (tests[position]) if (tests[position] == test_name) known = 1;
+    if (!known) begin
+      report_error($sformatf("unknown test %s", test_name));
+      $display("BENCH FAIL");
+      $fatal(1, "unknown test");
+    end
+  end
+
+  initial begin #0.5; if (test_name == "workload") test_workload(); end
+  initial begin #0.5; if (test_name == "isolate_viral") test_isolate_viral(); end
+  initial begin #0.5; if (test_name == "isolate_poison") test_isolate_poison(); end
+  initial begin #0.5; if (test_name == "isolate_memory") test_isolate_memory(); end
+  initial begin #0.5; if (test_name == "isolate_pair") test_isolate_pair(); end
+  initial begin #0.5; if (test_name == "ranges") test_ranges(); end
+  initial begin #0.5; if (test_name == "reset_core") test_reset_core(); end
+  initial begin #0.5; if (test_name == "reset_mem") test_reset_mem(); end
+  initial begin #0.5; if (test_name == "reset_apb") test_reset_apb(); end
+  initial begin #0.5; if (test_name == "registers") test_registers(); end
+  initial begin #0.5; if (test_name == "backpressure") test_backpressure(); end
+  initial begin #0.5; if (test_name == "flow") test_flow(); end
