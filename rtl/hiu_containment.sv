@@ -257,11 +257,12 @@ module hiu_containment
     end
   end
 
-  // Start the flush once the pipeline and any walk have drained
+  // Start the flush once the pipeline and any walk have drained, and never with a walk
   assign flush_start = recovering
                      & ~memory_reset
                      & ~flush_active
                      & ~walk_active
+                     & ~walk_start
                      & ~decide_valid
                      & ~cpl_busy
                      & pipeline_empty;
