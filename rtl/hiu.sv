@@ -265,8 +265,6 @@ module hiu
   logic [HOSTS*3-1:0] reject_count;
   logic [2:0]         tracker_pick_host;
   logic               tracker_pick_exclude;
-  logic [2:0]         tracker_pick_exclude_host;
-  logic [5:0]         tracker_pick_exclude_slot;
   logic [5:0]         tracker_pick_slot;
   logic               tracker_alloc_valid;
   logic [INDEX_W-1:0] tracker_alloc_index;
@@ -320,8 +318,6 @@ module hiu
     .reject_count       (reject_count),
     .tracker_pick_host  (tracker_pick_host),
     .tracker_pick_exclude(tracker_pick_exclude),
-    .tracker_pick_exclude_host(tracker_pick_exclude_host),
-    .tracker_pick_exclude_slot(tracker_pick_exclude_slot),
     .tracker_pick_slot  (tracker_pick_slot),
     .tracker_alloc_valid(tracker_alloc_valid),
     .tracker_alloc_index(tracker_alloc_index),
@@ -388,8 +384,6 @@ module hiu
     .rst              (core_rst),
     .pick_host        (tracker_pick_host),
     .pick_exclude     (tracker_pick_exclude),
-    .pick_exclude_host(tracker_pick_exclude_host),
-    .pick_exclude_slot(tracker_pick_exclude_slot),
     .pick_slot        (tracker_pick_slot),
     .alloc_valid      (tracker_alloc_valid),
     .alloc_index      (tracker_alloc_index),

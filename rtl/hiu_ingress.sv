@@ -58,8 +58,6 @@ module hiu_ingress
   // Commit in C2
   output logic [2:0]                              tracker_pick_host,
   output logic                                    tracker_pick_exclude,
-  output logic [2:0]                              tracker_pick_exclude_host,
-  output logic [5:0]                              tracker_pick_exclude_slot,
   input  logic [5:0]                              tracker_pick_slot,
   output logic                                    tracker_alloc_valid,
   output logic [INDEX_W-1:0]                      tracker_alloc_index,
@@ -324,8 +322,6 @@ module hiu_ingress
   // Pick the entry in C1, past the one that C2 may allocate now
   assign tracker_pick_host = c1_host;
   assign tracker_pick_exclude = c2_valid;
-  assign tracker_pick_exclude_host = c2_pick_host;
-  assign tracker_pick_exclude_slot = c2_slot;
 
   // Commit an accepted request
   assign tracker_alloc_valid = c2_accept;

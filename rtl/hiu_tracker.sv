@@ -9,8 +9,6 @@ module hiu_tracker
   // Free entry of the host in C1, and allocation in C2
   input  logic [2:0]               pick_host,
   input  logic                     pick_exclude,
-  input  logic [2:0]               pick_exclude_host,
-  input  logic [5:0]               pick_exclude_slot,
   output logic [5:0]               pick_slot,
   input  logic                     alloc_valid,
   input  logic [INDEX_W-1:0]       alloc_index,
@@ -96,26 +94,38 @@ module hiu_tracker
   logic [1:0]          drs_count;
 
   // Find the first free entry of every host, passing over the one that C2 may take now.
-  // The pick is registered into C2, so the allocation itself needs no search.
-  logic [5:0] host_pick [HOSTS];
+  // The last pick is kept here as a one-hot word, because C2 holds exactly that entry.
+  logic [5:0]  host_pick [HOSTS];
+  logic [63:0] host_first [HOSTS];
+  logic [63:0] picked_onehot;
+  logic [2:0]  picked_host;
 
   for (genvar host = 0; host < HOSTS; host++) begin : g_pick
     always_comb begin
       logic [63:0] host_free;
+      logic        seen;
       host_free = entry_free[host*64 +: 64];
-      if (pick_exclude && pick_exclude_host == host[2:0]) begin
-        host_free[pick_exclude_slot] = 1'b0;
+      if (pick_exclude && picked_host == host[2:0]) begin
+        host_free = host_free & ~picked_onehot;
       end
+      seen = 1'b0;
       host_pick[host] = 6'd0;
-      for (int slot = 63; slot >= 0; slot--) begin
-        if (host_free[slot]) begin
+      for (int slot = 0; slot < 64; slot++) begin
+        host_first[host][slot] = host_free[slot] & ~seen;
+        if (host_first[host][slot]) begin
           host_pick[host] = slot[5:0];
         end
+        seen = seen | host_free[slot];
       end
     end
   end
 
   assign pick_slot = host_pick[pick_host];
+
+  always_ff @(posedge clk) begin
+    picked_onehot <= host_first[pick_host];
+    picked_host <= pick_host;
+  end
 
   // Drive the bank ports
   assign cpl_pop = cpl_available
