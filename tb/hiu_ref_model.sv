@@ -53,6 +53,8 @@ package hiu_ref_pkg;
     log_entry_t log_expected [$];
     bit log_overflow;
     bit log_overflow_possible;
+    bit log_full;
+    realtime log_full_time;
 
     // Statistics
     int accepted [HOSTS];
@@ -62,6 +64,10 @@ package hiu_ref_pkg;
     int issued [HOSTS];
     int completions [HOSTS];
     int data_beats;
+    int drs_data_poisoned;
+    int drs_nodata_accepted;
+    int drs_nodata_rejected;
+    int ndr_walked;
 
     function new();
       reset_core_state();
@@ -69,6 +75,10 @@ package hiu_ref_pkg;
       mem_resetting = 0;
       data_beats = 0;
       stale_total = 0;
+      drs_data_poisoned = 0;
+      drs_nodata_accepted = 0;
+      drs_nodata_rejected = 0;
+      ndr_walked = 0;
       for (int index = 0; index < INDICES; index++) begin
         at_memory[index] = null;
         stale_at_memory[index] = 0;
@@ -105,6 +115,8 @@ package hiu_ref_pkg;
       log_expected.delete();
       log_overflow = 0;
       log_overflow_possible = 0;
+      log_full = 0;
+      log_full_time = 0;
     endfunction
 
     function void clear_walk(int host);
@@ -174,7 +186,7 @@ package hiu_ref_pkg;
     function int waiting_for_issue(int host);
       int count = 0;
       for (int stream = 0; stream < 2; stream++)
-        foreach (order_queue[host * 2 + stream][position]) begin
+        for (int position = 0; position < order_queue[host * 2 + stream].size(); position++) begin
           hiu_request request = order_queue[host * 2 + stream][position];
           if (!request.issued && !request.may_reject && !request.isolated_open && !request.flushed) count++;
         end
@@ -192,10 +204,19 @@ package hiu_ref_pkg;
     function void log_push(int cause, int other_cause, int host, logic [15:0] tag, logic [45:0] addr,
                            realtime now, bit optional);
       log_entry_t entry;
-      if (log_expected.size() >= LOG_DEPTH) begin
+
+      // With the log full, an event close in time to the last one logged may have taken its place
+      if (log_full) begin
         log_overflow_possible = 1;
-        if (!optional && log_required() >= LOG_DEPTH) log_overflow = 1;
-        if (log_required() >= LOG_DEPTH || optional) return;
+        if (!optional) log_overflow = 1;
+        if (now > log_full_time + LOG_REORDER_NS) return;
+        for (int position = log_expected.size() - 1; position >= 0; position--)
+          if (log_expected[position].event_time + LOG_REORDER_NS >= now) log_expected[position].optional = 1;
+        optional = 1;
+      end
+      else if (log_expected.size() >= LOG_DEPTH) begin
+        log_overflow_possible = 1;
+        if (optional) return;
       end
       entry.cause = cause;
       entry.other_cause = other_cause;
@@ -205,6 +226,10 @@ package hiu_ref_pkg;
       entry.event_time = now;
       entry.optional = optional;
       log_expected.push_back(entry);
+      if (!log_full && log_required() >= LOG_DEPTH) begin
+        log_full = 1;
+        log_full_time = now;
+      end
     endfunction
 
     function int log_required();
@@ -217,6 +242,7 @@ package hiu_ref_pkg;
     function void log_pop_check(int cause, int host, logic [15:0] tag, logic [45:0] addr, realtime window);
       int found = -1;
       realtime limit;
+      log_full = 0;
       if (log_expected.size() == 0) begin
         report_error($sformatf("log entry cause %0d host %0d tag 0x%04h addr 0x%012h was never caused", cause,
                                host, tag, addr));
@@ -431,6 +457,8 @@ package hiu_ref_pkg;
     function bit clean_allowed(hiu_request request);
       if (!request.may_accept || !request.mem_done || request.mem_error) return 0;
       if (isolated[request.host] && walk_ended[request.host]) return 0;
+      if (request.isolated_open && request.mem_done_time > isolation_time[request.host] + ISOLATION_SETTLE_NS)
+        return 0;
       if (request.flushed && !request.completed_before_flush) return 0;
       return 1;
     endfunction
@@ -455,6 +483,7 @@ package hiu_ref_pkg;
         report_error($sformatf("NDR poisoned without cause: %s", request.describe()));
       else if (!poison && !clean_allowed(request))
         report_error($sformatf("NDR not poisoned, but %s: %s", describe_state(request), request.describe()));
+      if (poison && (request.isolated_open || request.flushed) && !request.mem_error) ndr_walked++;
       close_request(request, poison, now);
     endfunction
 
@@ -492,6 +521,7 @@ package hiu_ref_pkg;
           end
           if (poison && !poison_allowed(request))
             report_error($sformatf("DRS poisoned without cause: %s", request.describe()));
+          if (poison) drs_data_poisoned++;
           if (!poison && !clean_allowed(request))
             report_error($sformatf("DRS not poisoned, but %s: %s", describe_state(request), request.describe()));
         end
@@ -507,6 +537,8 @@ package hiu_ref_pkg;
           report_error($sformatf("DRS with nodata for a read that should complete: %s", request.describe()));
         if (request.issued && data_pending[request.index] == request) data_pending[request.index] = null;
         request.dead = 1;
+        if (request.may_accept && (request.isolated_open || request.flushed)) drs_nodata_accepted++;
+        else drs_nodata_rejected++;
       end
       if (request.issued && read_busy[request.index] == request) read_busy[request.index] = null;
       close_request(request, poison, now);
@@ -517,6 +549,7 @@ package hiu_ref_pkg;
       if (!request.mem_done) return "memory has not completed it";
       if (request.mem_error) return "its completion carried an error";
       if (isolated[request.host] && walk_ended[request.host]) return "the walk of its host has ended";
+      if (request.isolated_open) return "its completion came after the isolation of its host";
       if (request.flushed) return "it was open at a memory reset";
       return "no rule allows it";
     endfunction
@@ -540,7 +573,7 @@ package hiu_ref_pkg;
         report_error($sformatf("index %0d issued again before the DRS header of %s", index,
                                read_busy[index].describe()));
 
-      foreach (order_queue[queue_number][position]) begin
+      for (int position = 0; position < order_queue[queue_number].size(); position++) begin
         hiu_request candidate = order_queue[queue_number][position];
         if (candidate.kind == opcode && candidate.addr == addr && !candidate.dead && !candidate.issued &&
             (opcode != KIND_WRITE || candidate.data == data)) begin
@@ -600,6 +633,7 @@ package hiu_ref_pkg;
       if (request == null) return;
       request.mem_done = 1;
       request.mem_error = error;
+      request.mem_done_time = now;
       completions[host]++;
       if (request.kind == KIND_READ) begin
         if (data_pending[index] != null)
@@ -754,7 +788,7 @@ package hiu_ref_pkg;
     function int never_issued();
       int count = 0;
       for (int queue_number = 0; queue_number < HOSTS * 2; queue_number++)
-        foreach (order_queue[queue_number][position]) begin
+        for (int position = 0; position < order_queue[queue_number].size(); position++) begin
           hiu_request request = order_queue[queue_number][position];
           if (!request.issued && !request.may_reject && !request.isolated_open && !request.flushed &&
               !request.lost && !request.dead) begin

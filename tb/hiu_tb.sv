@@ -249,7 +249,7 @@ module hiu_tb;
   realtime mem_fall_time;
   realtime mem_rise_time;
   bit mem_recovering;
-  bit mem_recovery_timed;
+  bit check_mem_recovery_time;
   bit [15:0] mem_ready_seen_since;
   int mem_ready_low_count;
   realtime mem_last_completion_time;
@@ -362,7 +362,7 @@ module hiu_tb;
     mem_fall_time = 0;
     mem_rise_time = 0;
     mem_recovering = 0;
-    mem_recovery_timed = 0;
+    check_mem_recovery_time = 1;
     mem_ready_seen_since = '0;
     mem_ready_low_count = 0;
     mem_last_completion_time = 0;
@@ -422,8 +422,17 @@ module hiu_tb;
   // ------------------------------------------------------------------------------------------------------------
   // Reset pins
 
-  always @(negedge rst_core_n) core_fall_time = $realtime;
-  always @(negedge rst_mem_n) mem_fall_time = $realtime;
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+    if ($realtime > 0) $display("[%0.3f ns] rst_core_n falls", $realtime);
+  end
+
+  always @(negedge rst_mem_n) begin
+    mem_fall_time = $realtime;
+    if ($realtime > 0) $display("[%0.3f ns] rst_mem_n falls", $realtime);
+  end
+
+  always @(negedge apb_presetn) if ($realtime > 0) $display("[%0.3f ns] apb_presetn falls", $realtime);
 
   // The first reset from time 0 is judged two edges later, because the synchronizers start from any state
   function automatic int reset_grace(bit started);

@@ -25,6 +25,12 @@ package hiu_tb_pkg;
   // pipeline, so it may be either rejected or accepted.
   localparam int IN_FLIGHT_CYCLES = 16;
 
+  // A completion that reaches the east port this long after an isolation is answered after the walk
+  localparam realtime ISOLATION_SETTLE_NS = 10.0;
+
+  // Log entries of events this close may be appended in either order
+  localparam realtime LOG_REORDER_NS = 20.0;
+
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONFIG = 12'h004;
@@ -131,6 +137,7 @@ package hiu_tb_pkg;
     int index = -1;
     bit mem_done;
     bit mem_error;
+    realtime mem_done_time;
     bit dead;
 
     // Containment and resets

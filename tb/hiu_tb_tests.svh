@@ -3,7 +3,6 @@
   int walk_worst;
   int walk_measured;
   int ranges_per_host;
-  bit check_mem_recovery_time = 1;
 
   // Waits that end just after a rising edge, away from the drivers and monitors
   task automatic core_wait(int cycles);
@@ -286,7 +285,7 @@
       if (head[15:7] != 0 || addr_high[31:14] != 0)
         report_error($sformatf("%s: log entry has undefined bits set: head 0x%08h addr high 0x%08h", label, head,
                                addr_high));
-      model.log_pop_check(head[3:0], head[6:4], head[31:16], {addr_high[13:0], addr_low}, 40.0);
+      model.log_pop_check(head[3:0], head[6:4], head[31:16], {addr_high[13:0], addr_low}, LOG_REORDER_NS);
       apb_write(REG_LOG_POP, 32'h1);
     end
 
@@ -366,6 +365,8 @@
                model.accepted[host], model.rejected[host], model.issued[host], model.headers[host],
                model.poisoned_headers[host]);
     $display("read data beats paired: %0d, longest APB wait: %0d pclk cycles", model.data_beats, apb_wait_max);
+    $display("poisoned answers: %0d NDR by walk or flush, %0d DRS with data, %0d DRS without data for accepted reads, %0d for rejected reads",
+             model.ndr_walked, model.drs_data_poisoned, model.drs_nodata_accepted, model.drs_nodata_rejected);
     if (walk_measured > 0) $display("FIGURE uncontended_walk_cycles %0d", walk_worst);
     if (error_count == 0) $display("BENCH PASS");
     else begin
@@ -503,7 +504,10 @@
     report_walk(4, "viral with queued headers", 0);
     core_wait(200);
     recover_host(4);
-    $display("host 4: %0d headers, %0d poisoned", model.headers[4], model.poisoned_headers[4]);
+    $display("host 4: %0d DRS with data poisoned, %0d DRS without data for accepted reads", model.drs_data_poisoned,
+             model.drs_nodata_accepted);
+    if (model.drs_data_poisoned == 0 || model.drs_nodata_accepted == 0)
+      report_error("isolation of host 4 left no issued read and no discarded read to check");
 
     drain("isolate_viral");
     check_log("isolate_viral");
@@ -572,6 +576,7 @@
     release_credits[5] = 1;
     core_wait(100);
     if (!model.isolated[5]) report_error("read completion with an error did not isolate host 5");
+    if (model.drs_data_poisoned == 0) report_error("read completion with an error gave no poisoned DRS with data");
     wait_walk(5, "read error");
     report_walk(5, "read error", 1);
     recover_host(5);
@@ -1177,7 +1182,8 @@
                        "reset_core", "reset_mem", "reset_apb", "registers", "backpressure", "flow"};
 
   initial begin
-    bit known = 0;
+    bit known;
+    known = 0;
     #0.5;
     foreach (tests[position]) if (tests[position] == test_name) known = 1;
     if (!known) begin

@@ -1,5 +1,7 @@
 # Testbench builds and runs
 
+include tools/sim.mk
+
 TB_DIR := $(BUILD)/tb
 TB_THREADS ?= 4
 TB_PERIOD_NS ?= 1.0
@@ -10,8 +12,10 @@ TB_MACRO_MODEL := models/fakeregfile_128x64.sv
 TB_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TB_CELLS := $(addprefix -v $(TB_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 TB_BINARY := $(TB_DIR)/obj/Vhiu_tb
+TB_SEED ?= 1
+TB_LIST := $(TB_DIR)/files.f
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-sim bench-sim-one
 
 bench-build: $(TB_BINARY)
 
@@ -44,3 +48,25 @@ bench-one: $(TB_BINARY)
 	mkdir -p $(TB_DIR)/logs
 	$(TB_BINARY) +test=$(TEST) $(PLUSARGS) +period_ns=$(TB_PERIOD_NS) 2>&1 | tee $(TB_DIR)/logs/test=$(TEST).log
 	test "$$(tail -n 1 $(TB_DIR)/logs/test=$(TEST).log)" = "BENCH PASS"
+
+# The same runs through the project's simulator, for example make bench-sim-one TEST=ranges
+$(TB_LIST): design.json
+	mkdir -p $(TB_DIR)
+	{ echo "+incdir+tb"; for file in $(TB_RTL) $(TB_MACRO_MODEL) $(TB_FILES); do echo $$file; done; \
+	  for cell in $(filter-out -v,$(TB_CELLS)); do echo "-v $$cell"; done; } > $@
+
+bench-sim-one: $(TB_LIST)
+	mkdir -p $(TB_DIR)/sim
+	$(call BENCH_SIM,$(TB_LIST),+test=$(TEST) $(PLUSARGS) +period_ns=$(TB_PERIOD_NS)) 2>&1 | tee $(TB_DIR)/sim/test=$(TEST).log
+	test "$$(tail -n 1 $(TB_DIR)/sim/test=$(TEST).log)" = "BENCH PASS"
+
+bench-sim: $(TB_LIST)
+	mkdir -p $(TB_DIR)/sim
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d "+" | tr " " ","); \
+	  $(call BENCH_SIM,$(TB_LIST),$$run +period_ns=$(TB_PERIOD_NS)) > $(TB_DIR)/sim/$$name.log 2>&1; \
+	  if [ "$$(tail -n 1 $(TB_DIR)/sim/$$name.log)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf "%-28s %s\n" "$$name" "$$verdict"; \
+	done | tee $(TB_DIR)/sim/verdicts.txt
+	! grep -q " FAIL" $(TB_DIR)/sim/verdicts.txt
