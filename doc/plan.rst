@@ -62,7 +62,8 @@ beat also picks the base, limit and enable of its host's ranges, so that C1 hold
 In C1 the address is compared with every range of the host, and the isolation bit of the host is read. The
 verdict is registered into C2 with this priority: poisoned RwD beat (cause 3), isolated host (cause 2), no range
 hit (cause 1). C1 also takes the first free entry of the host and registers it into C2. The tracker searches the
-64 entries of every host in parallel and passes over the entry that C2 holds, whether or not C2 allocates it.
+64 entries of every host in parallel and passes over the entry that C2 holds, whether or not C2 allocates it. It
+keeps its last pick as a one-hot word for this purpose.
 The pick always exists, because a beat counts against its host's entries from the edge at which it transfers.
 
 On the edge into C2 the next value of the host's isolation bit is registered as well. A request whose host is
@@ -401,8 +402,9 @@ Sizes
 Size
 ----
 
-Synthesis of the RTL with ``RANGES_PER_HOST`` at 2, before scan insertion, gives 55,297 cells, of which 12,721 are
-flops, besides the thirteen macros. The flops divide between the units as follows.
+Synthesis of the RTL with ``RANGES_PER_HOST`` at 2, before scan insertion, gives 57,039 cells, of which 12,788 are
+flops, besides the thirteen macros. Its estimate of the layout meets the 1.0 ns core clock with 8 ps to spare. The
+flops divide between the units as follows.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,7 @@ flops, besides the thirteen macros. The flops divide between the units as follow
      - 2,149
      - poison queue (64 entries of 30 bits)
    * - ``u_tracker``
-     - 1,284
+     - 1,351
      - entry states (1,024)
    * - ``u_mem_issue``
      - 1,210
