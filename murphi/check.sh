@@ -39,7 +39,7 @@ status=$?
 set -e
 seconds=$(( $(date +%s) - start ))
 states=$(grep -Eo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" | awk '{print $1}' | tail -1 || true)
-failure=$(awk '/error trace for the error/ {found = 1; next} found && NF {sub(/^[ \t]+/, ""); sub(/^[^ ]*\.m:[0-9.-]+: /, ""); print; exit}' "$build/$name.log")
+failure=$(awk '/error trace for the error/ {found = 1; next} found && NF {sub(/^[ \t]+/, ""); sub(/[^ ]*\.m:[0-9.-]+: /, ""); print; exit}' "$build/$name.log")
 
 if [[ $status -eq 124 ]]; then
   echo "FAIL $name: time limit of ${limit} s reached"
