@@ -169,6 +169,19 @@ module hiu
   assign core_pointer_rst = core_stop_delay[3];
   assign mem_pointer_rst = mem_stop_delay[3];
 
+  // The completion crossing follows the core reset alone, so that completions whose read data has
+  // already left outlive a memory reset.
+  logic [3:0] core_rst_delay;
+  logic [3:0] core_rst_mem_delay;
+
+  always_ff @(posedge core_clock) begin
+    core_rst_delay <= {core_rst_delay[2:0], core_rst};
+  end
+
+  always_ff @(posedge mem_clock) begin
+    core_rst_mem_delay <= {core_rst_mem_delay[2:0], core_rst_mem};
+  end
+
   // Flags between the domains
   logic              mem_up;
   logic              mem_up_core;
@@ -190,6 +203,16 @@ module hiu
     .rst(mem_stop),
     .d  (host_isolated),
     .q  (isolated_mem)
+  );
+
+  // Report the memory side's own view of isolation, so that a released host waits for it
+  logic [HOSTS-1:0] memory_isolated_core;
+
+  hiu_sync #(.WIDTH(HOSTS)) u_memory_isolated_sync (
+    .clk(core_clock),
+    .rst(core_rst),
+    .d  (isolated_mem | memory_error_mem),
+    .q  (memory_isolated_core)
   );
 
   hiu_sync #(.WIDTH(HOSTS)) u_memory_error_sync (
@@ -310,7 +333,9 @@ module hiu
     .range_enable       (range_enable),
     .host_isolated      (host_isolated),
     .host_isolated_next (host_isolated_next),
+    .memory_isolated    (memory_isolated_core),
     .ready_enable       (ready_enable),
+    .memory_reject      (mem_rst_core | recovering),
     .memory_down        (memory_down),
     .host_open          (host_open),
     .queue_count        (queue_count),
@@ -456,6 +481,8 @@ module hiu
     .log_viral_host   (log_viral_host),
     .memory_reset     (mem_rst_core),
     .pipeline_empty   (pipeline_empty),
+    .cpl_available    (cpl_available),
+    .cpl_input_idle   (cpl_input_idle),
     .recovering       (recovering),
     .cpl_busy         (cpl_busy),
     .cpl_hold         (cpl_hold),
@@ -614,11 +641,13 @@ module hiu
   );
 
   // Completion crossing
+  logic cpl_input_idle;
+
   hiu_completion_cross u_completion_cross (
     .clk_mem         (mem_clock),
     .mem_rst         (mem_rst),
-    .mem_stop        (mem_stop),
-    .mem_pointer_rst (mem_pointer_rst),
+    .core_reset_mem  (core_rst_mem),
+    .mem_pointer_rst (core_rst_mem_delay[3]),
     .stale           (stale),
     .mem_cpl_valid   (mem_cpl_valid),
     .mem_cpl_ready   (mem_cpl_ready),
@@ -631,8 +660,9 @@ module hiu
     .isolated_mem    (isolated_mem),
     .memory_error_mem(memory_error_mem),
     .clk_core        (core_clock),
-    .core_stop       (core_stop),
-    .core_pointer_rst(core_pointer_rst),
+    .core_rst        (core_rst),
+    .core_pointer_rst(core_rst_delay[3]),
+    .input_idle      (cpl_input_idle),
     .head_valid      (cpl_available),
     .head_index      (cpl_index),
     .head_error      (cpl_error),

@@ -6,7 +6,7 @@ module hiu_completion_cross
   // Memory side
   input  logic                clk_mem,
   input  logic                mem_rst,
-  input  logic                mem_stop,
+  input  logic                core_reset_mem,
   input  logic                mem_pointer_rst,
   input  logic                stale,
   input  logic                mem_cpl_valid,
@@ -22,8 +22,9 @@ module hiu_completion_cross
 
   // Core side
   input  logic                clk_core,
-  input  logic                core_stop,
+  input  logic                core_rst,
   input  logic                core_pointer_rst,
+  output logic                input_idle,
   output logic                head_valid,
   output logic [INDEX_W-1:0]  head_index,
   output logic                head_error,
@@ -56,11 +57,12 @@ module hiu_completion_cross
   // Drop completions of requests issued before a core reset
   logic dropping;
 
-  assign dropping = stale | mem_stop;
+  assign dropping = stale | core_reset_mem;
 
-  // Set the memory-side error flag at once, and clear it once the core has isolated the host
+  // Set the memory-side error flag at once, and clear it once the core has isolated the host.
+  // Only a core reset clears the flags, because a flag must outlive a memory reset.
   always_ff @(posedge clk_mem) begin
-    if (mem_stop) begin
+    if (core_reset_mem) begin
       memory_error_mem <= '0;
     end else begin
       for (int host = 0; host < HOSTS; host++) begin
@@ -89,8 +91,9 @@ module hiu_completion_cross
     end
   end
 
+  // Keep queued completions through a memory reset, because their read data has already gone out
   always_ff @(posedge clk_mem) begin
-    if (mem_rst) begin
+    if (core_reset_mem) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
@@ -111,9 +114,27 @@ module hiu_completion_cross
   end
 
   // Write one entry a cycle, a discard notice first
-  assign discard_room = fifo_room & ~mem_stop;
+  assign discard_room = fifo_room & ~core_reset_mem;
   assign queue_pop = (queue_count != 3'd0) & (dropping | (fifo_room & ~discard_valid));
-  assign fifo_write = ~mem_stop & fifo_room & (discard_valid | (queue_pop & ~dropping));
+  assign fifo_write = ~core_reset_mem & fifo_room & (discard_valid | (queue_pop & ~dropping));
+
+  // Tell the core when no completion is left on the memory side
+  logic input_idle_mem;
+
+  always_ff @(posedge clk_mem) begin
+    if (core_reset_mem) begin
+      input_idle_mem <= 1'b1;
+    end else begin
+      input_idle_mem <= (queue_count == 3'd0) & ~port_valid;
+    end
+  end
+
+  hiu_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_input_idle_sync (
+    .clk(clk_core),
+    .rst(core_pointer_rst),
+    .d  (input_idle_mem),
+    .q  (input_idle)
+  );
   assign fifo_entry = discard_valid ? {1'b1, 1'b0, discard_index} : {1'b0, queue_storage[queue_read]};
 
   // Crossing FIFO storage, written on the memory clock
@@ -174,7 +195,7 @@ module hiu_completion_cross
     end
   end
 
-  assign head_valid = ~core_stop & (write_pointer_core != read_pointer);
+  assign head_valid = ~core_rst & (write_pointer_core != read_pointer);
   assign {head_discard, head_error, head_index} = storage[read_pointer[3:0]];
 
   // Never pop an empty FIFO or write a full one

@@ -31,6 +31,8 @@ module hiu_containment
   // Memory reset recovery
   input  logic                memory_reset,
   input  logic                pipeline_empty,
+  input  logic                cpl_available,
+  input  logic                cpl_input_idle,
   output logic                recovering,
 
   // Tracker access
@@ -206,6 +208,7 @@ module hiu_containment
                                  & (poison_added_late == 3'd0)
                                  & (reject_count[host*3 +: 3] == 3'd0)
                                  & ~walk_pending[host]
+                                 & ~memory_error[host]
                                  & ~(walk_active & walk_host == host[2:0]);
   end
 
@@ -252,17 +255,19 @@ module hiu_containment
       recovering <= 1'b0;
     end else if (memory_reset) begin
       recovering <= 1'b1;
-    end else if (flush_active && decide_valid && decide_last) begin
+    end else if (flush_active && decide_valid && decide_last && decide_flush) begin
       recovering <= 1'b0;
     end
   end
 
-  // Start the flush once the pipeline and any walk have drained, and never with a walk
+  // Start the flush once the pipeline, every walk and every completion have drained
   assign flush_start = recovering
                      & ~memory_reset
                      & ~flush_active
                      & ~walk_active
-                     & ~walk_start
+                     & ~(|walk_pending)
+                     & ~cpl_available
+                     & cpl_input_idle
                      & ~decide_valid
                      & ~cpl_busy
                      & pipeline_empty;
@@ -272,6 +277,9 @@ module hiu_containment
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      flush_active <= 1'b0;
+      flush_reads <= 8'd0;
+    end else if (memory_reset) begin
       flush_active <= 1'b0;
       flush_reads <= 8'd0;
     end else if (flush_start) begin
@@ -287,7 +295,9 @@ module hiu_containment
     end
   end
 
-  assign cpl_hold = (|walk_pending) | walk_active | recovering;
+  // Hold completions while a walk runs or waits and while the flush runs, but drain them
+  // before the flush, since their read data has already left.
+  assign cpl_hold = (|walk_pending) | walk_active | flush_active;
 
   // Read one row of all four banks
   always_comb begin

@@ -48,7 +48,9 @@ module hiu_ingress
   input  logic [HOSTS-1:0]                        host_isolated_next,
 
   // Resource counts
+  input  logic [HOSTS-1:0]                        memory_isolated,
   input  logic                                    ready_enable,
+  input  logic                                    memory_reject,
   input  logic                                    memory_down,
   input  logic [HOSTS*7-1:0]                      host_open,
   input  logic [HOSTS*5-1:0]                      queue_count,
@@ -268,7 +270,7 @@ module hiu_ingress
     c1_cause = CAUSE_NONE;
     if (c1_poison) begin
       c1_cause = CAUSE_POISON;
-    end else if (host_isolated[c1_host]) begin
+    end else if (host_isolated[c1_host] || memory_reject) begin
       c1_cause = CAUSE_ISOLATED;
     end else if (!c1_hit) begin
       c1_cause = CAUSE_RANGE;
@@ -315,8 +317,8 @@ module hiu_ingress
 
   assign {c2_host, c2_kind, c2_tag, c2_addr} = c2_header;
 
-  // Squash a request whose host was isolated at the edge that loaded C2
-  assign c2_cause = (c2_verdict == CAUSE_NONE && c2_squash) ? CAUSE_ISOLATED : c2_verdict;
+  // Squash a request whose host was isolated at the edge that loaded C2, or that meets a memory reset
+  assign c2_cause = (c2_verdict == CAUSE_NONE && (c2_squash || memory_reject)) ? CAUSE_ISOLATED : c2_verdict;
   assign c2_accept = c2_valid & (c2_cause == CAUSE_NONE);
 
   // Pick the entry in C1, past the one that C2 may allocate now
@@ -437,7 +439,7 @@ module hiu_ingress
         cxl_m2s_req_ready[host] <= 1'b0;
         cxl_m2s_rwd_ready[host] <= 1'b0;
         prefer_rwd <= 1'b0;
-      end else if (!ready_enable) begin
+      end else if (!ready_enable || (memory_isolated[host] && !host_isolated[host])) begin
         cxl_m2s_req_ready[host] <= 1'b0;
         cxl_m2s_rwd_ready[host] <= 1'b0;
       end else if (two_free) begin
