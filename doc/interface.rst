@@ -367,9 +367,11 @@ Release
 ~~~~~~~
 
 Software releases a host by writing 1 to bit 31 of its ``HOST_STATE`` register. The release takes effect when the
-host is isolated, its ``HOST_OPEN`` count is 0 and no poisoned header of the host is waiting. Otherwise the write has
-no effect and ends with ``apb_pslverr``. Requests of the host whose beats transfer after the write has completed are
-checked normally.
+host is isolated, its ``HOST_OPEN`` count is 0, no poisoned or rejected header of the host is waiting, no walk of the
+host is pending or running, and no memory error of the host is still crossing to the core. Otherwise the write has
+no effect and ends with ``apb_pslverr``. After a release the host's ready bits stay low until the memory side has
+seen the release, so that its first new requests are not discarded. Requests of the host whose beats transfer
+after that are checked normally.
 
 Contention on one entry or resource
 -----------------------------------
@@ -409,7 +411,9 @@ Core reset alone (``rst_core_n``)
    request issued before the reset.
 3. After ``rst_core_n`` rises, the core allocates no index until the memory side has no request outstanding. Ready
    bits then rise within 64 ``clk_core`` cycles.
-4. The first beat that transfers is checked against the reset ranges, so it is rejected with a poisoned completion
+4. Read data of requests issued before the reset may still reach the CXL controller, which is reset with
+   ``rst_core_n`` too and must drop data beats for which it holds no DRS header.
+5. The first beat that transfers is checked against the reset ranges, so it is rejected with a poisoned completion
    unless software has programmed a range meanwhile. APB accesses during the core reset end with ``apb_pslverr`` and
    read data 0.
 
@@ -421,12 +425,15 @@ A memory reset also resets the DRAM controller, so every request at memory is lo
 1. From the third ``clk_mem`` edge after ``rst_mem_n`` falls, ``mem_req_valid`` and ``mem_cpl_ready`` are low.
 2. Within eight ``clk_core`` cycles every ``cxl_m2s_*_ready`` bit is low, and it stays low until recovery ends.
    Requests already in the block's pipeline are accepted or rejected as usual.
-3. After ``rst_mem_n`` rises, the containment unit flushes all 512 entries. Every open request gets exactly one
-   poisoned header (NDR, or DRS with ``nodata`` at 1), except writes and invalidates that a walk already answered,
-   which are freed without a second header. Every write buffer line is freed unwritten.
-4. Ready bits rise when the flush has ended and every line is free, within 256 ``clk_core`` cycles of
-   ``rst_mem_n`` rising when S2M ready is high. Ranges and isolation state are kept. The first beat then transfers
-   and is handled normally.
+3. Completions that transferred at the east port before the reset are kept and answered as usual, so a read
+   whose completion was taken gets its DRS header with ``nodata`` at 0, because its data beat is already on its way.
+4. After ``rst_mem_n`` rises and those completions have been looked up, the containment unit flushes all 512
+   entries. Every open request gets exactly one poisoned header (NDR, or DRS with ``nodata`` at 1), except writes
+   and invalidates that a walk already answered, which are freed without a second header. Every write buffer line
+   is freed unwritten.
+5. Ready bits rise when the flush has ended and every line is free. With S2M ready high this takes at most 256
+   ``clk_core`` cycles after ``rst_mem_n`` rises, plus one cycle for every flush header beyond 64 on the busier S2M
+   port. Ranges and isolation state are kept. The first beat then transfers and is handled normally.
 
 APB reset alone (``apb_presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
