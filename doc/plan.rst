@@ -61,7 +61,8 @@ beat also picks the base, limit and enable of its host's ranges, so that C1 hold
 
 In C1 the address is compared with every range of the host, and the isolation bit of the host is read. The
 verdict is registered into C2 with this priority: poisoned RwD beat (cause 3), isolated host (cause 2), no range
-hit (cause 1). C1 also takes the first free entry of the host and registers it into C2. The tracker searches the
+hit (cause 1). While a memory reset or the recovery after it is seen in the core, every request in C1 or C2 is
+rejected as if its host were isolated, and logged with cause 2. C1 also takes the first free entry of the host and registers it into C2. The tracker searches the
 64 entries of every host in parallel and passes over the entry that C2 holds, whether or not C2 allocates it. It
 keeps its last pick as a one-hot word for this purpose.
 The pick always exists, because a beat counts against its host's entries from the edge at which it transfers.
@@ -197,7 +198,8 @@ decide the answer.
 A completion with its error bit set is also logged with cause 5, with the tag and address bits 39:0 of the
 word. A RESPONDING entry becomes FREE one cycle after its header transfers at the west port. A lookup is admitted
 only while both completion header queues (two entries each) can take its result, and never while a walk runs or
-waits or a recovery runs.
+waits or the flush runs. Completions that are still in the crossing when a memory reset arrives are looked up
+during the recovery, before the flush.
 
 Containment
 -----------
@@ -244,7 +246,10 @@ Flush after a memory reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The synchronized memory reset sets the recovery flag in the core. The flush starts once the memory reset has
-ended in the core domain, the ingress pipeline is empty, and no walk or lookup is in flight. It reads rows 0 to
+ended in the core domain, the ingress pipeline is empty, no walk runs or waits, and every completion has been
+looked up (the crossing is empty and the memory side reports that its completion queue is idle). A walk that
+arrives during the flush waits for it. A second memory reset during the flush stops it, and it starts again from
+row 0. It reads rows 0 to
 127 in order, one row a cycle, but only while every lane holds 14 entries or fewer, which leaves room for the row
 being decided and the row being read.
 
@@ -265,16 +270,20 @@ being decided and the row being read.
      - unchanged
 
 The recovery flag clears when the last row is decided. The ready bits then rise, because every line was freed by
-the reset of the crossing. In a simulation of a memory reset in mid-traffic the ready bits rose 203 core cycles after
-``rst_mem_n`` rose, with a walk of another host shortly before the reset. With 512 open entries of one kind the flush is paced by one header a cycle, and recovery then
-takes more than the 256 cycles that the interface states.
+the reset of the crossing. In a simulation of a memory reset in mid-traffic, with a walk of another host shortly
+before it, the ready bits rose 138 core cycles after ``rst_mem_n`` rose. With more than 256 open entries of one
+kind the flush is paced by one header a cycle, and recovery then takes more than the 256 cycles that the interface
+states.
 
 Release
 ~~~~~~~
 
 A release request from the registers takes effect only when the host is isolated, its open count is zero, no
-poisoned header of the host waits in the poison queue or the output buffers, its rejection count is zero, and no
-walk of the host is pending or running. The ``release_allowed`` bits give this condition to the registers.
+poisoned header of the host waits in the poison queue or the output buffers, its rejection count is zero, no walk
+of the host is pending or running, and no memory error flag of the host is in the crossing. The
+``release_allowed`` bits give this condition to the registers. After a release the ready bits of the host stay low
+until the memory side's own isolation bit of the host, synchronized back into the core, has cleared, so that the
+first new headers are not discarded.
 
 Merger
 ------
@@ -298,10 +307,13 @@ Each reset pin is synchronized by ``hiu_sync`` in its own domain and in the othe
 is synchronized inside ``hiu_regs``). Every register takes the synchronized reset at the third edge after the pin
 falls, and every port output comes straight from a register.
 
-A half of a crossing stops at once when either reset is seen in its domain (``core_stop``, ``mem_stop``). Its
-pointers are cleared four cycles later (``core_pointer_rst``, ``mem_pointer_rst``), and they are released four
-cycles after the stop ends. The delay lets the other half see the reset and stop reading before a pointer jumps
-to zero, because a Gray pointer that resets changes several bits at once.
+A half of the header queue or the line return FIFO stops at once when either reset is seen in its domain
+(``core_stop``, ``mem_stop``). Its pointers are cleared four cycles later (``core_pointer_rst``,
+``mem_pointer_rst``), and they are released four cycles after the stop ends. The delay lets the other half see the
+reset and stop reading before a pointer jumps to zero, because a Gray pointer that resets changes several bits at
+once. The completion crossing and the memory error flags follow the core reset alone, in the same way. A memory
+reset leaves them alone, because the read data of a completion that has already transferred at the east port is
+on its way to the CXL controller, and its DRS header must still be sent with ``nodata`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +326,11 @@ to zero, because a Gray pointer that resets changes several bits at once.
      - queued headers dropped, output buffer drains, completions of earlier requests dropped until the count of
        requests at memory is zero (``stale``)
    * - memory reset
-     - ready bits low at the third edge, accepted requests allocate but write no header or line, then the flush
-     - all state lost, ``mem_req_valid`` and ``mem_cpl_ready`` low
+     - ready bits low at the third edge, requests in C1 and C2 rejected, completions drained, then the flush
+     - ``mem_req_valid`` and ``mem_cpl_ready`` low, requests at memory lost, completions already taken kept
 
 After a core reset the memory side reports ``mem_up`` when it is out of reset, its pointers are released and no
-request from before the reset is outstanding. In a simulation of a core reset in mid-traffic the ready bits rose 113 core
+request from before the reset is outstanding. In a simulation of a core reset in mid-traffic the ready bits rose 57 core
 cycles after ``rst_core_n`` rose, most of it spent waiting for memory to return the earlier requests.
 
 Crossings
@@ -359,10 +371,14 @@ Crossings
      - memory
      - core
      - ``hiu_sync``, eight bits
-   * - ``mem_up``
+   * - ``mem_up``, completion queue idle
      - memory
      - core
      - ``hiu_sync``
+   * - memory-side isolation view
+     - memory
+     - core
+     - ``hiu_sync``, eight bits
    * - reset pins
      - pins
      - both domains
