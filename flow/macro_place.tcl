@@ -38,6 +38,30 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
+# Move a macro by whole sites until its pin edge has the M5 track phase that routed clean
+# The pins are 24 nm squares on the edge. Edges facing west (R0) routed clean with a track 18 nm inside the edge and
+# edges facing east (MY) with the edge midway between tracks, while other phases left up to 1,700 spacing faults at
+# the pins. The phase is the edge's distance past the last M5 track.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {$track_origin / double($dbu)}]
+set track_step [expr {$track_step / double($dbu)}]
+proc on_track {x edge_offset phase_target site track_origin track_step} {
+    set best $x
+    set best_error 1.0
+    for {set shift -4} {$shift <= 4} {incr shift} {
+        set candidate [expr {$x + $shift * $site}]
+        set edge [expr {$candidate + $edge_offset}]
+        set phase [expr {fmod($edge - $track_origin, $track_step)}]
+        set error [expr {abs($phase - $phase_target)}]
+        if {$error < $best_error - 1e-6} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    return $best
+}
+
 # Place tracker banks
 # Banks 0 and 1 face banks 2 and 3 across one channel, with the group's east edge on the west third's boundary.
 set group_width [expr {2 * $macro_width + $channel}]
@@ -48,6 +72,8 @@ foreach bank {0 1 2 3} {
     set x [expr {$bank < 2 ? $west_x : $east_x}]
     set y [expr {$group_y + ($bank % 2) * $macro_height}]
     set orientation [expr {$bank < 2 ? "MY" : "R0"}]
+    set x [on_track $x [expr {$bank < 2 ? $macro_width : 0.0}] [expr {$bank < 2 ? 0.024 : 0.030}] \
+        $site $track_origin $track_step]
     place_macro -macro_name [[dict get $tracker $bank] getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -66,6 +92,8 @@ foreach index [lsort -integer [dict keys $two_clock]] {
     set x [snap [expr {$column_x0 + $column * ($macro_width + $channel)}] $site]
     set y [snap [expr {$core_y0 + $gap + $level * ($macro_height + $gap)}] $row]
     set orientation [expr {$column == 1 ? "R0" : "MY"}]
+    set x [on_track $x [expr {$column == 1 ? 0.0 : $macro_width}] [expr {$column == 1 ? 0.030 : 0.024}] \
+        $site $track_origin $track_step]
     place_macro -macro_name [[dict get $two_clock $index] getName] -location [list $x $y] -orientation $orientation
 }
 
