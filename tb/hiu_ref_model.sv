@@ -10,6 +10,7 @@ package hiu_ref_pkg;
 
     int ranges_per_host = 2;
     real core_period = 1.0;
+    bit verbose = 0;
 
     // Ranges and host state
     logic [45:0] range_base [HOSTS][MAX_RANGES];
@@ -48,6 +49,8 @@ package hiu_ref_pkg;
     hiu_request data_pending [INDICES];
     hiu_request read_busy [INDICES];
     bit mem_resetting;
+    int flush_ndr;
+    int flush_drs;
 
     // Error log, held to its depth
     log_entry_t log_expected [$];
@@ -73,6 +76,8 @@ package hiu_ref_pkg;
       reset_core_state();
       next_id = 0;
       mem_resetting = 0;
+      flush_ndr = 0;
+      flush_drs = 0;
       data_beats = 0;
       stale_total = 0;
       drs_data_poisoned = 0;
@@ -288,6 +293,9 @@ package hiu_ref_pkg;
       status = {1'b0, irq_host_status};
       if ((status & irq_enable) != 0) return 1;
       if (!irq_enable[8]) return 0;
+
+      // Once entries may have been dropped, the bench cannot tell when the log runs empty
+      if (log_overflow_possible) return -1;
       if (required > 0) return 1;
       if (log_expected.size() > 0) return -1;
       return 0;
@@ -429,7 +437,10 @@ package hiu_ref_pkg;
 
       if (request.may_accept) begin
         order_queue[host * 2 + stream].push_back(request);
-        if (mem_resetting) request.flushed = 1;
+        if (mem_resetting) begin
+          request.flushed = 1;
+          count_flush(request);
+        end
       end
       if (request.may_accept && !request.may_reject) accepted[host]++;
       if (!request.may_accept) rejected[host]++;
@@ -459,7 +470,7 @@ package hiu_ref_pkg;
       if (isolated[request.host] && walk_ended[request.host]) return 0;
       if (request.isolated_open && request.mem_done_time > isolation_time[request.host] + ISOLATION_SETTLE_NS)
         return 0;
-      if (request.flushed && !request.completed_before_flush) return 0;
+      if (request.flushed) return 0;
       return 1;
     endfunction
 
@@ -475,6 +486,7 @@ package hiu_ref_pkg;
         return;
       end
       request = open_by_tag[{host, tag}];
+      if (verbose) $display("[%0.3f ns] NDR poison %0b: %s", now, poison, request.describe());
       if (opcode != 3'd0)
         report_error($sformatf("NDR opcode %0d for %s", opcode, request.describe()));
       if (request.kind == KIND_READ)
@@ -497,6 +509,8 @@ package hiu_ref_pkg;
         return;
       end
       request = open_by_tag[{host, tag}];
+      if (verbose)
+        $display("[%0.3f ns] DRS poison %0b nodata %0b index %0d: %s", now, poison, nodata, index, request.describe());
       if (opcode != 3'd0)
         report_error($sformatf("DRS opcode %0d for %s", opcode, request.describe()));
       if (request.kind != KIND_READ) begin
@@ -531,7 +545,7 @@ package hiu_ref_pkg;
           report_error($sformatf("DRS with nodata is not poisoned: %s", request.describe()));
         if (!request.may_accept && index != 0)
           report_error($sformatf("DRS of a rejected read has index %0d: %s", index, request.describe()));
-        if (request.issued && !request.flushed)
+        if (request.issued && (!request.flushed || request.mem_done))
           report_error($sformatf("DRS with nodata for a read that reached memory: %s", request.describe()));
         if (!request.may_reject && !request.isolated_open && !request.flushed)
           report_error($sformatf("DRS with nodata for a read that should complete: %s", request.describe()));
@@ -606,6 +620,7 @@ package hiu_ref_pkg;
 
       request.issued = 1;
       request.index = index;
+      if (verbose) $display("[%0.3f ns] issued as index %0d: %s", now, index, request.describe());
       issued[host]++;
       at_memory[index] = request;
       if (request.kind == KIND_READ) read_busy[index] = request;
@@ -631,6 +646,7 @@ package hiu_ref_pkg;
       request = at_memory[index];
       at_memory[index] = null;
       if (request == null) return;
+      if (verbose) $display("[%0.3f ns] completion error %0b of index %0d: %s", now, error, index, request.describe());
       request.mem_done = 1;
       request.mem_error = error;
       request.mem_done_time = now;
@@ -664,9 +680,11 @@ package hiu_ref_pkg;
       reset_core_state();
     endfunction
 
-    // Memory reset: the memory controller loses what it holds, and every open request is flushed
+    // Memory reset: completions taken before it are answered as usual, and every other open request is flushed
     function void mem_reset_begin();
       mem_resetting = 1;
+      flush_ndr = 0;
+      flush_drs = 0;
       for (int index = 0; index < INDICES; index++) begin
         at_memory[index] = null;
         stale_at_memory[index] = 0;
@@ -674,10 +692,21 @@ package hiu_ref_pkg;
       stale_total = 0;
       foreach (open_by_tag[key]) begin
         hiu_request request = open_by_tag[key];
-        if (!request.may_accept) continue;
+        if (!request.may_accept || request.mem_done) continue;
         request.flushed = 1;
-        request.completed_before_flush = request.mem_done;
+        count_flush(request);
       end
+    endfunction
+
+    function void count_flush(hiu_request request);
+      if (request.kind == KIND_READ) flush_drs++;
+      else flush_ndr++;
+    endfunction
+
+    // Ready bits return within 256 core cycles, and one more for each flush header beyond 64 on the busier port
+    function int recovery_limit();
+      int busier = flush_ndr > flush_drs ? flush_ndr : flush_drs;
+      return MEM_RECOVERY_CYCLES + (busier > 64 ? busier - 64 : 0);
     endfunction
 
     function void mem_recovery_end();
@@ -735,7 +764,7 @@ package hiu_ref_pkg;
         REG_IRQ_STATUS: begin
           data[7:0] = irq_host_status;
           data[8] = log_required() > 0;
-          if (log_required() == 0 && log_expected.size() > 0) known = 0;
+          if ((log_required() == 0 && log_expected.size() > 0) || log_overflow_possible) known = 0;
         end
         REG_IRQ_ENABLE: begin
           data[8:0] = irq_enable;

@@ -313,6 +313,7 @@ module hiu_tb;
   // Initial values, so that random start states of the bench never matter
   initial begin
     model = new();
+    model.verbose = $test$plusargs("verbose");
     core_cycle = 0;
     core_low_edges = 0;
     core_high_edges = 0;
@@ -464,13 +465,13 @@ module hiu_tb;
         core_recovering = 1;
         core_ready_seen_since = '0;
       end
-      if (core_high_edges >= RESET_EDGE) core_in_reset = 0;
+      if (core_high_edges > RESET_EDGE) core_in_reset = 0;
     end
 
     // Window of a viral or poisoned-write error starts at the next core edge
     model.core_edge(mem_edge);
 
-    // Outputs held low from the second edge of a core reset until it is released inside
+    // Outputs held low from the third edge of a core reset until the third edge after it ends
     if ((!rst_core_n && core_low_edges > reset_grace(core_started)) || (rst_core_n && core_in_reset && core_started)) begin
       if (cxl_m2s_req_ready != 0 || cxl_m2s_rwd_ready != 0)
         report_error($sformatf("M2S ready bits 0x%02h/0x%02h high during core reset", cxl_m2s_req_ready,
@@ -491,9 +492,9 @@ module hiu_tb;
       end
       mem_ready_seen_since |= {cxl_m2s_rwd_ready, cxl_m2s_req_ready};
       if (&mem_ready_seen_since) mem_recovering = 0;
-      else if (check_mem_recovery_time && now - mem_rise_time > MEM_RECOVERY_CYCLES * core_period) begin
+      else if (check_mem_recovery_time && now - mem_rise_time > model.recovery_limit() * core_period) begin
         report_error($sformatf("ready bits 0x%04h not up %0d core cycles after rst_mem_n rose",
-                               ~mem_ready_seen_since, MEM_RECOVERY_CYCLES));
+                               ~mem_ready_seen_since, model.recovery_limit()));
         mem_recovering = 0;
         model.mem_recovery_end();
       end
@@ -752,10 +753,10 @@ module hiu_tb;
           mem_ready_seen_since = '0;
         end
       end
-      if (mem_high_edges >= RESET_EDGE) mem_in_reset = 0;
+      if (mem_high_edges > RESET_EDGE) mem_in_reset = 0;
     end
 
-    // Outputs low from the second edge of a memory reset
+    // Outputs low from the third edge of a memory reset
     if (!rst_mem_n && mem_low_edges > reset_grace(mem_started)) begin
       if (mem_req_valid) report_error("mem_req_valid high during memory reset");
       if (mem_cpl_ready) report_error("mem_cpl_ready high during memory reset");

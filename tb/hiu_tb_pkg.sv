@@ -19,7 +19,7 @@ package hiu_tb_pkg;
   localparam int CORE_RECOVERY_CYCLES = 64;
   localparam int MEM_RECOVERY_CYCLES = 256;
   localparam int MEM_RESET_READY_CYCLES = 8;
-  localparam int RESET_EDGE = 2;
+  localparam int RESET_EDGE = 3;
 
   // A request that transferred this many core cycles or fewer before an isolation edge may still be in the
   // pipeline, so it may be either rejected or accepted.
@@ -145,7 +145,6 @@ package hiu_tb_pkg;
     bit walk_member;
     bit lost;
     bit flushed;
-    bit completed_before_flush;
 
     // Answer at the west port
     bit header_done;

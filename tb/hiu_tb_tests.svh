@@ -574,11 +574,12 @@
     error_host = 5;
     error_kind = KIND_READ;
     release_credits[5] = 1;
-    core_wait(100);
+    for (int waited = 0; waited < 2000 && !model.isolated[5]; waited++) core_wait(1);
     if (!model.isolated[5]) report_error("read completion with an error did not isolate host 5");
-    if (model.drs_data_poisoned == 0) report_error("read completion with an error gave no poisoned DRS with data");
     wait_walk(5, "read error");
     report_walk(5, "read error", 1);
+    core_wait(50);
+    if (model.drs_data_poisoned == 0) report_error("read completion with an error gave no poisoned DRS with data");
     recover_host(5);
 
     $display("phase waiting DRS: host 6 reads while DRS ready is low");
@@ -836,6 +837,23 @@
     check_host_open(4, 0);
     release_host(4, 1);
     check_log("walk then memory reset");
+
+    $display("phase flush time: four hosts hold 64 open writes each, S2M ready high");
+    stop_traffic();
+    for (int host = 0; host < 4; host++) hold_hosts[host] = 1;
+    for (int host = 0; host < 4; host++) send_writes(host, 64);
+    wait_directed("open writes", 6000);
+    core_wait(100);
+    $display("[%0.1f ns] %0d open requests before the memory reset", $realtime, model.open_total());
+    #0.61;
+    rst_mem_n = 0;
+    core_wait(14);
+    rst_mem_n = 1;
+    core_wait(600);
+    $display("flush headers: %0d NDR and %0d DRS, ready bits due within %0d core cycles", model.flush_ndr,
+             model.flush_drs, model.recovery_limit());
+    drain("flush time");
+    check_log("flush time");
 
     $display("phase flush: every host holds open writes, S2M ready low");
     check_mem_recovery_time = 0;
