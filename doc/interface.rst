@@ -424,7 +424,8 @@ A memory reset also resets the DRAM controller, so every request at memory is lo
 
 1. From the third ``clk_mem`` edge after ``rst_mem_n`` falls, ``mem_req_valid`` and ``mem_cpl_ready`` are low.
 2. Within eight ``clk_core`` cycles every ``cxl_m2s_*_ready`` bit is low, and it stays low until recovery ends.
-   Requests already in the block's pipeline are accepted or rejected as usual.
+   Requests that are still in the block's check pipeline when the memory reset reaches the core are rejected
+   with a poisoned completion and logged with cause 2, because the memory side can no longer take them.
 3. Completions that transferred at the east port before the reset are kept and answered as usual, so a read
    whose completion was taken gets its DRS header with ``nodata`` at 0, because its data beat is already on its way.
 4. After ``rst_mem_n`` rises and those completions have been looked up, the containment unit flushes all 512
@@ -552,7 +553,7 @@ and the overflow bit is set. Entries of events in the same cycle are appended in
      - request rejected by the range check
      - the request's
    * - 2
-     - request rejected because its host is isolated
+     - request rejected because its host is isolated, or because it met a memory reset in the check pipeline
      - the request's
    * - 3
      - RwD beat with poison (the beat is also rejected, and logged once, as cause 3)
