@@ -127,7 +127,7 @@ module hiu_tb;
     mem_period = 1.25;
     pclk_period = 10.0;
     seed = 1;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 100000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));

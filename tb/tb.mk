@@ -26,6 +26,7 @@ $(TB_BINARY): design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh) $(TB
 	  > $(TB_DIR)/build.log 2>&1 || (tail -40 $(TB_DIR)/build.log; exit 1)
 
 # Every run of design.json, as the sign-off bench check runs them
+# The simulator's own closing lines start with "- " and are skipped before the last line is read.
 bench: $(TB_BINARY)
 	mkdir -p $(TB_DIR)/logs
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(TB_DIR)/runs.txt
@@ -35,7 +36,7 @@ bench: $(TB_BINARY)
 	   t0=$$(date +%s.%N); \
 	   $(TB_BINARY) {} +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/logs/$$name.log 2>&1; \
 	   t1=$$(date +%s.%N); \
-	   if [ "$$(tail -n 1 $(TB_DIR)/logs/$$name.log)" = "BENCH PASS" ] && \
+	   if [ "$$(grep -v "^- " $(TB_DIR)/logs/$$name.log | tail -n 1)" = "BENCH PASS" ] && \
 	      ! grep -q -e "BENCH FAIL" -e "^%Error" -e "Assertion failed" $(TB_DIR)/logs/$$name.log; \
 	   then verdict=PASS; else verdict=FAIL; fi; \
 	   printf "%-28s %s %6.1f s\n" "$$name" "$$verdict" "$$(echo "$$t1 - $$t0" | bc)"' | tee $(TB_DIR)/verdicts.txt; \
@@ -47,7 +48,7 @@ bench: $(TB_BINARY)
 bench-one: $(TB_BINARY)
 	mkdir -p $(TB_DIR)/logs
 	$(TB_BINARY) +test=$(TEST) $(PLUSARGS) +period_ns=$(TB_PERIOD_NS) 2>&1 | tee $(TB_DIR)/logs/test=$(TEST).log
-	test "$$(tail -n 1 $(TB_DIR)/logs/test=$(TEST).log)" = "BENCH PASS"
+	test "$$(grep -v "^- " $(TB_DIR)/logs/test=$(TEST).log | tail -n 1)" = "BENCH PASS"
 
 # The same runs through the project's simulator, for example make bench-sim-one TEST=ranges
 $(TB_LIST): design.json
