@@ -984,7 +984,7 @@ module hiu_tb;
   end
 
   // ------------------------------------------------------------------------------------------------------------
-  // Test helpers and tests
+  // Test tasks and runs
 
   `include "hiu_tb_tests.svh"
 

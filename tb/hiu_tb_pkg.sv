@@ -93,7 +93,7 @@ package hiu_tb_pkg;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
-  // Random helpers
+  // Random values
   function automatic logic [45:0] random_address();
     return {14'($urandom), $urandom};
   endfunction

@@ -130,7 +130,7 @@
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic
 
   task automatic send_beat(int stream, int host, logic [3:0] opcode, logic [45:0] addr, bit poison = 0,
                            bit pick_address = 0);
