@@ -418,9 +418,9 @@ Sizes
 Size
 ----
 
-Synthesis of the RTL with ``RANGES_PER_HOST`` at 2, before scan insertion, gives 57,039 cells, of which 12,788 are
-flops, besides the thirteen macros. Its estimate of the layout meets the 1.0 ns core clock with 8 ps to spare. The
-flops divide between the units as follows.
+Synthesis of the RTL with ``RANGES_PER_HOST`` at 2, before scan insertion, gives 57,250 cells, of which 12,815 are
+flops, besides the thirteen macros. Its estimate of the layout misses the 1.0 ns core clock by 22 ps, which is
+within the spread between that estimate and a layout. The flops divide between the units as follows.
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +453,10 @@ flops divide between the units as follows.
      - 323
      - pointers and their synchronizers
    * - ``u_completion_cross``
-     - 283
+     - 286
      - completion FIFO
    * - synchronizers and reset delays at the top
-     - 50
+     - 74
      -
 
 Floorplan
