@@ -7,6 +7,8 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/hiu/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/hiu/base
 SYNTH_DIR := $(FLOW_BUILD)/synth
 PLACED_DEF := $(FLOW_BUILD)/hiu_placed.def
+PLACED_NETLIST := $(FLOW_BUILD)/hiu_placed.v
+EQUIV_DIR := $(FLOW_BUILD)/equiv
 FUNC_SDC := constraints/hiu_func.sdc
 SHIFT_SDC := constraints/hiu_shift.sdc
 
@@ -24,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         DONT_USE_CELLS='$(DONT_USE)' SCAN_CHAIN_FILE=$(abspath $(FLOW_BUILD)/scan_chains.tsv) \
         PLACE_SUMMARY_FILE=$(abspath $(FLOW_BUILD)/place_summary.txt)
 
-.PHONY: synth place flow-check-logs
+.PHONY: synth place equiv flow-check-logs
 
 synth: $(SYNTH_DIR)/hiu.v
 
@@ -37,14 +39,19 @@ $(SYNTH_DIR)/hiu.v: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(SYNTH_DIR)/hiu.v $(FUNC_SDC) $(wildcard flow/*.tcl) flow/config.mk
+PLACE_SCRIPTS := flow/floorplan.tcl flow/post_floorplan.tcl flow/keepout.tcl flow/scan_replace.tcl flow/macro_place.tcl \
+                 flow/io_pins.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
+
+$(PLACED_DEF): $(SYNTH_DIR)/hiu.v $(FUNC_SDC) $(PLACE_SCRIPTS) flow/config.mk
 	@mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/[123]_* $(FLOW_BUILD)/place_summary.txt $(FLOW_BUILD)/scan_chains.tsv
 	cp $(SYNTH_DIR)/hiu.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(ORFS_STEPS)
 	$(MAKE) --no-print-directory flow-check-logs
-	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ $(PNR_RUN) flow/write_def.tcl
+	@mkdir -p $(EQUIV_DIR)/in
+	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ VERILOG_FILE=$(PLACED_NETLIST) \
+	  EQUIV_VERILOG_FILE=$(EQUIV_DIR)/in/hiu_placed.v $(PNR_RUN) flow/write_placed.tcl
 	@cat $(FLOW_BUILD)/place_summary.txt
 
 # Fail on constraints that match nothing
@@ -54,3 +61,12 @@ flow-check-logs:
 	@! grep -H -E "STA-(0363|0364|0365|0366|0367|0471)|not found\." $(ORFS_LOGS)/*.log
 
 include flow/backend_targets.mk
+
+# Prove the placed netlist equal to the RTL
+equiv: $(EQUIV_DIR)/report.json
+
+$(EQUIV_DIR)/report.json: $(PLACED_DEF) $(EQUIV_JOB)
+	@echo "Equivalence of the placed netlist with the RTL"
+	rm -rf $(EQUIV_DIR)/in/st $(EQUIV_DIR)/report.json
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
+	@$(call EQUIV_CHECK,$(EQUIV_DIR),$(abspath $(RTL_FILES)))

@@ -1,4 +1,0 @@
-# Placed DEF
-
-read_db $::env(ODB_FILE)
-write_def $::env(DEF_FILE)
