@@ -121,6 +121,51 @@ foreach {macro_pin flop_pins} $macro_launch {
         $macro_arrival $mean [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
 }
 
+# Delay the clk_mem and pclk trees at their roots to the clk_core tree's mean insertion
+# In scan shift the three trees all carry scan_clk, and paths into the core domain (APB bridge data, completion
+# pointers) are then timed for hold against a core tree that comes 80 to 100 ps later. Matching the trees costs a
+# few root buffers in place of over a thousand hold cells, and leaves functional timing alone, because port budgets
+# count from the mean arrival and the crossings are bounded without clock latency.
+proc mean_latency {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set root_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set core_latency [mean_latency clk_core]
+foreach {clock mux_name} {clk_mem u_mem_clock_mux.u_mux pclk u_apb_clock_mux.u_mux} {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+        utl::error FLW 103 "Clock mux $mux_name is missing."
+    }
+    set latency [mean_latency $clock]
+    set added 0
+    while {$core_latency - $latency > 10.0 && $added < 12} {
+        set output [$mux findITerm Y]
+        set root [$output getNet]
+        set net [odb::dbNet_create $block "${clock}_root_delay_$added"]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $root_master "${clock}_root_delay_buf_$added"]
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $root
+        $buffer setLocation {*}[$mux getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+        set latency [mean_latency $clock]
+    }
+    puts [format "Clock %s: %d root buffers, mean insertion %.1f ps against %.1f ps on clk_core" $clock $added \
+        $latency $core_latency]
+}
+detailed_placement
+global_connect
+
 # Give every clock net the double-width rule
 create_ndr -name clock_2w2s -width *2 -spacing *2
 assign_ndr -ndr clock_2w2s -all_clocks
