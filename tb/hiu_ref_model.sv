@@ -219,10 +219,7 @@ package hiu_ref_pkg;
           if (log_expected[position].event_time + LOG_REORDER_NS >= now) log_expected[position].optional = 1;
         optional = 1;
       end
-      else if (log_expected.size() >= LOG_DEPTH) begin
-        log_overflow_possible = 1;
-        if (optional) return;
-      end
+      else if (log_expected.size() >= LOG_DEPTH) log_overflow_possible = 1;
       entry.cause = cause;
       entry.other_cause = other_cause;
       entry.host = host;
@@ -230,7 +227,13 @@ package hiu_ref_pkg;
       entry.addr = addr;
       entry.event_time = now;
       entry.optional = optional;
-      log_expected.push_back(entry);
+
+      // Keep the entries in order of their events
+      for (int position = log_expected.size(); position >= 0; position--)
+        if (position == 0 || log_expected[position - 1].event_time <= now) begin
+          log_expected.insert(position, entry);
+          break;
+        end
       if (!log_full && log_required() >= LOG_DEPTH) begin
         log_full = 1;
         log_full_time = now;
@@ -253,7 +256,7 @@ package hiu_ref_pkg;
                                host, tag, addr));
         return;
       end
-      limit = log_expected[0].event_time + window;
+      limit = log_expected[log_expected.size() - 1].event_time + window;
       foreach (log_expected[position])
         if (!log_expected[position].optional) begin
           limit = log_expected[position].event_time + window;
@@ -261,7 +264,7 @@ package hiu_ref_pkg;
         end
       foreach (log_expected[position]) begin
         log_entry_t entry = log_expected[position];
-        if (entry.event_time > limit) break;
+        if (entry.event_time > limit) continue;
         if ((entry.cause == cause || entry.other_cause == cause) && entry.host == host && entry.tag == tag &&
             entry.addr == addr) begin
           found = position;
@@ -440,6 +443,7 @@ package hiu_ref_pkg;
         if (mem_resetting) begin
           request.flushed = 1;
           count_flush(request);
+          meet_memory_reset(request);
         end
       end
       if (request.may_accept && !request.may_reject) accepted[host]++;
@@ -681,7 +685,7 @@ package hiu_ref_pkg;
     endfunction
 
     // Memory reset: completions taken before it are answered as usual, and every other open request is flushed
-    function void mem_reset_begin();
+    function void mem_reset_begin(longint core_cycle);
       mem_resetting = 1;
       flush_ndr = 0;
       flush_drs = 0;
@@ -695,7 +699,16 @@ package hiu_ref_pkg;
         if (!request.may_accept || request.mem_done) continue;
         request.flushed = 1;
         count_flush(request);
+        if (!request.issued && request.core_cycle >= core_cycle - IN_FLIGHT_CYCLES) meet_memory_reset(request);
       end
+    endfunction
+
+    // A request still in the check pipeline when the memory reset reaches the core is rejected with cause 2
+    function void meet_memory_reset(hiu_request request);
+      if (request.may_reject) return;
+      request.may_reject = 1;
+      request.reject_cause = CAUSE_ISOLATED;
+      log_push(CAUSE_ISOLATED, CAUSE_RANGE, request.host, request.tag, request.addr, request.transfer_time, 1);
     endfunction
 
     function void count_flush(hiu_request request);

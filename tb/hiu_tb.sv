@@ -828,7 +828,7 @@ module hiu_tb;
       foreach (mem_list[position]) mem_busy[mem_list[position]] = 0;
       mem_list.delete();
       if (mem_started) begin
-        model.mem_reset_begin();
+        model.mem_reset_begin(core_cycle);
         $display("[%0.1f ns] memory reset, %0d requests open", now, model.open_total());
       end
     end
