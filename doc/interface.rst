@@ -342,7 +342,11 @@ Isolating an already isolated host has no further effect, apart from the log ent
 
 From the error edge on, until the host is released:
 
-1. Every request of that host whose beat transfers at or after the error edge is rejected.
+1. For a viral or poisoned-write error, every request of that host whose beat transfers at or after the error edge
+   is rejected. For a memory error the error first has to cross to the core, so requests of the host whose beats
+   transfer in the ten ``clk_core`` cycles after the error edge may instead be accepted. They never reach the
+   memory controller, because the memory side discards them, and each gets a poisoned header (a read gets
+   ``nodata`` at 1). Later beats are rejected.
 2. For a viral or poisoned-write error, with ``mem_req_ready`` high, no request of that host transfers at the east
    port later than the eighth ``clk_mem`` rising edge after the ``clk_core`` edge that follows the error edge. For a
    memory error the same holds from the fourth ``clk_mem`` edge after the error edge. This is the isolation window.
@@ -353,7 +357,8 @@ From the error edge on, until the host is released:
 4. A request of the host that had already received its header before the walk reached it keeps that answer.
 
 Every accepted request still receives exactly one header, poisoned or not. After the walk of a host has ended, no
-header of that host leaves unpoisoned until the host is released.
+header of that host leaves unpoisoned until the host is released, apart from headers that were already queued at
+the west port when the walk started (at most four on each S2M port, which can wait there while S2M ready is low).
 
 Walk length
 ~~~~~~~~~~~
@@ -565,4 +570,5 @@ and the overflow bit is set. Entries of events in the same cycle are appended in
      - memory completion with an error
      - the request's tag, address bits 39:0 (bits 45:40 read 0)
 
-``HOST_STATE`` keeps the cause code of the event that isolated the host.
+``HOST_STATE`` keeps the cause code of the event that isolated the host. When several events isolate a host in one
+cycle, the lowest cause code is kept.
