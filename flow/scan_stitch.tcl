@@ -37,9 +37,13 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flag flops that feed exactly one flop and nothing else
-# A chain must not end on such a flop, because a synchronizer's first stage may then drive scan_out.
-proc feeds_one_flop {inst} {
+# Flag synchronizer first stages
+# A chain must not end on one, because scan_out would then load it. The hiu_sync wrapper names that stage
+# sync_meta, and a flop that feeds exactly one flop and nothing else is treated alike.
+proc first_stage {inst} {
+    if {[string match *sync_meta* [$inst getName]]} {
+        return 1
+    }
     set block [ord::get_db_block]
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -88,7 +92,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last_group [lindex $chains $chain end]
     lassign $last_group clock flops
     set index [expr {[llength $flops] - 1}]
-    while {$index > 0 && [feeds_one_flop [lindex $flops $index]]} {
+    while {$index > 0 && [first_stage [lindex $flops $index]]} {
         incr index -1
     }
     if {$index < [llength $flops] - 1} {
