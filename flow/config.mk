@@ -32,7 +32,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 

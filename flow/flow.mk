@@ -40,7 +40,8 @@ $(SYNTH_DIR)/hiu.v: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 place: $(PLACED_DEF)
 
 PLACE_SCRIPTS := flow/floorplan.tcl flow/post_floorplan.tcl flow/keepout.tcl flow/scan_replace.tcl flow/macro_place.tcl \
-                 flow/io_pins.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/write_placed.tcl
+                 flow/io_pins.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/keepout_clear.tcl \
+                 flow/place_checks.tcl flow/write_placed.tcl
 
 $(PLACED_DEF): $(SYNTH_DIR)/hiu.v $(FUNC_SDC) $(PLACE_SCRIPTS) flow/config.mk
 	@mkdir -p $(ORFS_RESULTS)
