@@ -4,7 +4,7 @@ package hiu_pkg;
 
   // Sizes
   parameter int HOSTS = 8;
-  localparam int RANGES_PER_HOST = 2;
+  localparam int RANGES_PER_HOST = 1;
   parameter int ADDR_W = 46;
   parameter int TAG_W = 16;
   parameter int INDEX_W = 9;
