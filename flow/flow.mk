@@ -71,3 +71,20 @@ $(EQUIV_DIR)/report.json: $(PLACED_DEF) $(EQUIV_JOB)
 	rm -rf $(EQUIV_DIR)/in/st $(EQUIV_DIR)/report.json
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
 	@$(call EQUIV_CHECK,$(EQUIV_DIR),$(abspath $(RTL_FILES)))
+
+# Whole CI: sources, flow to global placement, equivalence, early sign-off and the floorplan check
+SIGNOFF_CI_BENCH := $(BUILD)/signoff-ci-bench
+SIGNOFF_CI_EARLY := $(BUILD)/signoff-ci-early
+
+.PHONY: ci
+ci:
+	@echo "CI 1/5: sign-off of lock, design and bench"
+	signoff run signoff/hiu.toml --only lock,design,bench --out $(SIGNOFF_CI_BENCH)
+	@echo "CI 2/5: synthesis and flow through global placement"
+	$(MAKE) --no-print-directory place
+	@echo "CI 3/5: equivalence of the placed netlist"
+	$(MAKE) --no-print-directory equiv
+	@echo "CI 4/5: early sign-off of the placed design"
+	signoff run signoff/hiu.toml --early $(PLACED_DEF) --out $(SIGNOFF_CI_EARLY)
+	@echo "CI 5/5: floorplan and scan check"
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
