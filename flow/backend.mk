@@ -5,11 +5,15 @@
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # Constraints kept for the hooks, because the flow clears SDC_FILE after the floorplan
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SHIFT_SDC_FILE = $(HIU_ROOT)/constraints/hiu_shift.sdc
+
+# Placement repair
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
@@ -17,6 +21,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_LAYERS = M5-M6
+export CLOCK_BALANCE_PS = 300
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10

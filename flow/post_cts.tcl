@@ -121,11 +121,12 @@ foreach {macro_pin flop_pins} $macro_launch {
         $macro_arrival $mean [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
 }
 
-# Delay the clk_mem and pclk trees at their roots to the clk_core tree's mean insertion
+# Delay the clk_mem and pclk trees at their roots towards the clk_core tree's mean insertion
 # In scan shift the three trees all carry scan_clk, and paths into the core domain (APB bridge data, completion
 # pointers) are then timed for hold against a core tree that comes 80 to 100 ps later. Matching the trees costs a
 # few root buffers in place of over a thousand hold cells, and leaves functional timing alone, because port budgets
-# count from the mean arrival and the crossings are bounded without clock latency.
+# count from the mean arrival and the crossings are bounded without clock latency. The aim stops at
+# CLOCK_BALANCE_PS, so that no tree is delayed past the insertion target.
 proc mean_latency {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
@@ -138,6 +139,7 @@ proc mean_latency {clock} {
 }
 set root_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set core_latency [mean_latency clk_core]
+set balance_latency [expr {min($core_latency, $::env(CLOCK_BALANCE_PS))}]
 foreach {clock mux_name} {clk_mem u_mem_clock_mux.u_mux pclk u_apb_clock_mux.u_mux} {
     set mux [$block findInst $mux_name]
     if {$mux eq "NULL"} {
@@ -145,7 +147,7 @@ foreach {clock mux_name} {clk_mem u_mem_clock_mux.u_mux pclk u_apb_clock_mux.u_m
     }
     set latency [mean_latency $clock]
     set added 0
-    while {$core_latency - $latency > 10.0 && $added < 12} {
+    while {$balance_latency - $latency > 10.0 && $added < 12} {
         set output [$mux findITerm Y]
         set root [$output getNet]
         set net [odb::dbNet_create $block "${clock}_root_delay_$added"]
@@ -160,8 +162,8 @@ foreach {clock mux_name} {clk_mem u_mem_clock_mux.u_mux pclk u_apb_clock_mux.u_m
         incr added
         set latency [mean_latency $clock]
     }
-    puts [format "Clock %s: %d root buffers, mean insertion %.1f ps against %.1f ps on clk_core" $clock $added \
-        $latency $core_latency]
+    puts [format "Clock %s: %d root buffers, mean insertion %.1f ps against %.1f ps on clk_core (aim %.1f ps)" \
+        $clock $added $latency $core_latency $balance_latency]
 }
 detailed_placement
 global_connect
