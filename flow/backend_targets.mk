@@ -5,9 +5,11 @@
 BE_VARIANT ?= base
 BE_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(BE_VARIANT)
 BE_LOGS := $(ORFS_WORK)/logs/asap7/hiu/$(BE_VARIANT)
-BE_REPORTS := $(ORFS_WORK)/reports/asap7/hiu/$(BE_VARIANT)
-FINAL_DIR := $(FLOW_BUILD)/final
-VIEWS_DIR := $(BUILD)/views
+ECO_VARIANT := $(BE_VARIANT)_eco
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(ECO_VARIANT)
+ECO_LOGS := $(ORFS_WORK)/logs/asap7/hiu/$(ECO_VARIANT)
+# Repair only what misses: a margin just under zero keeps the router's repair from padding ends that already meet hold
+ECO_HOLD_MARGIN ?= -0.01
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
 # Free the HB delay cells for hold repair
@@ -16,39 +18,115 @@ XP_CELLS := $(shell awk '$$1 == "MACRO" && $$2 ~ /xp/ && $$2 !~ /^HB/ {print $$2
 BE_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(XP_CELLS)
 
 BE_ORFS = $(ORFS) FLOW_VARIANT=$(BE_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)'
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)'
 BE_FLOW_FILES := flow/config.mk flow/backend.mk $(FUNC_SDC) $(SHIFT_SDC)
 
-# Final layout files
-FINAL_ODB := $(FINAL_DIR)/hiu.odb
+# Final layout, as sign-off and the measurements read it
+FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/hiu.def
 FINAL_GDS := $(FINAL_DIR)/hiu.gds
 FINAL_NETLIST := $(FINAL_DIR)/hiu.v
+FINAL_SYNTH := $(FINAL_DIR)/hiu_synth.v
+SIGNOFF_OUT := $(BUILD)/signoff/hiu
+SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route final gds eco views layout-image backend-check-logs
+.PHONY: cts route layout eco publish views signoff signoff-run signoff-timing layout-image backend-check-logs
 
+# Place the design from global placement to the repaired clock tree
 cts: $(BE_RESULTS)/4_cts.odb
 
-$(BE_RESULTS)/4_cts.odb: $(BE_RESULTS)/3_3_place_gp.odb flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/wire_rc.tcl $(BE_FLOW_FILES)
+$(BE_RESULTS)/4_cts.odb: $(BE_RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl flow/cts.tcl flow/post_cts.tcl flow/modes.tcl flow/wire_rc.tcl $(BE_FLOW_FILES)
 	@echo "Clock tree: resize, detailed placement, tree and repair in $(BE_VARIANT)"
 	rm -f $(BE_RESULTS)/3_4_* $(BE_RESULTS)/3_5_* $(BE_RESULTS)/3_place.* $(BE_RESULTS)/4_* $(BE_RESULTS)/[56]_*
 	$(BE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	$(MAKE) --no-print-directory backend-check-logs
 
+# Route, repair after global route and fill the rows
 route: $(BE_RESULTS)/5_route.odb
 
-$(BE_RESULTS)/5_route.odb: $(BE_RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl $(BE_FLOW_FILES)
+$(BE_RESULTS)/5_route.odb: $(BE_RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl
 	@echo "Routing in $(BE_VARIANT)"
 	rm -f $(BE_RESULTS)/[56]_*
 	$(BE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: $(BE_RESULTS)/6_final.gds
+# Write the final database, DEF and GDS
+layout: $(BE_RESULTS)/6_final.gds
 
 $(BE_RESULTS)/6_final.gds: $(BE_RESULTS)/5_route.odb
 	@echo "Final database, DEF and GDS in $(BE_VARIANT)"
 	$(BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory backend-check-logs
+	$(MAKE) --no-print-directory publish PUBLISH_FROM=$(BE_RESULTS)
 
-# Fail on constraints that match nothing and on unplaced or unrouted leftovers
+# Repair what sign-off's parasitics show, route the change and write the layout again
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: flow/eco.tcl
+	@test -s $(BE_RESULTS)/6_final.odb || { echo "No routed layout in $(BE_VARIANT): run make layout first"; exit 1; }
+	@test -s $(SPEF_DIR)/SS.spef || { echo "No sign-off parasitics in $(SPEF_DIR): run make signoff-timing first"; exit 1; }
+	@echo "ECO of $(BE_VARIANT) in $(ECO_VARIANT)"
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(BE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_eco_in.odb
+	cp $(BE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_9_eco_in.sdc
+	$(ECO_ORFS) ECO_SOURCE_ODB=5_9_eco_in.odb ECO_SOURCE_SDC=5_9_eco_in.sdc ECO_SPEF_DIR=$(abspath $(SPEF_DIR)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory publish PUBLISH_FROM=$(ECO_RESULTS)
+
+# Copy a finished layout to where sign-off and the measurements read it
+publish:
+	@test -s $(PUBLISH_FROM)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(PUBLISH_FROM)/6_final.def $(FINAL_DEF)
+	cp $(PUBLISH_FROM)/6_final.gds $(FINAL_GDS)
+	cp $(PUBLISH_FROM)/6_final.v $(FINAL_NETLIST)
+	cp $(PUBLISH_FROM)/6_final.odb $(FINAL_DIR)/hiu.odb
+	cp $(PUBLISH_FROM)/6_final.sdc $(FINAL_DIR)/hiu.sdc
+	cp $(BE_RESULTS)/1_2_yosys.v $(FINAL_SYNTH)
+	@echo "Final layout from $(PUBLISH_FROM) in $(FINAL_DIR)"
+
+# Write the hand-off views, one session a corner
+views: flow/views.tcl
+	@test -s $(FINAL_DIR)/hiu.odb || { echo "No final layout in $(FINAL_DIR)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/hiu_func_nodriver.sdc
+	cp $(FINAL_GDS) $(VIEWS_DIR)/hiu.gds
+	for corner in slow typ fast; do \
+	  echo "Views at the $$corner corner"; \
+	  $(ORFS) FLOW_VARIANT=$(BE_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    VIEW_ODB=$(abspath $(FINAL_DIR)/hiu.odb) VIEW_ODB_SDC=$(abspath $(FINAL_DIR)/hiu.sdc) \
+	    RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner run > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS_DIR)
+
+# Run the sign-off command on the final layout
+signoff-run:
+	signoff run signoff/hiu.toml --out $(SIGNOFF_OUT)
+
+# Time the final layout with sign-off's own extraction, for the ECO
+signoff-timing:
+	signoff run signoff/hiu.toml --only slack,electrical --out $(SIGNOFF_OUT)
+
+# Rebuild every stage from the netlist, ECO included, and sign off
+signoff:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts route layout
+	$(MAKE) --no-print-directory signoff-timing
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory measure
+
+# Draw the final layout
+layout-image:
+	@test -s $(FINAL_DEF) || { echo "No final DEF at $(FINAL_DEF)"; exit 1; }
+	mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=doc/img/hiu_layout.png openroad -no_init -exit flow/layout_image.tcl
+
+# Fail on constraints that match nothing and on errors in the back-end logs
 backend-check-logs:
 	@echo "Checking back-end logs of $(BE_VARIANT)"
 	@! grep -H -E "STA-(0363|0364|0365|0366|0367|0471)|\[ERROR" $(BE_LOGS)/[3456]_*.log
