@@ -24,9 +24,9 @@ equiv_comma := ,
 equiv_space := $(subst ,, )
 
 # $(call EQUIV_CHECK,folder,RTL files): proves folder/in/hiu_placed.v against the RTL, guided by folder/in/st.
-# The reference drops scan_out, the job holds scan_en at 0, and the checker runs in the real folder with its
-# inputs one level below, because it refuses paths through the build link.
-EQUIV_CHECK = $(SYNTH_EXE) ref --top hiu $(addprefix --lib ,$(REFERENCE_LIBS)) --remove-port scan_out \
+# The job holds scan_en at 0, and the checker runs in the real folder with its inputs one level below, because
+# it refuses paths through the build link.
+EQUIV_CHECK = $(SYNTH_EXE) ref --top hiu $(addprefix --lib ,$(REFERENCE_LIBS)) \
                 --findings $(1)/reference_findings.txt -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 && \
               sed -e 's|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
                 $(EQUIV_JOB) > $(1)/job.yaml && \
