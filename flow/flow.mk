@@ -50,9 +50,7 @@ $(PLACED_DEF): $(SYNTH_DIR)/hiu.v $(FUNC_SDC) $(PLACE_SCRIPTS) flow/config.mk
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(ORFS_STEPS)
 	$(MAKE) --no-print-directory flow-check-logs
-	@mkdir -p $(EQUIV_DIR)/in
-	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ VERILOG_FILE=$(PLACED_NETLIST) \
-	  EQUIV_VERILOG_FILE=$(EQUIV_DIR)/in/hiu_placed.v $(PNR_RUN) flow/write_placed.tcl
+	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ VERILOG_FILE=$(PLACED_NETLIST) $(PNR_RUN) flow/write_placed.tcl
 	@cat $(FLOW_BUILD)/place_summary.txt
 
 # Fail on constraints that match nothing
@@ -68,7 +66,9 @@ equiv: $(EQUIV_DIR)/report.json
 
 $(EQUIV_DIR)/report.json: $(PLACED_DEF) $(EQUIV_JOB)
 	@echo "Equivalence of the placed netlist with the RTL"
-	rm -rf $(EQUIV_DIR)/in/st $(EQUIV_DIR)/report.json
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(PLACED_NETLIST) $(EQUIV_DIR)/in/hiu_placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
 	@$(call EQUIV_CHECK,$(EQUIV_DIR),$(abspath $(RTL_FILES)))
 

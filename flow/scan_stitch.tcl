@@ -5,6 +5,8 @@ set db [ord::get_db]
 set chain_count 8
 set domains {pclk clk_mem clk_core}
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Sort scan flops by clock domain
 set domain_flops {}
@@ -141,7 +143,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_clock $clock
     }
 
-    # Drive scan_out from the last flop through its port buffer
+    # Gate scan_out with scan_en
+    # The interface holds scan_out at 0 in functional operation, so each chain's last flop reaches its port
+    # through an AND with scan_en and the existing port buffer.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated_net
+    $gate setLocation {*}[$previous_flop getLocation]
+    $gate setPlacementStatus PLACED
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver ""
     foreach iterm [$out_net getITerms] {
@@ -152,10 +163,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
         set input [$driver findITerm A]
         $input disconnect
-        $input connect $previous_net
+        $input connect $gated_net
     } else {
         [$block findBTerm "scan_out\[$chain\]"] disconnect
-        [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
+        [$block findBTerm "scan_out\[$chain\]"] connect $gated_net
     }
 }
 
