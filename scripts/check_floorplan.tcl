@@ -335,7 +335,12 @@ proc chain_source {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        set master_name [[$inst getMaster] getName]
+        if {[string match AND2* $master_name] && [chain_source [[$inst findITerm B] getNet]] eq "scan_en"} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
             return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]
@@ -418,6 +423,28 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 }
 if {$chain_count != 8} {
     fail "$chain_count scan chains, not 8"
+}
+set ungated {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set gated 0
+    for {set depth 0} {$depth < 8 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[string match AND2* [[$inst getMaster] getName]] && [chain_source [[$inst findITerm B] getNet]] eq "scan_en"} {
+            set gated 1
+            break
+        }
+        set input [$inst findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {!$gated} {
+        lappend ungated "scan_out\[$chain\]"
+    }
+}
+if {[llength $ungated]} {
+    fail "[llength $ungated] scan outputs are not gated by scan_en, such as [lindex $ungated 0]"
+} else {
+    pass "every scan output is gated by scan_en"
 }
 if {$chained != $scan_flops || $scan_flops == 0} {
     fail "$chained of $scan_flops scan flops are on a chain"
