@@ -40,7 +40,7 @@ model = ["models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for a scan flop and stitches eight chains with lockup latches; the RTL ties scan_out low"
+reason = "the layout swaps every flop for a scan flop, stitches eight chains with lockup latches and drives scan_out through an AND with scan_en, where the RTL ties it low"
 
 [[allow]]
 what = "latch"
