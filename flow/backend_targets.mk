@@ -97,7 +97,7 @@ views: flow/views.tcl
 	for corner in slow typ fast; do \
 	  echo "Views at the $$corner corner"; \
 	  $(ORFS) FLOW_VARIANT=$(BE_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    VIEW_ODB=$(abspath $(FINAL_DIR)/hiu.odb) VIEW_ODB_SDC=$(abspath $(FINAL_DIR)/hiu.sdc) \
+	    VIEW_ODB=$(abspath $(FINAL_DIR)/hiu.odb) \
 	    RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner run > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
