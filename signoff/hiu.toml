@@ -78,3 +78,13 @@ reason = "FIFO words, read only below the synchronized Gray write pointer"
 scheme = "qualified"
 from = ["u_regs.bridge_addr", "u_regs.bridge_wdata", "u_regs.bridge_write", "u_regs.response_data", "u_regs.response_error"]
 reason = "APB bridge words, held stable from the request until the synchronized acknowledge"
+
+# Supply feed points: the top level's bumps, one rail's 50 um apart and the rails staggered by 25 um, each on the
+# block's nearest M8 strap of its net
+[power]
+sources.VDD = [["M8", 25.0, 28.36], ["M8", 75.0, 28.36], ["M8", 125.0, 28.36],
+               ["M8", 25.0, 71.56], ["M8", 75.0, 71.56], ["M8", 125.0, 71.56],
+               ["M8", 25.0, 114.76], ["M8", 75.0, 114.76], ["M8", 125.0, 114.76]]
+sources.VSS = [["M8", 50.0, 25.76], ["M8", 100.0, 25.76], ["M8", 150.0, 25.76],
+               ["M8", 50.0, 68.96], ["M8", 100.0, 68.96], ["M8", 150.0, 68.96],
+               ["M8", 50.0, 112.16], ["M8", 100.0, 112.16], ["M8", 150.0, 112.16]]
