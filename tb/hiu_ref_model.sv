@@ -187,6 +187,36 @@ package hiu_ref_pkg;
       return count;
     endfunction
 
+    // Tracker entries of a host that the ports show as held: a read until its DRS header, any request until its
+    // memory completion
+    function int entries_held(int host);
+      int count = 0;
+      foreach (open_by_tag[key]) begin
+        hiu_request request = open_by_tag[key];
+        if (request.host != host || !request.may_accept || request.may_reject) continue;
+        if (request.kind == KIND_READ || !request.mem_done) count++;
+      end
+      return count;
+    endfunction
+
+    // Tracker entries of a host that may still be held: all but those completed at memory and answered
+    function int entries_unfreed(int host);
+      int count = 0;
+      foreach (open_by_tag[key])
+        if (open_by_tag[key].host == host && open_by_tag[key].may_accept) count++;
+      for (int index = host * INDICES_PER_HOST; index < (host + 1) * INDICES_PER_HOST; index++)
+        if (stale_at_memory[index] || (at_memory[index] != null && at_memory[index].header_done)) count++;
+      return count;
+    endfunction
+
+    // Rejected requests of a host whose poisoned header has not transferred
+    function int rejections_outstanding(int host);
+      int count = 0;
+      foreach (open_by_tag[key])
+        if (open_by_tag[key].host == host && !open_by_tag[key].may_accept) count++;
+      return count;
+    endfunction
+
     // Requests of a host accepted for certain that have not reached the east port
     function int waiting_for_issue(int host);
       int count = 0;

@@ -127,27 +127,49 @@ module hiu_tb;
     mem_period = 1.25;
     pclk_period = 10.0;
     seed = 1;
-    watchdog_ns = 100000.0;
+    watchdog_ns = 400000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
   end
 
-  // Clocks at unrelated phases
+  // Clocks at unrelated phases, the functional ones stopping low for the test mode phase
+  bit functional_clocks;
+  bit scan_clock_on;
+
   initial begin
+    functional_clocks = 1;
+    scan_clock_on = 0;
     #0.001;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = functional_clocks ? ~clk_core : 1'b0;
+    end
   end
 
   initial begin
     #0.371;
-    forever #(mem_period / 2.0) clk_mem = ~clk_mem;
+    forever begin
+      #(mem_period / 2.0);
+      clk_mem = functional_clocks ? ~clk_mem : 1'b0;
+    end
   end
 
   initial begin
     #2.903;
-    forever #(pclk_period / 2.0) pclk = ~pclk;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = functional_clocks ? ~pclk : 1'b0;
+    end
+  end
+
+  initial begin
+    #1.117;
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+    end
   end
 
   // Watchdog
@@ -216,11 +238,13 @@ module hiu_tb;
   int transfers_req [HOSTS];
   int transfers_rwd [HOSTS];
 
-  // S2M ready patterns: 0 high, 1 low, 2 random with the given percentage high
+  // S2M ready patterns: 0 high, 1 low, 2 random with the given percentage high, 3 one transfer per credit
   int ndr_ready_mode;
   int drs_ready_mode;
   int ndr_ready_percent;
   int drs_ready_percent;
+  int ndr_credits;
+  int drs_credits;
   bit ndr_hold;
   bit drs_hold;
   logic [2:0] ndr_held_host;
@@ -239,6 +263,14 @@ module hiu_tb;
   bit check_occupancy;
   int occupancy_max;
   int waiting_max;
+
+  // Hosts whose new beats miss every range, and the rejections they have outstanding
+  logic [7:0] reject_hosts;
+  bit check_rejections;
+  int rejections_max [HOSTS];
+
+  // Ready bits after a core reset stay low while memory holds requests from before it
+  bit core_gate_open;
 
   // Memory clock bookkeeping
   int mem_edge;
@@ -265,6 +297,7 @@ module hiu_tb;
   int release_credits [HOSTS];
   int error_host;
   int error_kind;
+  int cpl_next;
   bit mem_busy [INDICES];
   int mem_due [INDICES];
   int mem_kind [INDICES];
@@ -349,8 +382,15 @@ module hiu_tb;
     drs_ready_mode = 0;
     ndr_ready_percent = 100;
     drs_ready_percent = 100;
+    ndr_credits = 0;
+    drs_credits = 0;
     ndr_hold = 0;
     drs_hold = 0;
+    reject_hosts = '0;
+    check_rejections = 0;
+    for (int host = 0; host < HOSTS; host++) rejections_max[host] = 0;
+    core_gate_open = 1;
+    cpl_next = -1;
     focus_host = 0;
     check_occupancy = 0;
     occupancy_max = 0;
@@ -463,6 +503,7 @@ module hiu_tb;
         core_low_edges = 0;
         core_rise_time = now;
         core_recovering = 1;
+        core_gate_open = 0;
         core_ready_seen_since = '0;
       end
       if (core_high_edges > RESET_EDGE) core_in_reset = 0;
@@ -511,11 +552,15 @@ module hiu_tb;
                        cxl_s2m_drs_poison != drs_held_poison || cxl_s2m_drs_index != drs_held_index ||
                        cxl_s2m_drs_nodata != drs_held_nodata))
         report_error("DRS header changed or withdrawn before it transferred");
-      if (cxl_s2m_ndr_valid && cxl_s2m_ndr_ready)
+      if (cxl_s2m_ndr_valid && cxl_s2m_ndr_ready) begin
         model.ndr(cxl_s2m_ndr_host, cxl_s2m_ndr_opcode, cxl_s2m_ndr_tag, cxl_s2m_ndr_poison, now);
-      if (cxl_s2m_drs_valid && cxl_s2m_drs_ready)
+        if (ndr_credits > 0) ndr_credits--;
+      end
+      if (cxl_s2m_drs_valid && cxl_s2m_drs_ready) begin
         model.drs(cxl_s2m_drs_host, cxl_s2m_drs_opcode, cxl_s2m_drs_tag, cxl_s2m_drs_poison, cxl_s2m_drs_index,
                   cxl_s2m_drs_nodata, now);
+        if (drs_credits > 0) drs_credits--;
+      end
       ndr_hold = cxl_s2m_ndr_valid && !cxl_s2m_ndr_ready;
       ndr_held_host = cxl_s2m_ndr_host;
       ndr_held_opcode = cxl_s2m_ndr_opcode;
@@ -546,6 +591,12 @@ module hiu_tb;
       end
 
       // Ready bits after a core reset rise once memory has nothing outstanding
+      if (core_recovering && !core_gate_open && (cxl_m2s_req_ready != 0 || cxl_m2s_rwd_ready != 0)) begin
+        if (mem_list.size() > 0 || mem_req_hold)
+          report_error($sformatf("M2S ready bits 0x%02h/0x%02h high after a core reset while memory holds %0d requests",
+                                 cxl_m2s_req_ready, cxl_m2s_rwd_ready, mem_list.size() + mem_req_hold));
+        core_gate_open = 1;
+      end
       if (core_recovering) begin
         core_ready_seen_since |= {cxl_m2s_rwd_ready, cxl_m2s_req_ready};
         if (&core_ready_seen_since) core_recovering = 0;
@@ -573,6 +624,18 @@ module hiu_tb;
         if (waiting > QUEUE_PER_HOST + 4)
           report_error($sformatf("host %0d has %0d accepted requests short of the east port", focus_host, waiting));
       end
+
+      // Rejection credits of the flooding hosts
+      if (check_rejections)
+        for (int host = 0; host < HOSTS; host++) begin
+          int outstanding;
+          if (!reject_hosts[host]) continue;
+          outstanding = model.rejections_outstanding(host);
+          if (outstanding > rejections_max[host]) rejections_max[host] = outstanding;
+          if (outstanding > REJECT_CREDITS)
+            report_error($sformatf("host %0d has %0d rejected requests without header, more than its %0d credits",
+                                   host, outstanding, REJECT_CREDITS));
+        end
     end
     else begin
       req_taken = 0;
@@ -613,7 +676,8 @@ module hiu_tb;
     offer.directed = 0;
     offer.poison = 0;
     offer.tag = allocate_tag(host, other.valid, other.host, other.tag);
-    offer.addr = random_addresses ? random_address() : model.pick_address(host);
+    if (reject_hosts[host]) offer.addr = missing_address(host);
+    else offer.addr = random_addresses ? random_address() : model.pick_address(host);
     if (stream == STREAM_REQ) begin
       offer.data = '0;
       if ($urandom_range(99) < read_percent) offer.opcode = 4'($urandom_range(2, 1));
@@ -627,6 +691,12 @@ module hiu_tb;
       offer.data = random_line();
     end
     return offer;
+  endfunction
+
+  function automatic logic [45:0] missing_address(int host);
+    logic [45:0] addr;
+    do addr = {14'h3FFF, $urandom}; while (model.in_range(host, addr));
+    return addr;
   endfunction
 
   function automatic offer_t directed_beat(int stream, directed_t beat, offer_t other);
@@ -685,6 +755,11 @@ module hiu_tb;
       for (int host = 0; host < HOSTS; host++)
         if (mask[host]) candidates.push_back(host);
     if (candidates.size() == 0) return offer;
+
+    // Flooding hosts take every other pick
+    if (reject_hosts != 0 && $urandom_range(1) == 0)
+      foreach (candidates[position])
+        if (reject_hosts[candidates[position]]) return new_beat(stream, candidates[position], other);
     return new_beat(stream, candidates[$urandom_range(candidates.size() - 1)], other);
   endfunction
 
@@ -725,8 +800,8 @@ module hiu_tb;
     end
     else cxl_viral_valid <= 0;
 
-    cxl_s2m_ndr_ready <= ready_pattern(ndr_ready_mode, ndr_ready_percent);
-    cxl_s2m_drs_ready <= ready_pattern(drs_ready_mode, drs_ready_percent);
+    cxl_s2m_ndr_ready <= ndr_ready_mode == 3 ? ndr_credits > 0 : ready_pattern(ndr_ready_mode, ndr_ready_percent);
+    cxl_s2m_drs_ready <= drs_ready_mode == 3 ? drs_credits > 0 : ready_pattern(drs_ready_mode, drs_ready_percent);
   end
 
   // ------------------------------------------------------------------------------------------------------------
@@ -844,7 +919,7 @@ module hiu_tb;
       int index = mem_list[position];
       int host = index / INDICES_PER_HOST;
       if (mem_due[index] > mem_edge) continue;
-      if (hold_hosts[host] && release_credits[host] == 0) continue;
+      if (hold_hosts[host] && release_credits[host] == 0 && index != cpl_next) continue;
       if (error_host == host && error_kind >= 0 && mem_kind[index] != error_kind) continue;
       candidates.push_back(index);
       if (candidates.size() >= 6) break;
@@ -866,6 +941,7 @@ module hiu_tb;
         cpl_offered = 1;
         cpl_index = index;
         cpl_error_bit = 0;
+        if (index == cpl_next) cpl_next = -1;
         if (hold_hosts[host] && release_credits[host] > 0) release_credits[host]--;
         if (error_host == host && (error_kind < 0 || error_kind == mem_kind[index])) begin
           cpl_error_bit = 1;

@@ -11,6 +11,7 @@ package hiu_tb_pkg;
   localparam int QUEUE_PER_HOST = 16;
   localparam int LOG_DEPTH = 16;
   localparam int MAX_RANGES = 4;
+  localparam int REJECT_CREDITS = 4;
 
   // Time bounds
   localparam int WALK_LIMIT_CYCLES = 135;
@@ -20,6 +21,7 @@ package hiu_tb_pkg;
   localparam int MEM_RECOVERY_CYCLES = 256;
   localparam int MEM_RESET_READY_CYCLES = 8;
   localparam int RESET_EDGE = 3;
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // A request that transferred this many core cycles or fewer before an isolation edge may still be in the
   // pipeline, so it may be either rejected or accepted.

@@ -347,6 +347,11 @@
   endtask
 
   task automatic finish_run();
+    finish_checks();
+    finish_verdict();
+  endtask
+
+  task automatic finish_checks();
     logic [31:0] data;
     bit error;
     drain("end of run");
@@ -367,6 +372,9 @@
     $display("read data beats paired: %0d, longest APB wait: %0d pclk cycles", model.data_beats, apb_wait_max);
     $display("poisoned answers: %0d NDR by walk or flush, %0d DRS with data, %0d DRS without data for accepted reads, %0d for rejected reads",
              model.ndr_walked, model.drs_data_poisoned, model.drs_nodata_accepted, model.drs_nodata_rejected);
+  endtask
+
+  task automatic finish_verdict();
     if (walk_measured > 0) $display("FIGURE uncontended_walk_cycles %0d", walk_worst);
     if (error_count == 0) $display("BENCH PASS");
     else begin
@@ -378,6 +386,162 @@
 
   // Stop a run early once errors pile up
   always @(posedge pclk) stop_on_errors();
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Entry freeing, one completion at a time
+
+  task automatic check_open_bounds(int host, string label);
+    logic [31:0] data;
+    bit error;
+    int floor;
+    int ceiling;
+    apb_read(host_open_addr(host), data, error);
+    floor = model.entries_held(host);
+    ceiling = model.entries_unfreed(host);
+    if (error || data < floor || data > ceiling)
+      report_error($sformatf("%s: HOST_OPEN of host %0d reads %0d (pslverr %0b), the ports show %0d to %0d entries held",
+                             label, host, data, error, floor, ceiling));
+  endtask
+
+  // Fill a host's entries with requests that memory holds, reads and writes taking turns when both are asked
+  task automatic fill_host(int host, bit reads, bit writes, int count);
+    int held = model.at_memory_count(host);
+    hold_hosts[host] = 1;
+    for (int beat = 0; beat < count; beat++)
+      if (reads && (!writes || beat % 2 == 0)) send_reads(host, 1);
+      else send_writes(host, 1);
+    wait_directed($sformatf("held requests of host %0d", host));
+    wait_at_memory(host, held + count, "held requests");
+  endtask
+
+  // Let memory return one held index, past the hold of its host
+  task automatic complete_index(int index, string label);
+    hiu_request request = model.at_memory[index];
+    int waited = 0;
+    if (request == null) begin
+      report_error($sformatf("%s: memory holds nothing under index %0d", label, index));
+      return;
+    end
+    cpl_next = index;
+    while (model.at_memory[index] == request && waited < 300) begin
+      core_wait(1);
+      waited++;
+    end
+    if (model.at_memory[index] == request)
+      report_error($sformatf("%s: completion of index %0d never transferred", label, index));
+  endtask
+
+  task automatic wait_header(hiu_request request, string label);
+    int waited = 0;
+    if (request == null) return;
+    while (!request.header_done && waited < 300) begin
+      core_wait(1);
+      waited++;
+    end
+    if (!request.header_done) report_error($sformatf("%s: no header for %s", label, request.describe()));
+  endtask
+
+  function automatic string mix_name(bit reads, bit writes);
+    if (reads && writes) return "reads and writes";
+    return reads ? "reads" : "writes";
+  endfunction
+
+  // Odd indices first, then the even ones, which memory holds while the odd ones are reused
+  task automatic free_one_by_one(int host, bit reads, bit writes);
+    string label;
+    int order [$];
+    int base;
+    label = $sformatf("host %0d %s one by one", host, mix_name(reads, writes));
+    base = host * INDICES_PER_HOST;
+    $display("phase entry freeing: %s, odd indices first", label);
+    fill_host(host, reads, writes, INDICES_PER_HOST);
+    check_open_bounds(host, label);
+    for (int index = base + 1; index < base + INDICES_PER_HOST; index += 2) order.push_back(index);
+    for (int index = base; index < base + INDICES_PER_HOST; index += 2) order.push_back(index);
+
+    foreach (order[position]) begin
+      hiu_request request;
+      if (position == INDICES_PER_HOST / 2) begin
+        fill_host(host, reads, writes, INDICES_PER_HOST / 2);
+        check_open_bounds(host, label);
+      end
+      request = model.at_memory[order[position]];
+      complete_index(order[position], label);
+      wait_header(request, label);
+      core_wait(8);
+      check_open_bounds(host, label);
+      stop_on_errors();
+    end
+    hold_hosts[host] = 0;
+    drain(label);
+    check_host_open(host, 0);
+  endtask
+
+  // Neighbouring indices complete together, higher first, and their headers transfer one at a time
+  task automatic free_in_pairs(int host, bit reads, bit writes);
+    string label;
+    int base;
+    label = $sformatf("host %0d %s in pairs", host, mix_name(reads, writes));
+    base = host * INDICES_PER_HOST;
+    $display("phase entry freeing: %s, one header at a time", label);
+    fill_host(host, reads, writes, INDICES_PER_HOST);
+    ndr_credits = 0;
+    drs_credits = 0;
+    ndr_ready_mode = 3;
+    drs_ready_mode = 3;
+
+    for (int pair = 0; pair < INDICES_PER_HOST / 2; pair++) begin
+      hiu_request requests [2];
+      requests[0] = model.at_memory[base + 2 * pair + 1];
+      requests[1] = model.at_memory[base + 2 * pair];
+      complete_index(base + 2 * pair + 1, label);
+      complete_index(base + 2 * pair, label);
+      core_wait(30);
+      check_open_bounds(host, label);
+
+      for (int header = 0; header < 2; header++) begin
+        int headers_before = model.headers[host];
+        int waited = 0;
+        bit read_waiting = 0;
+        foreach (requests[position])
+          if (requests[position] != null && !requests[position].header_done &&
+              requests[position].kind == KIND_READ)
+            read_waiting = 1;
+        if (read_waiting) drs_credits = 1;
+        else ndr_credits = 1;
+        while (model.headers[host] == headers_before && waited < 200) begin
+          core_wait(1);
+          waited++;
+        end
+        if (model.headers[host] == headers_before)
+          report_error($sformatf("%s: header %0d of pair %0d never came", label, header, pair));
+        ndr_credits = 0;
+        drs_credits = 0;
+        core_wait(8);
+        check_open_bounds(host, label);
+      end
+      stop_on_errors();
+    end
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    hold_hosts[host] = 0;
+    drain(label);
+    check_host_open(host, 0);
+  endtask
+
+  task automatic free_sweeps(int host);
+    stop_traffic();
+    drain("before entry freeing");
+    latency_min = 2;
+    latency_max = 4;
+    free_one_by_one(host, 1, 0);
+    free_one_by_one(host, 0, 1);
+    free_one_by_one(host, 1, 1);
+    free_in_pairs(host, 1, 0);
+    free_in_pairs(host, 1, 1);
+    latency_min = 30;
+    latency_max = 34;
+  endtask
 
   // ------------------------------------------------------------------------------------------------------------
   // Run 1: sustained workload and throughput
@@ -421,6 +585,9 @@
 
     drain("workload");
     check_log("workload");
+
+    free_sweeps(6);
+    check_log("entry freeing");
     finish_run();
   endtask
 
@@ -508,6 +675,48 @@
              model.drs_nodata_accepted);
     if (model.drs_data_poisoned == 0 || model.drs_nodata_accepted == 0)
       report_error("isolation of host 4 left no issued read and no discarded read to check");
+
+    $display("phase discards behind a full completion path: host 3 isolated with 16 requests queued toward memory");
+    stop_traffic();
+    drain("before discards");
+    for (int host = 0; host < HOSTS; host++)
+      if (host != 3 && host != 4) begin
+        hold_hosts[host] = 1;
+        send_reads(host, 14);
+        send_writes(host, 8);
+      end
+    wait_directed("held requests of six hosts");
+    for (int host = 0; host < HOSTS; host++)
+      if (host != 3 && host != 4) wait_at_memory(host, 22, "held requests of six hosts");
+    mem_ready_mode = 1;
+    core_wait(10);
+    send_reads(3, 10);
+    send_writes(3, 6);
+    wait_directed("requests of host 3 queued toward memory");
+    core_wait(20);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    watch_cpl_ready = 1;
+    cpl_ready_low_max = 0;
+    hold_hosts = '0;
+    core_wait(150);
+    if (cpl_ready_low_max < 20)
+      report_error($sformatf("completions never backed up: mem_cpl_ready low for at most %0d clk_mem cycles",
+                             cpl_ready_low_max));
+    viral_queue.push_back(3);
+    core_wait(30);
+
+    // The queued requests now reach the memory side after the isolation window, while S2M still stalls
+    mem_ready_mode = 0;
+    core_wait(150);
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    watch_cpl_ready = 0;
+    $display("mem_cpl_ready low for up to %0d clk_mem cycles with S2M ready low", cpl_ready_low_max);
+    wait_walk(3, "viral with discards");
+    report_walk(3, "viral with discards", 0);
+    recover_host(3);
+    $display("host 3: %0d DRS without data for accepted reads so far", model.drs_nodata_accepted);
 
     drain("isolate_viral");
     check_log("isolate_viral");
@@ -657,10 +866,49 @@
     if ((transfers_after - transfers_before) * 2 < core_cycle - cycles_before)
       report_error("other hosts fell below half rate during the walk of host 6");
     recover_host(6);
+    drain("busy neighbours");
+    check_log("busy neighbours");
+
+    $display("phase release of every host: walk, memory answers, release while the host offers on both streams");
+    for (int host = 0; host < HOSTS; host++) release_round(host);
 
     drain("isolate_pair");
     check_log("isolate_pair");
     finish_run();
+  endtask
+
+  // Isolate a host holding writes and reads, then release it while it offers a beat on both streams every cycle
+  task automatic release_round(int host);
+    logic [7:0] others = 8'hFF & ~(8'h01 << host);
+    int accepted_before;
+    start_traffic(others, others);
+    hold_open_writes(host, 12, 4);
+    viral_queue.push_back(host);
+    core_wait(4);
+    send_reads(host, 2);
+    send_writes(host, 2);
+    wait_directed($sformatf("rejected requests of isolated host %0d", host));
+    wait_walk(host, $sformatf("viral of host %0d", host));
+    report_walk(host, $sformatf("viral of host %0d", host), 0);
+    hold_hosts[host] = 0;
+    stop_traffic();
+    drain($sformatf("isolated host %0d", host));
+    check_log($sformatf("isolated host %0d", host));
+    check_host_open(host, 0);
+    check_host_state(host);
+
+    // Start the offers as the release completes, because a rejected header still waiting would refuse it
+    accepted_before = model.accepted[host];
+    release_host(host, 1);
+    same_host = host;
+    traffic_on = 1;
+    core_wait(150);
+    stop_traffic();
+    if (model.accepted[host] - accepted_before < 20)
+      report_error($sformatf("host %0d: %0d requests accepted in 150 cycles after its release", host,
+                             model.accepted[host] - accepted_before));
+    drain($sformatf("released host %0d", host));
+    check_log($sformatf("released host %0d", host));
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -796,10 +1044,44 @@
     drain("second core reset");
     check_log("second core reset");
 
+    $display("phase repeated core resets: completions in flight both ways");
+    for (int round = 0; round < 5; round++) begin
+      program_default_ranges();
+      completions_in_flight(round);
+      #(0.17 + 0.19 * round);
+      rst_core_n = 0;
+      core_wait(13 + round);
+      traffic_on = 0;
+      ndr_ready_mode = 0;
+      drs_ready_mode = 0;
+      rst_core_n = 1;
+      wait_ready_all($sformatf("core reset %0d", round), 4000);
+      drain($sformatf("core reset %0d", round));
+      check_log($sformatf("core reset %0d", round));
+    end
+    latency_min = 30;
+    latency_max = 34;
+
     program_default_ranges();
     start_traffic(8'hFF, 8'hFF);
     core_wait(300);
     finish_run();
+  endtask
+
+  // Traffic with completions held back for some hosts, released a few cycles before the caller's reset so that
+  // completions cross toward the core while requests still queue toward memory
+  task automatic completions_in_flight(int round);
+    latency_min = 4;
+    latency_max = 40;
+    start_traffic(8'hFF, 8'hFF);
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 60;
+    drs_ready_mode = 2;
+    drs_ready_percent = 60;
+    hold_hosts = 8'h11 << (round % 4);
+    core_wait(260 + 37 * round);
+    hold_hosts = '0;
+    core_wait(2 + 3 * round);
   endtask
 
   task automatic test_reset_mem();
@@ -878,6 +1160,29 @@
     check_mem_recovery_time = 1;
     check_log("flush");
 
+    $display("phase repeated memory resets: completions in flight both ways");
+    for (int round = 0; round < 5; round++) begin
+      check_mem_recovery_time = round % 2 == 0;
+      completions_in_flight(round);
+      if (round % 2 == 0) begin
+        ndr_ready_mode = 0;
+        drs_ready_mode = 0;
+      end
+      #(0.23 + 0.17 * round);
+      rst_mem_n = 0;
+      core_wait(14 + round);
+      rst_mem_n = 1;
+      core_wait(500);
+      ndr_ready_mode = 0;
+      drs_ready_mode = 0;
+      core_wait(200);
+    end
+    drain("repeated memory resets", 8000);
+    check_mem_recovery_time = 1;
+    check_log("repeated memory resets");
+    latency_min = 30;
+    latency_max = 34;
+
     start_traffic(8'hFF, 8'hFF);
     core_wait(300);
     finish_run();
@@ -942,7 +1247,154 @@
     while (!apb_op_done) pclk_wait(1);
     if (apb_op_error) report_error("first write after the APB reset ended with pslverr");
     apb_check(REG_IRQ_ENABLE);
-    finish_run();
+    finish_checks();
+    test_mode_phase();
+    finish_verdict();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // Test mode: the functional clocks stop and every flop runs on scan_clk, with scan_en low
+
+  task automatic scan_wait(int cycles);
+    repeat (cycles) @(posedge scan_clk);
+    #0.05;
+  endtask
+
+  task automatic scan_apb(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                          output bit error);
+    int waited = 0;
+    @(negedge scan_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge scan_clk);
+    apb_penable = 1;
+    do begin
+      @(posedge scan_clk);
+      waited++;
+    end while (!apb_pready && waited < APB_READY_LIMIT);
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (!apb_pready)
+      report_error($sformatf("test mode: apb_pready still low %0d scan_clk cycles into the access to 0x%03h",
+                             APB_READY_LIMIT, addr));
+    @(negedge scan_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic scan_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    scan_apb(1, addr, data, rdata, error);
+    if (error) report_error($sformatf("test mode: write 0x%08h to 0x%03h ended with pslverr", data, addr));
+  endtask
+
+  task automatic scan_expect(logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    bit error;
+    scan_apb(0, addr, '0, data, error);
+    if (error || data != expected)
+      report_error($sformatf("test mode: 0x%03h reads 0x%08h (pslverr %0b), expected 0x%08h", addr, data, error,
+                             expected));
+  endtask
+
+  // Wait up to a number of scan_clk cycles for a condition sampled at the rising edge
+  `define SCAN_UNTIL(condition, limit, what) \
+    begin \
+      int waited = 0; \
+      do begin @(posedge scan_clk); waited++; end while (!(condition) && waited < (limit)); \
+      if (!(condition)) report_error($sformatf("test mode: %s not seen within %0d scan_clk cycles", what, limit)); \
+    end
+
+  task automatic test_mode_phase();
+    logic [45:0] base = default_base(0);
+    logic [45:0] limit = default_limit(0);
+    logic [45:0] addr = default_base(0) + 46'h2C0;
+    logic [15:0] tag = 16'h7E51;
+    logic [8:0] index;
+    $display("phase test mode: functional clocks stopped, scan_clk drives every flop");
+    functional_clocks = 0;
+    #(2 * pclk_period);
+    cxl_m2s_req_valid = 0;
+    cxl_m2s_rwd_valid = 0;
+    cxl_viral_valid = 0;
+    cxl_s2m_ndr_ready = 0;
+    cxl_s2m_drs_ready = 0;
+    mem_req_ready = 0;
+    mem_cpl_valid = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    test_mode = 1;
+    scan_en = 0;
+    scan_clock_on = 1;
+    scan_wait(4);
+
+    // Apply and release the three resets on scan_clk
+    #1.3;
+    rst_core_n = 0;
+    rst_mem_n = 0;
+    apb_presetn = 0;
+    scan_wait(6);
+    if (cxl_m2s_req_ready != 0 || cxl_m2s_rwd_ready != 0 || cxl_s2m_ndr_valid || cxl_s2m_drs_valid ||
+        mem_req_valid || apb_pready)
+      report_error("test mode: outputs not at their reset values three scan_clk edges into the resets");
+    #1.3;
+    rst_core_n = 1;
+    rst_mem_n = 1;
+    apb_presetn = 1;
+    scan_wait(6);
+
+    // Registers
+    scan_expect(REG_ID, ID_VALUE);
+    scan_write(REG_IRQ_ENABLE, 32'h0A5);
+    scan_expect(REG_IRQ_ENABLE, 32'h0A5);
+    scan_write(range_addr(0, 0, 0), base[31:0]);
+    scan_write(range_addr(0, 0, 1), {1'b1, 17'd0, base[45:32]});
+    scan_write(range_addr(0, 0, 2), limit[31:0]);
+    scan_write(range_addr(0, 0, 3), {18'd0, limit[45:32]});
+    scan_expect(range_addr(0, 0, 1), {1'b1, 17'd0, base[45:32]});
+    $display("[%0.1f ns] test mode: registers written and read back", $realtime);
+
+    // One read of host 0 through memory and back
+    `SCAN_UNTIL(cxl_m2s_req_ready[0], 1500, "ready bit of host 0")
+    @(negedge scan_clk);
+    cxl_m2s_req_valid = 1;
+    cxl_m2s_req_host = 3'd0;
+    cxl_m2s_req_opcode = 4'd1;
+    cxl_m2s_req_tag = tag;
+    cxl_m2s_req_addr = addr;
+    `SCAN_UNTIL(cxl_m2s_req_ready[0], 20, "transfer of the read")
+    @(negedge scan_clk);
+    cxl_m2s_req_valid = 0;
+    mem_req_ready = 1;
+    `SCAN_UNTIL(mem_req_valid, 100, "the read at the east port")
+    index = mem_req_index;
+    if (mem_req_opcode != 2'd0 || mem_req_addr != addr || mem_req_index[8:6] != 3'd0)
+      report_error($sformatf("test mode: east port shows opcode %0d addr 0x%012h index %0d", mem_req_opcode,
+                             mem_req_addr, mem_req_index));
+    @(negedge scan_clk);
+    mem_req_ready = 0;
+    mem_cpl_valid = 1;
+    mem_cpl_index = index;
+    mem_cpl_error = 0;
+    `SCAN_UNTIL(mem_cpl_ready, 20, "transfer of the completion")
+    @(negedge scan_clk);
+    mem_cpl_valid = 0;
+    cxl_s2m_drs_ready = 1;
+    `SCAN_UNTIL(cxl_s2m_drs_valid, 100, "the DRS header")
+    if (cxl_s2m_drs_host != 3'd0 || cxl_s2m_drs_tag != tag || cxl_s2m_drs_opcode != 3'd0 || cxl_s2m_drs_poison ||
+        cxl_s2m_drs_nodata || cxl_s2m_drs_index != index)
+      report_error($sformatf("test mode: DRS host %0d tag 0x%04h opcode %0d poison %0b nodata %0b index %0d, expected tag 0x%04h index %0d",
+                             cxl_s2m_drs_host, cxl_s2m_drs_tag, cxl_s2m_drs_opcode, cxl_s2m_drs_poison,
+                             cxl_s2m_drs_nodata, cxl_s2m_drs_index, tag, index));
+    @(negedge scan_clk);
+    cxl_s2m_drs_ready = 0;
+    scan_wait(8);
+    scan_expect(host_open_addr(0), 0);
+    $display("[%0.1f ns] test mode: read of host 0 completed under index %0d", $realtime, index);
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -1106,7 +1558,104 @@
     core_wait(1500);
     drain("backpressure");
     check_log("backpressure");
+    latency_min = 30;
+    latency_max = 34;
+    mem_ready_mode = 0;
+
+    $display("phase rejection credits: each host in turn floods rejected requests under S2M back-pressure");
+    check_rejections = 1;
+    start_traffic(8'hFF, 8'hFF);
+    for (int host = 0; host < HOSTS; host++) flood_rejections(host);
+    stop_traffic();
+    drain("rejection credits");
+    check_log("rejection credits");
+
+    $display("phase rejected reads of five hosts waiting together on DRS");
+    rejected_together(STREAM_REQ);
+    drain("rejected reads together");
+    check_log("rejected reads together");
+    $display("phase rejected writes of five hosts waiting together on NDR");
+    rejected_together(STREAM_RWD);
+    drain("rejected writes together");
+    check_log("rejected writes together");
+    check_rejections = 0;
+    for (int host = 0; host < HOSTS; host++)
+      $display("host %0d: at most %0d rejections outstanding", host, rejections_max[host]);
     finish_run();
+  endtask
+
+  // Let the other hosts' open requests fall below a level
+  task automatic wait_backlog(int host, int level);
+    int waited = 0;
+    bit high;
+    do begin
+      core_wait(10);
+      waited += 10;
+      high = 0;
+      for (int other = 0; other < HOSTS; other++)
+        if (other != host && model.open_requests(other) >= level) high = 1;
+    end while (high && waited < 1000);
+    if (high) report_error($sformatf("host %0d flooding: other hosts kept %0d open requests", host, level));
+  endtask
+
+  // One host sends only beats that miss its ranges while the others run, and S2M ready drops now and then
+  task automatic flood_rejections(int host);
+    int others_before;
+    int others_after;
+    int rejected_before;
+    reject_hosts = 8'h01 << host;
+    rejected_before = model.rejected[host];
+    core_wait(40);
+    for (int round = 0; round < 3; round++) begin
+      others_before = 0;
+      for (int other = 0; other < HOSTS; other++)
+        if (other != host) others_before += transfers_req[other] + transfers_rwd[other];
+      ndr_ready_mode = 1;
+      drs_ready_mode = 1;
+      core_wait(60);
+      others_after = 0;
+      for (int other = 0; other < HOSTS; other++)
+        if (other != host) others_after += transfers_req[other] + transfers_rwd[other];
+      if (others_after - others_before < 20)
+        report_error($sformatf("host %0d flooding: other hosts took %0d beats in 60 cycles of S2M back-pressure",
+                               host, others_after - others_before));
+      ndr_ready_mode = 0;
+      drs_ready_mode = 0;
+      wait_backlog(host, 32);
+    end
+    reject_hosts = '0;
+    core_wait(20);
+    $display("host %0d flooding: %0d rejected, at most %0d outstanding, other hosts %0d beats in the last stall", host,
+             model.rejected[host] - rejected_before, rejections_max[host], others_after - others_before);
+    if (model.rejected[host] - rejected_before < 12)
+      report_error($sformatf("host %0d flooding: only %0d requests rejected", host,
+                             model.rejected[host] - rejected_before));
+    stop_on_errors();
+  endtask
+
+  // Five hosts with rejected requests on one stream, waiting together behind its S2M port
+  task automatic rejected_together(int stream);
+    int waiting;
+    reject_hosts = 8'h6E;
+    read_percent = 100;
+    if (stream == STREAM_REQ) start_traffic(8'hFF, 8'h00);
+    else start_traffic(8'h00, 8'hFF);
+    for (int round = 0; round < 4; round++) begin
+      if (stream == STREAM_REQ) drs_ready_mode = 1;
+      else ndr_ready_mode = 1;
+      core_wait(50);
+      waiting = 0;
+      for (int host = 0; host < HOSTS; host++)
+        if (reject_hosts[host] && model.rejections_outstanding(host) > 0) waiting++;
+      if (waiting < 4)
+        report_error($sformatf("only %0d hosts had rejected requests waiting together", waiting));
+      drs_ready_mode = 0;
+      ndr_ready_mode = 0;
+      core_wait(30);
+    end
+    reject_hosts = '0;
+    read_percent = 70;
+    stop_traffic();
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -1190,6 +1739,9 @@
     if (transfers_after - transfers_before < 300) report_error("other hosts stalled while host 2 was full");
     drain("host out of resources");
     check_log("host out of resources");
+
+    free_sweeps(1);
+    check_log("entry freeing");
     finish_run();
   endtask
 
