@@ -206,12 +206,22 @@ module hiu
   );
 
   // Report the memory side's own view of isolation, so that a released host waits for it
+  // Register the OR in clk_mem first, because a synchronizer must take one flop's output.
+  logic [HOSTS-1:0] memory_isolated_mem;
   logic [HOSTS-1:0] memory_isolated_core;
+
+  always_ff @(posedge mem_clock) begin
+    if (mem_stop) begin
+      memory_isolated_mem <= '0;
+    end else begin
+      memory_isolated_mem <= isolated_mem | memory_error_mem;
+    end
+  end
 
   hiu_sync #(.WIDTH(HOSTS)) u_memory_isolated_sync (
     .clk(core_clock),
     .rst(core_rst),
-    .d  (isolated_mem | memory_error_mem),
+    .d  (memory_isolated_mem),
     .q  (memory_isolated_core)
   );
 
