@@ -16,5 +16,5 @@ foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6 V7 M8 V8 M9} {
     lappend options [list "Layers/$layer" false]
 }
 lappend options [list "Nets/Power" false] [list "Nets/Ground" false]
-save_image -resolution 0.4 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(IMAGE)
+save_image -resolution 0.3 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(IMAGE)
 puts "Layout picture in $::env(IMAGE)"
