@@ -4,3 +4,11 @@ fp-p2,df45128,global placement,46.0,179.8,0,,0.099,,,63409,set_dont_use before t
 fp-p3,c8b35d2,global placement,26.8,180.5,0,,0.099,,9462,68303,RTL at c8b35d2 with 12815 flops; floorplan check and equivalence pass
 fp-p4,2f48635,global placement,91.5,177.9,0,,0.100,,8744,62825,one address range per host (52337 synthesized cells); make ci from a clean clone passed in 9.5 min
 fp-p5,46292e6,global placement,91.8,177.0,0,,0.099,,8741,62735,scan_out gated by scan_en; equivalence compares scan_out and passes
+be-r1a,aa10153,global route,,,0,10.0,78,,9330.5,67277,back end on the fp-p2 placement; flat 0.25 derating; worst setup +28.9 ps; overflow on M6 and M4 at macro pin edges
+be-r1b,13cb682,detailed route,,,0,10.0,4,1708,9330.5,67277,per-layer derating at global route; worst setup +18.2 ps; routing stops on M4 faults at two macro pin edges
+be-r2,13cb682,detailed route,25.0,79.6,0,10.0,1,953,9360.1,68233,macro pin edges midway between M5 tracks (uncommitted step); west-facing edges still fail
+be-r3,358ed01,final,25.8,126.6,0,10.0,2,0,9374.6,68610,west edges 18 nm inside a track; routed clean; first whole sign-off; hold cells 4.30 % of area
+be-r4,358ed01,final,29.6,,0,10.0,2,0,9277.0,67080,be-r3 placement with root buffers on clk_mem and pclk; shift hold cells 1281 to 226; hold cells 3.25 % of area
+be-r5,3066a97,final,21.9,52.6,0,10.0,6,0,9827.6,72389,placement of the RTL with the APB registers in the core domain; core tree 10882 sinks near 330 ps; root delay to the core tree; hold cells 3.70 % of area
+be-r6,4ebefcd,final,23.1,143.1,0,10.0,5,0,9801.1,72046,be-r5 placement with the root delay capped at 300 ps and port buffers; shift hold cells 223; hold cells 3.44 % of area
+be-r7,4ebefcd,final,41.0,68.9,0,10.0,2,0,9067.8,66448,placement at fb29669 (one range per host; scan_out gated); second whole sign-off; hold cells 3.30 % of area; SLVT 0.29 %
