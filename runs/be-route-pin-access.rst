@@ -6,12 +6,10 @@ route and detailed routing with ``make cts route`` in their own flow variants. T
 were sound in all three: setup met by 18 to 26 ps at the slow corner, hold at the 10 ps margin in both modes, and
 overflow of one to four gcell edges, each with free tracks.
 
-Detailed routing of be-r1b stopped after five rounds with 1,708 faults, nearly all on M4::
-
-    Violations left: 655 Metal Spacing on M4, 322 Lef58SpacingEndOfLine on M4, 255 Lef58EolKeepOut on M4,
-    164 Corner Spacing on M4, 144 Short on M4, ...
-      41 at ( 48.76 66.25 ) - ( 48.97 67.66 ): more nets than tracks
-      26 at ( 48.82 60.70 ) - ( 48.97 61.91 ): pins or wires hemmed in by obstructions or supply wires
+Detailed routing of be-r1b stopped after five rounds with 1,708 faults, nearly all on M4: 655 metal spacing,
+322 end-of-line spacing, 255 end-of-line keep-out, 164 corner spacing and 144 shorts. The router reported the
+places as more nets than tracks, or as pins hemmed in, along x = 48.8 um. The router's own lines are kept in
+``tools/logs/be-r1b-detailed-route.txt``.
 
 Cause
 -----

@@ -4,13 +4,10 @@ Hold cells for scan shift and the tree roots
 Runs be-r3 and be-r4 start from the same placement. The clock tree step repairs setup and hold in the functional
 mode first, then loads the shift mode and repairs hold again, and it counts the hold cells of each pass apart.
 
-In be-r3 the three trees came out as built, with their mean insertion at the slow corner on estimated wires::
-
-    Latency 265.3 - 283.7 ps, skew 18.4 ps       (clk_core, 10,882 sinks in be-r5)
-    Latency 177.2 - 197.4 ps, skew 20.2 ps       (clk_mem)
-    Latency 162.2 - 182.9 ps, skew 20.8 ps       (pclk)
-    Found 1671 endpoints with hold violations.   (shift pass)
-    0 |  -46.504 | -9975.730 | u_regs.u_request_sync.sync_meta$_DFF_P_/D
+In be-r3 the three trees came out as built. On estimated wires at the slow corner the core tree's insertion was
+265 to 284 ps, clk_mem's 177 to 197 ps and pclk's 162 to 183 ps. The shift pass then found 1,671 ends that missed
+hold, the worst by 46.5 ps at ``u_regs.u_request_sync.sync_meta``, and spent 1,281 hold cells on them. The tool's
+lines are kept in ``tools/logs/be-r3-clock-tree.txt``.
 
 Cause
 -----
