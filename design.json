@@ -20,32 +20,90 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_mem", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_mem",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_mem_n", "active": "low", "sync": true},
-    {"port": "apb_presetn", "active": "low", "sync": true}
+    {
+      "port": "rst_mem_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "hiu_tb",
-    "files": ["tb/hiu_tb_pkg.sv", "tb/hiu_ref_model.sv", "tb/hiu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/hiu_tb_pkg.sv",
+      "tb/hiu_ref_model.sv",
+      "tb/hiu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=isolate_viral", "+test=isolate_poison", "+test=isolate_memory",
-                 "+test=isolate_pair", "+test=ranges", "+test=reset_core", "+test=reset_mem", "+test=reset_apb",
-                 "+test=registers", "+test=backpressure", "+test=flow"]
+    "plusargs": [
+      "+test=workload",
+      "+test=isolate_viral",
+      "+test=isolate_poison",
+      "+test=isolate_memory",
+      "+test=isolate_pair",
+      "+test=ranges",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=reset_apb",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=flow"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hiu_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hiu_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hiu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -47,6 +47,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches between clock domains on each scan chain"
 
+[[allow]]
+what = "constant_output"
+names = ["cxl_s2m_ndr_opcode", "cxl_s2m_drs_opcode"]
+reason = "every NDR is Cmp and every DRS is MemData, both code 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cxl_m2s_rwd_opcode"]
+reason = "every RwD opcode is a full-line write, so the opcode is not decoded"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
