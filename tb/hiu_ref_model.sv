@@ -28,6 +28,7 @@ package hiu_ref_pkg;
 
     // Isolation window and walk of each host
     realtime isolation_time [HOSTS];
+    realtime accept_window_end [HOSTS];
     bit window_pending [HOSTS];
     int window_last_edge [HOSTS];
     int window_low_snapshot [HOSTS];
@@ -126,6 +127,7 @@ package hiu_ref_pkg;
 
     function void clear_walk(int host);
       isolation_time[host] = 0;
+      accept_window_end[host] = 0;
       window_pending[host] = 0;
       window_last_edge[host] = -1;
       window_low_snapshot[host] = 0;
@@ -342,6 +344,7 @@ package hiu_ref_pkg;
       isolation_cause[host] = cause;
       irq_host_status[host] = 1;
       isolation_time[host] = now;
+      accept_window_end[host] = memory_error ? now + MEMORY_ERROR_ACCEPT_CYCLES * core_period + 0.01 : 0;
       walk_remaining[host] = 0;
       walk_active[host] = 1;
       walk_poisoned[host] = 0;
@@ -441,6 +444,13 @@ package hiu_ref_pkg;
           request.walk_member = 1;
           isolate(host, CAUSE_POISON, now, core_cycle, mem_edge, low_count, 0);
         end
+      end
+      else if (isolated[host] && !release_pending[host] && now <= accept_window_end[host]) begin
+        request.may_reject = 1;
+        request.may_accept = range_hit;
+        request.isolated_open = 1;
+        request.reject_cause = CAUSE_ISOLATED;
+        log_push(CAUSE_ISOLATED, CAUSE_RANGE, host, tag, addr, now, 1);
       end
       else if (isolated[host] && !release_pending[host]) begin
         request.may_reject = 1;
@@ -692,7 +702,7 @@ package hiu_ref_pkg;
         data_pending[index] = request;
       end
       if (error) begin
-        log_push(CAUSE_MEMORY, 0, host, request.tag, {6'd0, request.addr[39:0]}, now, 0);
+        log_push(CAUSE_MEMORY, 0, host, request.tag, {6'd0, request.addr[39:0]}, now + MEMORY_LOG_CROSSING_NS, 0);
         isolate(host, CAUSE_MEMORY, now, core_cycle, mem_edge, low_count, 1);
       end
     endfunction

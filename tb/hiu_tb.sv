@@ -134,7 +134,8 @@ module hiu_tb;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
   end
 
-  // Clocks at unrelated phases, the functional ones stopping low for the test mode phase
+  // Clocks at unrelated phases. The functional ones stop high for the test mode phase, so that a clock mux
+  // that still passes them shows up.
   bit functional_clocks;
   bit scan_clock_on;
 
@@ -144,7 +145,7 @@ module hiu_tb;
     #0.001;
     forever begin
       #(core_period / 2.0);
-      clk_core = functional_clocks ? ~clk_core : 1'b0;
+      clk_core = functional_clocks ? ~clk_core : 1'b1;
     end
   end
 
@@ -152,7 +153,7 @@ module hiu_tb;
     #0.371;
     forever begin
       #(mem_period / 2.0);
-      clk_mem = functional_clocks ? ~clk_mem : 1'b0;
+      clk_mem = functional_clocks ? ~clk_mem : 1'b1;
     end
   end
 
@@ -160,7 +161,7 @@ module hiu_tb;
     #2.903;
     forever begin
       #(pclk_period / 2.0);
-      pclk = functional_clocks ? ~pclk : 1'b0;
+      pclk = functional_clocks ? ~pclk : 1'b1;
     end
   end
 
@@ -757,9 +758,12 @@ module hiu_tb;
     if (candidates.size() == 0) return offer;
 
     // Flooding hosts take every other pick
-    if (reject_hosts != 0 && $urandom_range(1) == 0)
+    if (reject_hosts != 0 && $urandom_range(1) == 0) begin
+      int flooding [$];
       foreach (candidates[position])
-        if (reject_hosts[candidates[position]]) return new_beat(stream, candidates[position], other);
+        if (reject_hosts[candidates[position]]) flooding.push_back(candidates[position]);
+      if (flooding.size() > 0) return new_beat(stream, flooding[$urandom_range(flooding.size() - 1)], other);
+    end
     return new_beat(stream, candidates[$urandom_range(candidates.size() - 1)], other);
   endfunction
 

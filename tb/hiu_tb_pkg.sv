@@ -15,6 +15,7 @@ package hiu_tb_pkg;
 
   // Time bounds
   localparam int WALK_LIMIT_CYCLES = 135;
+  localparam int MEMORY_ERROR_ACCEPT_CYCLES = 10;
   localparam int APB_READY_LIMIT = 16;
   localparam int IRQ_DELAY_LIMIT = 4;
   localparam int CORE_RECOVERY_CYCLES = 64;
@@ -32,6 +33,10 @@ package hiu_tb_pkg;
 
   // Log entries of events this close may be appended in either order
   localparam realtime LOG_REORDER_NS = 20.0;
+
+  // A memory error is logged once it has crossed to the core and its index has been looked up, so its entry is
+  // placed among the core's events as if it came this much later
+  localparam realtime MEMORY_LOG_CROSSING_NS = 20.0;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;

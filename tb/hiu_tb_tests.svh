@@ -15,6 +15,15 @@
     #0.05;
   endtask
 
+  // New phases stop the run at their end once it has failed, to keep a failing run short
+  task automatic stop_if_failed();
+    if (error_count > 0) begin
+      $display("run stopped after a failed phase");
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $fatal(1, "phase failed");
+    end
+  endtask
+
   task automatic stop_on_errors();
     if (error_count >= error_limit) begin
       $display("too many errors, run stopped");
@@ -539,6 +548,7 @@
     free_one_by_one(host, 1, 1);
     free_in_pairs(host, 1, 0);
     free_in_pairs(host, 1, 1);
+    stop_if_failed();
     latency_min = 30;
     latency_max = 34;
   endtask
@@ -870,30 +880,50 @@
     check_log("busy neighbours");
 
     $display("phase release of every host: walk, memory answers, release while the host offers on both streams");
-    for (int host = 0; host < HOSTS; host++) release_round(host);
+    for (int host = 0; host < HOSTS; host++) begin
+      release_round(host, 0);
+      release_round(host, 1);
+    end
 
     drain("isolate_pair");
     check_log("isolate_pair");
     finish_run();
   endtask
 
-  // Isolate a host holding writes and reads, then release it while it offers a beat on both streams every cycle
-  task automatic release_round(int host);
+  // Isolate a host that holds writes and reads at memory and keeps sending across its error edge, then release it
+  task automatic release_round(int host, bit memory_error);
     logic [7:0] others = 8'hFF & ~(8'h01 << host);
+    string label;
     int accepted_before;
+    int waited = 0;
+    if (memory_error) label = $sformatf("memory error of host %0d", host);
+    else label = $sformatf("viral of host %0d", host);
     start_traffic(others, others);
     hold_open_writes(host, 12, 4);
-    viral_queue.push_back(host);
-    core_wait(4);
+    start_traffic(8'hFF, 8'hFF);
+    core_wait(10);
+    if (memory_error) begin
+      error_host = host;
+      error_kind = -1;
+      release_credits[host] = 1;
+    end
+    else viral_queue.push_back(host);
+    while (!model.isolated[host] && waited < 500) begin
+      core_wait(1);
+      waited++;
+    end
+    if (!model.isolated[host]) report_error($sformatf("%s: host never isolated", label));
+    core_wait(20);
+    start_traffic(others, others);
     send_reads(host, 2);
     send_writes(host, 2);
-    wait_directed($sformatf("rejected requests of isolated host %0d", host));
-    wait_walk(host, $sformatf("viral of host %0d", host));
-    report_walk(host, $sformatf("viral of host %0d", host), 0);
+    wait_directed($sformatf("%s: rejected requests", label));
+    wait_walk(host, label);
+    report_walk(host, label, 0);
     hold_hosts[host] = 0;
     stop_traffic();
-    drain($sformatf("isolated host %0d", host));
-    check_log($sformatf("isolated host %0d", host));
+    drain(label);
+    check_log(label);
     check_host_open(host, 0);
     check_host_state(host);
 
@@ -909,6 +939,7 @@
                              model.accepted[host] - accepted_before));
     drain($sformatf("released host %0d", host));
     check_log($sformatf("released host %0d", host));
+    stop_if_failed();
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -1062,6 +1093,25 @@
     latency_min = 30;
     latency_max = 34;
 
+    $display("phase idle core resets: nothing open, completion path used just before");
+    for (int round = 0; round < 3; round++) begin
+      program_default_ranges();
+      start_traffic(8'hFF, 8'hFF);
+      core_wait(200);
+      drain($sformatf("before idle core reset %0d", round));
+      core_wait(20 * round);
+      #0.41;
+      rst_core_n = 0;
+      core_wait(14);
+      rst_core_n = 1;
+      wait_ready_all($sformatf("idle core reset %0d", round), 4000);
+      program_default_ranges();
+      start_traffic(8'hFF, 8'hFF);
+      core_wait(200);
+      drain($sformatf("after idle core reset %0d", round));
+      check_log($sformatf("idle core reset %0d", round));
+    end
+
     program_default_ranges();
     start_traffic(8'hFF, 8'hFF);
     core_wait(300);
@@ -1180,6 +1230,29 @@
     drain("repeated memory resets", 8000);
     check_mem_recovery_time = 1;
     check_log("repeated memory resets");
+
+    $display("phase memory resets with reused indices held: hosts 0 and 5 complete 64 reads, then hold 64 more");
+    for (int round = 0; round < 3; round++) begin
+      stop_traffic();
+      latency_min = 2;
+      latency_max = 6;
+      send_reads(0, 64);
+      send_reads(5, 64);
+      wait_directed("reads before reuse");
+      drain($sformatf("reads before reuse %0d", round));
+      fill_host(0, 1, round == 1, INDICES_PER_HOST);
+      fill_host(5, 1, round == 2, INDICES_PER_HOST);
+      core_wait(10 + 7 * round);
+      #0.37;
+      rst_mem_n = 0;
+      core_wait(14);
+      rst_mem_n = 1;
+      core_wait(300);
+      drain($sformatf("reused indices %0d", round), 8000);
+    end
+    latency_min = 30;
+    latency_max = 34;
+    check_log("reused indices");
     latency_min = 30;
     latency_max = 34;
 
@@ -1625,6 +1698,7 @@
     end
     reject_hosts = '0;
     core_wait(20);
+    stop_if_failed();
     $display("host %0d flooding: %0d rejected, at most %0d outstanding, other hosts %0d beats in the last stall", host,
              model.rejected[host] - rejected_before, rejections_max[host], others_after - others_before);
     if (model.rejected[host] - rejected_before < 12)
@@ -1633,25 +1707,30 @@
     stop_on_errors();
   endtask
 
-  // Five hosts with rejected requests on one stream, waiting together behind its S2M port
+  // Several hosts with rejected requests on one stream, waiting together behind its S2M port
   task automatic rejected_together(int stream);
+    logic [7:0] host_sets [$] = '{8'h6E, 8'hFF, 8'h81, 8'hC0, 8'h03, 8'h5A, 8'hA5, 8'h18, 8'hF0, 8'h0F};
     int waiting;
-    reject_hosts = 8'h6E;
+    int expected;
     read_percent = 100;
     if (stream == STREAM_REQ) start_traffic(8'hFF, 8'h00);
     else start_traffic(8'h00, 8'hFF);
-    for (int round = 0; round < 4; round++) begin
+    foreach (host_sets[round]) begin
+      reject_hosts = host_sets[round];
+      core_wait(30);
       if (stream == STREAM_REQ) drs_ready_mode = 1;
       else ndr_ready_mode = 1;
       core_wait(50);
       waiting = 0;
       for (int host = 0; host < HOSTS; host++)
         if (reject_hosts[host] && model.rejections_outstanding(host) > 0) waiting++;
-      if (waiting < 4)
-        report_error($sformatf("only %0d hosts had rejected requests waiting together", waiting));
+      expected = $countones(reject_hosts) > 4 ? 4 : $countones(reject_hosts);
+      if (waiting < expected)
+        report_error($sformatf("hosts 0x%02h flooding: only %0d had rejected requests waiting together",
+                               reject_hosts, waiting));
       drs_ready_mode = 0;
       ndr_ready_mode = 0;
-      core_wait(30);
+      core_wait(40);
     end
     reject_hosts = '0;
     read_percent = 70;
