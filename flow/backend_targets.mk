@@ -8,8 +8,9 @@ BE_LOGS := $(ORFS_WORK)/logs/asap7/hiu/$(BE_VARIANT)
 ECO_VARIANT := $(BE_VARIANT)_eco
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(ECO_VARIANT)
 ECO_LOGS := $(ORFS_WORK)/logs/asap7/hiu/$(ECO_VARIANT)
-# Repair only what misses: a margin just under zero keeps the router's repair from padding ends that already meet hold
-ECO_HOLD_MARGIN ?= -0.01
+# Repair hold to 8 ps, because sign-off times each corner alone, with port budgets against that corner's own mean
+# clock arrival, and read up to 4 ps more hold on the input port paths than the two-corner session here.
+ECO_HOLD_MARGIN ?= 8
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
 # Free the HB delay cells for hold repair
@@ -62,7 +63,7 @@ $(BE_RESULTS)/6_final.gds: $(BE_RESULTS)/5_route.odb
 # Repair what sign-off's parasitics show, route the change and write the layout again
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: flow/eco.tcl flow/port_buffers.tcl
 	@test -s $(BE_RESULTS)/6_final.odb || { echo "No routed layout in $(BE_VARIANT): run make layout first"; exit 1; }
 	@test -s $(SPEF_DIR)/SS.spef || { echo "No sign-off parasitics in $(SPEF_DIR): run make signoff-timing first"; exit 1; }
 	@echo "ECO of $(BE_VARIANT) in $(ECO_VARIANT)"

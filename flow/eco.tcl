@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
 
