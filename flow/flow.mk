@@ -78,13 +78,16 @@ SIGNOFF_CI_EARLY := $(BUILD)/signoff-ci-early
 
 .PHONY: ci
 ci:
-	@echo "CI 1/5: sign-off of lock, design and bench"
-	signoff run signoff/hiu.toml --only lock,design,bench --out $(SIGNOFF_CI_BENCH)
-	@echo "CI 2/5: synthesis and flow through global placement"
+	@echo "CI 1/6: sign-off of lock, design, bench, coverage and mutants"
+	signoff run signoff/hiu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_BENCH)
+	@echo "CI 2/6: synthesis and flow through global placement"
 	$(MAKE) --no-print-directory place
-	@echo "CI 3/5: equivalence of the placed netlist"
+	@echo "CI 3/6: equivalence of the placed netlist"
 	$(MAKE) --no-print-directory equiv
-	@echo "CI 4/5: early sign-off of the placed design"
+	@echo "CI 4/6: early sign-off of the placed design"
 	signoff run signoff/hiu.toml --early $(PLACED_DEF) --out $(SIGNOFF_CI_EARLY)
-	@echo "CI 5/5: floorplan and scan check"
+	@echo "CI 5/6: floorplan and scan check"
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	@echo "CI 6/6: scan shift and reset checks, and each own check on a bad input"
+	$(MAKE) --no-print-directory dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest
+	@echo "ci: 6 passed, 0 failed"
