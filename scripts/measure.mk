@@ -6,7 +6,7 @@ FINAL_SDC ?= constraints/hiu_func.sdc
 SPEF_DIR ?= $(BUILD)/signoff/hiu/parasitics
 MEASURE_DIR := $(BUILD)/measure
 OPENROAD_RUN := openroad -no_init -exit
-PYTHON_EXE ?= /opt/eda/bin/python
+PYTHON_EXE ?= /opt/eda/bin/python3
 CORNERS_ALL := SS TT FF
 
 .PHONY: measure measure-clocks measure-cells measure-keepout measure-selftest
