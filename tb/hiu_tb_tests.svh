@@ -880,10 +880,8 @@
     check_log("busy neighbours");
 
     $display("phase release of every host: walk, memory answers, release while the host offers on both streams");
-    for (int host = 0; host < HOSTS; host++) begin
-      release_round(host, 0);
-      release_round(host, 1);
-    end
+    for (int host = 0; host < HOSTS; host++) release_round(host, 0);
+    for (int host = HOSTS - 1; host >= 0; host--) release_round(host, 1);
 
     drain("isolate_pair");
     check_log("isolate_pair");
@@ -1647,10 +1645,18 @@
     rejected_together(STREAM_REQ);
     drain("rejected reads together");
     check_log("rejected reads together");
+    $display("phase rejected reads of two hosts sharing DRS: neither may wait behind the other");
+    rejected_shared(STREAM_REQ);
+    drain("rejected reads shared");
+    check_log("rejected reads shared");
     $display("phase rejected writes of five hosts waiting together on NDR");
     rejected_together(STREAM_RWD);
     drain("rejected writes together");
     check_log("rejected writes together");
+    $display("phase rejected writes of two hosts sharing NDR: neither may wait behind the other");
+    rejected_shared(STREAM_RWD);
+    drain("rejected writes shared");
+    check_log("rejected writes shared");
     check_rejections = 0;
     for (int host = 0; host < HOSTS; host++)
       $display("host %0d: at most %0d rejections outstanding", host, rejections_max[host]);
@@ -1705,6 +1711,53 @@
       report_error($sformatf("host %0d flooding: only %0d requests rejected", host,
                              model.rejected[host] - rejected_before));
     stop_on_errors();
+  endtask
+
+  function automatic int first_host(logic [7:0] hosts);
+    for (int host = 0; host < HOSTS; host++) if (hosts[host]) return host;
+    return 0;
+  endfunction
+
+  function automatic int last_host(logic [7:0] hosts);
+    for (int host = HOSTS - 1; host >= 0; host--) if (hosts[host]) return host;
+    return 0;
+  endfunction
+
+  // Two or three hosts flood rejected requests on one stream while its S2M port takes a header on 30% of the
+  // cycles, so that every rejection queue stays full. A host whose rejected headers never transfer runs out of
+  // rejection credits because of the other hosts, which must only stall themselves.
+  task automatic rejected_shared(int stream);
+    logic [7:0] host_pairs [$] = '{8'h22, 8'h81, 8'h18, 8'h42, 8'h24, 8'h09, 8'h90, 8'h03, 8'hC0, 8'h25, 8'h86,
+                                   8'h61};
+    int headers_before [HOSTS];
+    read_percent = 100;
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 30;
+    drs_ready_mode = 2;
+    drs_ready_percent = 30;
+    foreach (host_pairs[round]) begin
+      reject_hosts = host_pairs[round];
+      if (stream == STREAM_REQ) start_traffic(host_pairs[round], 8'h00);
+      else start_traffic(8'h00, host_pairs[round]);
+      core_wait(20);
+      for (int host = 0; host < HOSTS; host++) headers_before[host] = model.headers[host];
+      core_wait(300);
+      $display("hosts 0x%02h flooding: hosts %0d and %0d got %0d and %0d rejected headers in 300 cycles",
+               reject_hosts, first_host(reject_hosts), last_host(reject_hosts),
+               model.headers[first_host(reject_hosts)] - headers_before[first_host(reject_hosts)],
+               model.headers[last_host(reject_hosts)] - headers_before[last_host(reject_hosts)]);
+      for (int host = 0; host < HOSTS; host++)
+        if (reject_hosts[host] && model.headers[host] - headers_before[host] < 8)
+          report_error($sformatf("hosts 0x%02h flooding: host %0d got %0d rejected headers in 300 cycles",
+                                 reject_hosts, host, model.headers[host] - headers_before[host]));
+      stop_traffic();
+      core_wait(20);
+    end
+    reject_hosts = '0;
+    read_percent = 70;
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    stop_if_failed();
   endtask
 
   // Several hosts with rejected requests on one stream, waiting together behind its S2M port
