@@ -61,16 +61,20 @@ $(BE_RESULTS)/6_final.gds: $(BE_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory publish PUBLISH_FROM=$(BE_RESULTS)
 
 # Repair what sign-off's parasitics show, route the change and write the layout again
+# The ECO starts from the layout that sign-off judged (ECO_FROM), so that its parasitics match net for net, and a
+# second round can start from the first one's result.
+ECO_FROM ?= $(FINAL_DIR)
+
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: flow/eco.tcl flow/port_buffers.tcl
-	@test -s $(BE_RESULTS)/6_final.odb || { echo "No routed layout in $(BE_VARIANT): run make layout first"; exit 1; }
+	@test -s $(ECO_FROM)/hiu.odb || { echo "No final layout in $(ECO_FROM): run make layout first"; exit 1; }
 	@test -s $(SPEF_DIR)/SS.spef || { echo "No sign-off parasitics in $(SPEF_DIR): run make signoff-timing first"; exit 1; }
-	@echo "ECO of $(BE_VARIANT) in $(ECO_VARIANT)"
+	@echo "ECO of $(ECO_FROM) in $(ECO_VARIANT)"
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_*
-	cp $(BE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_eco_in.odb
-	cp $(BE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_9_eco_in.sdc
+	rm -f $(ECO_RESULTS)/5_9_* $(ECO_RESULTS)/6_*
+	cp $(ECO_FROM)/hiu.odb $(ECO_RESULTS)/5_9_eco_in.odb
+	cp $(ECO_FROM)/hiu.sdc $(ECO_RESULTS)/5_9_eco_in.sdc
 	$(ECO_ORFS) ECO_SOURCE_ODB=5_9_eco_in.odb ECO_SOURCE_SDC=5_9_eco_in.sdc ECO_SPEF_DIR=$(abspath $(SPEF_DIR)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

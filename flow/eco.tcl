@@ -47,6 +47,9 @@ source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Mend slew and capacitance, which new hold cells can break
+repair_design
+
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
