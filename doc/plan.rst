@@ -418,9 +418,13 @@ Sizes
 Size
 ----
 
-Synthesis of the RTL with ``RANGES_PER_HOST`` at 2, before scan insertion, gives 57,250 cells, of which 12,815 are
-flops, besides the thirteen macros. Its estimate of the layout misses the 1.0 ns core clock by 22 ps, which is
-within the spread between that estimate and a layout. The flops divide between the units as follows.
+The number of address ranges per host moves the size most, so it was set from trial synthesis. With
+``RANGES_PER_HOST`` at 2, synthesis before scan insertion gave 57,250 cells, of which 12,815 were flops, and global
+placement 57,319 logic instances. With one range it gives 52,337 cells and 11,978 flops, which is nearer the planned
+48,000 instances, so the design uses one range per host. An instance count here is every standard cell of the
+placed database (port buffers, lockup latches and scan-out gates included) without taps, end caps and fill, and
+without the thirteen macros. The flops of the two-range design divide between the units as follows. One range less
+removes 742 flops from ``u_regs`` and 93 from ``u_ingress``.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +465,92 @@ within the spread between that estimate and a layout. The flops divide between t
 
 Floorplan
 ---------
+
+The block is one rectangle, wider than tall, whose core is sized for 54% utilization. Utilization counts the
+synthesized standard-cell area with the scan flops, which replace the plain flops only after the floorplan, plus
+the macro area, over the core area. ``flow/floorplan.tcl`` derives the outline from the netlist each time it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells as synthesized
+     - 7,501.1 um2
+   * - growth from the scan flops
+     - 873.2 um2
+   * - thirteen macros (8.36 x 33.6 um each)
+     - 3,651.6 um2
+   * - core at 54%
+     - 163.94 x 136.08 um
+   * - die, with a 2.16 um margin
+     - 168.26 x 140.40 um (1.198:1)
+   * - utilization at the start
+     - 53.91%
+
+The data flows from west to east, and the floorplan follows it. The west third holds the M2S port registers, the
+check, the merger and the tracker. The four tracker banks stand as two facing pairs, banks 0 and 1 mirrored (MY,
+pins east) at x = 29.2 um and banks 2 and 3 unmirrored (R0, pins west) at x = 48.3 um, around a 10.8 um channel that
+holds the walk and lookup logic. Four banks in one column would need 134.4 um, which the 136 um core cannot hold
+with its margins.
+
+The middle third holds the nine two-clock macros in three columns of three: the header queue and write-buffer banks
+0 and 1 mirrored at x = 61.2 um, banks 2 to 4 unmirrored at x = 80.3 um, and banks 5 to 7 mirrored at x = 99.2 um.
+The first two columns face each other across a 10.8 um channel, and the third faces the memory issue logic in the
+east third. Each channel holds the last write stage on ``clk_core`` and the first read stage on ``clk_mem``, so the
+crossing synchronizers sit there too. Each pin edge lies 18 nm inside an M5 track, which the router needs to reach
+every pin on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``clk_core``, ``rst_core_n``, ``cxl_*`` (735 pins)
+     - M4
+   * - east
+     - ``clk_mem``, ``rst_mem_n``, ``mem_*`` (585 pins), above the keep-out
+     - M4
+   * - north
+     - ``pclk``, ``apb_*``, ``irq``
+     - M5
+   * - south
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, west of the keep-out
+     - M5
+
+The southeast corner holds a 20 x 20 um keep-out for the process and thermal monitor. It has a hard placement
+blockage and routing blockages on M1 to M5, and the power grid leaves out every strap and via below M6 there.
+
+Port budgets leave 600 ps of the core cycle inside the block on the west edge and 625 ps of the memory cycle on the
+east edge. The port registers therefore sit near their pins, and the minimum input delay of 0 ns against the mean
+clock arrival means that an input's hold check compares the wire from the pin with the spread of the tree.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps that carry the block's supply
+pins for the top-level grid. A macro grid joins each macro's M4 rails to M5. Vias between M6 and M7 keep a cut pitch
+that meets the via spacing rules. Sign-off feeds the grid at the top level's bump points on the M8 straps, and
+each memory counts as 5 mW.
+
+Clock trees and hold
+--------------------
+
+Each functional clock has its own tree, rooted at the output of its clock mux. The trees are built with clock
+wires estimated on M5 and routed under a non-default rule of double width and spacing. The macro clock pins are
+taken off the tree before it is built and hung on it afterwards, so that each macro clock arrives a little ahead
+of the flops that drive its inputs. After the tree the constraints are read again, so that the port budgets count
+from the built tree, and timing is repaired at the slow and fast corners.
+
+Hold is met with the delay cells ``HB1xp67`` to ``HB4xp67`` rather than buffer chains. The budget is 10% of the
+standard-cell area on the final routed database, with 6% as the design target. In scan shift all three trees carry
+``scan_clk``, and the core tree arrives 80 to 100 ps after the other two. Root buffers between the clock muxes of
+``clk_mem`` and ``pclk`` and their trees bring those trees to the core tree's mean insertion, which removed most of
+the shift-mode hold cells (see ``runs/be-shift-hold.rst``). Each scan chain changes domain twice, pclk to clk_mem to
+clk_core, through a ``DLLx1`` lockup latch.
+
+In ``shift`` the functional D inputs of the scan flops are not sampled, because ``scan_en`` selects the scan input.
+The scan shift simulation (``make scan-shift``) shifts patterns through every chain while the functional inputs
+toggle at random, which is the check behind the timing of shift mode.
