@@ -552,5 +552,6 @@ the shift-mode hold cells (see ``runs/be-shift-hold.rst``). Each scan chain chan
 clk_core, through a ``DLLx1`` lockup latch.
 
 In ``shift`` the functional D inputs of the scan flops are not sampled, because ``scan_en`` selects the scan input.
-The scan shift simulation (``make scan-shift``) shifts patterns through every chain while the functional inputs
-toggle at random, which is the check behind the timing of shift mode.
+The shift constraints hold ``scan_en`` at 1 by case analysis and write no exception on the D inputs. The scan shift
+simulation (``make scan-shift``) shifts patterns through every chain while the functional inputs toggle at random,
+and shows that no functional path disturbs a shift.
