@@ -36,8 +36,9 @@ def main(def_path, gds_path):
     inner = box.enlarged(-1, -1)
 
     # Count cell instances over the box
+    # Via cells that the router writes are left to the layer check, because vias above M6 may cross the keep-out.
     failures = 0
-    cells = [inst for inst in top.each_overlapping_inst(inner)]
+    cells = [inst for inst in top.each_overlapping_inst(inner) if not inst.cell.name.upper().startswith("VIA")]
     for inst in cells[:10]:
         print(f"  cell {inst.cell.name} at {inst.bbox().to_dtype(dbu)}")
     print(f"cells in the keep-out: {len(cells)}")

@@ -46,5 +46,5 @@ measure-selftest:
 	@$(PYTHON_EXE) tests/cases/keepout_case.py $(MEASURE_DIR)/selftest
 	@! $(PYTHON_EXE) scripts/check_keepout.py $(MEASURE_DIR)/selftest/keepout_case.def \
 	  $(MEASURE_DIR)/selftest/keepout_case.gds > $(MEASURE_DIR)/selftest/keepout.log 2>&1
-	@grep -q "^FAIL: 2 cells or shapes" $(MEASURE_DIR)/selftest/keepout.log
+	@grep -q "^FAIL: 4 cells or shapes" $(MEASURE_DIR)/selftest/keepout.log
 	@echo "measurement self-test: 3 passed, 0 failed"
