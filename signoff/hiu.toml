@@ -89,12 +89,24 @@ scheme = "qualified"
 from = ["u_regs.bridge_addr", "u_regs.bridge_wdata", "u_regs.bridge_write", "u_regs.response_data", "u_regs.response_error"]
 reason = "APB bridge words, held stable from the request until the synchronized acknowledge"
 
-# Supply feed points: the top level's bumps, one rail's 50 um apart and the rails staggered by 25 um, each on the
-# block's nearest M8 strap of its net
+# Supply feed points: the top level's bumps, one rail's 50 um apart and the rails staggered by 25 um. Each bump's
+# 16 um pad lands on the block's nearest M8 strap of its net, taken as five points across the pad.
 [power]
-sources.VDD = [["M8", 25.0, 28.36], ["M8", 75.0, 28.36], ["M8", 125.0, 28.36],
-               ["M8", 25.0, 71.56], ["M8", 75.0, 71.56], ["M8", 125.0, 71.56],
-               ["M8", 25.0, 114.76], ["M8", 75.0, 114.76], ["M8", 125.0, 114.76]]
-sources.VSS = [["M8", 50.0, 25.76], ["M8", 100.0, 25.76], ["M8", 150.0, 25.76],
-               ["M8", 50.0, 68.96], ["M8", 100.0, 68.96], ["M8", 150.0, 68.96],
-               ["M8", 50.0, 112.16], ["M8", 100.0, 112.16], ["M8", 150.0, 112.16]]
+sources.VDD = [["M8", 17.0, 28.36], ["M8", 21.0, 28.36], ["M8", 25.0, 28.36], ["M8", 29.0, 28.36], ["M8", 33.0, 28.36],
+               ["M8", 67.0, 28.36], ["M8", 71.0, 28.36], ["M8", 75.0, 28.36], ["M8", 79.0, 28.36], ["M8", 83.0, 28.36],
+               ["M8", 117.0, 28.36], ["M8", 121.0, 28.36], ["M8", 125.0, 28.36], ["M8", 129.0, 28.36], ["M8", 133.0, 28.36],
+               ["M8", 17.0, 71.56], ["M8", 21.0, 71.56], ["M8", 25.0, 71.56], ["M8", 29.0, 71.56], ["M8", 33.0, 71.56],
+               ["M8", 67.0, 71.56], ["M8", 71.0, 71.56], ["M8", 75.0, 71.56], ["M8", 79.0, 71.56], ["M8", 83.0, 71.56],
+               ["M8", 117.0, 71.56], ["M8", 121.0, 71.56], ["M8", 125.0, 71.56], ["M8", 129.0, 71.56], ["M8", 133.0, 71.56],
+               ["M8", 17.0, 114.76], ["M8", 21.0, 114.76], ["M8", 25.0, 114.76], ["M8", 29.0, 114.76], ["M8", 33.0, 114.76],
+               ["M8", 67.0, 114.76], ["M8", 71.0, 114.76], ["M8", 75.0, 114.76], ["M8", 79.0, 114.76], ["M8", 83.0, 114.76],
+               ["M8", 117.0, 114.76], ["M8", 121.0, 114.76], ["M8", 125.0, 114.76], ["M8", 129.0, 114.76], ["M8", 133.0, 114.76]]
+sources.VSS = [["M8", 42.0, 25.76], ["M8", 46.0, 25.76], ["M8", 50.0, 25.76], ["M8", 54.0, 25.76], ["M8", 58.0, 25.76],
+               ["M8", 92.0, 25.76], ["M8", 96.0, 25.76], ["M8", 100.0, 25.76], ["M8", 104.0, 25.76], ["M8", 108.0, 25.76],
+               ["M8", 142.0, 25.76], ["M8", 146.0, 25.76], ["M8", 150.0, 25.76], ["M8", 154.0, 25.76], ["M8", 158.0, 25.76],
+               ["M8", 42.0, 68.96], ["M8", 46.0, 68.96], ["M8", 50.0, 68.96], ["M8", 54.0, 68.96], ["M8", 58.0, 68.96],
+               ["M8", 92.0, 68.96], ["M8", 96.0, 68.96], ["M8", 100.0, 68.96], ["M8", 104.0, 68.96], ["M8", 108.0, 68.96],
+               ["M8", 142.0, 68.96], ["M8", 146.0, 68.96], ["M8", 150.0, 68.96], ["M8", 154.0, 68.96], ["M8", 158.0, 68.96],
+               ["M8", 42.0, 112.16], ["M8", 46.0, 112.16], ["M8", 50.0, 112.16], ["M8", 54.0, 112.16], ["M8", 58.0, 112.16],
+               ["M8", 92.0, 112.16], ["M8", 96.0, 112.16], ["M8", 100.0, 112.16], ["M8", 104.0, 112.16], ["M8", 108.0, 112.16],
+               ["M8", 142.0, 112.16], ["M8", 146.0, 112.16], ["M8", 150.0, 112.16], ["M8", 154.0, 112.16], ["M8", 158.0, 112.16]]
