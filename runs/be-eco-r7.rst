@@ -50,6 +50,6 @@ FF         36.9 ps    188.8 ps        33.8 ps    189.1 ps
 =========  =========  ==============  =========  ==============
 
 Both clocks stay inside the 80 ps and 350 ps limits at every corner, and miss the 300 ps insertion target at SS
-by up to 18 ps. The keep-out check of ``make measure`` failed on 47 via cells (25 VIA67, 16 via6_7 and 4 via7_8),
-all above M5: the script counts every cell instance in the corner, vias included, and found no standard cell and
-no shape below M6.
+by up to 18 ps. The keep-out check of ``make measure`` first failed on 47 via cells (25 VIA67, 16 via6_7 and 4 via7_8), all
+above M5, because it counted every cell instance in the corner. With vias left to its layer check it passes on
+the final layout: no cell and no shape below M6 in the corner.
