@@ -63,9 +63,9 @@ scheme = "synchroniser"
 from = ["u_completion_cross.input_idle_mem", "u_completion_cross.read_gray", "u_completion_cross.write_gray",
         "u_containment.g_host[*].isolated", "u_header_queue.g_host[*].write_gray", "u_header_queue.g_host[*].read_gray",
         "u_mem_issue.stale", "u_regs.bridge_ack", "u_regs.bridge_request", "u_regs.irq_core",
-        "u_write_buffer.read_gray", "u_write_buffer.write_gray"]
+        "u_write_buffer.read_gray", "u_write_buffer.write_gray", "memory_isolated_mem", "u_completion_cross.memory_error_mem"]
 gated_by = ["core_stop_delay[3]", "mem_stop_delay[3]"]
-reason = "Gray-coded FIFO pointers, per-host isolation flags and the APB bridge's request and acknowledge, each into a two-flop hiu_sync; the pointer synchronizers are cleared by the delayed stop of their own domain"
+reason = "Gray-coded FIFO pointers, per-host isolation and memory error flags and the APB bridge's request and acknowledge, each into a two-flop hiu_sync; the pointer synchronizers are cleared by the delayed stop of their own domain"
 
 [[crossing]]
 scheme = "reset"
