@@ -31,7 +31,8 @@ From a placed design you run the stages in order. Each writes into the flow vari
      - sign-off's slack and electrical checks, which leave its extraction in ``build/signoff/hiu/parasitics``
      - report and SPEF
    * - ``make eco``
-     - repair of what sign-off's parasitics show, incremental route, new GDS in ``BE_VARIANT_eco``
+     - port buffers, slew and hold repair on sign-off's parasitics of the published layout (``ECO_FROM``),
+       incremental route, new GDS in ``BE_VARIANT_eco``
      - ``build/flow/final``
    * - ``make signoff-run``
      - the whole sign-off
@@ -94,8 +95,10 @@ Timing is repaired at the slow and the fast corner together, with the register f
 at both. Hold is repaired first in the functional mode and then again with the shift mode loaded, and the log
 counts the hold cells of each pass (``Hold cells:`` in the clock tree log). The HB1xp67 to HB4xp67 delay cells are
 free for this, while the other xp cells stay barred. The same two modes are loaded again before global route, so
-that repair there keeps shift hold too. The ECO repairs only ends that miss, with a margin just under zero,
-because a positive margin makes the repair pad every end that meets hold narrowly.
+that repair there keeps shift hold too. The ECO repairs hold to 8 ps (``ECO_HOLD_MARGIN``), because it
+times both corners in one session and read input port paths up to 4 ps better than sign-off, which times each
+corner with its own mean clock arrival. Note that any margin of zero or more also pads ends that meet hold
+narrowly. For a second round that should only mend a few faults, give ``ECO_HOLD_MARGIN=-0.01``.
 
 Routing
 -------

@@ -22,8 +22,10 @@ gated by scan_en in the RTL after the flow's own port buffering had been written
 covers outputs too and the ECO runs it. The first round added 14 port buffers and 1,331 hold cells and resized 6
 cells, routed 3,319 nets again with no violation, and took 3.5 minutes.
 
-The whole sign-off of that result passed slack in both modes at all three corners, and left one slew fault on a
-new hold cell (341 ps against 320 ps at SS). A second round, with a margin just under zero, resized that cell and
+The whole sign-off of that result (``--record``) passed slack in both modes at all three corners, routing, DRC,
+LVS, clocks, power and the constraint checks, failed IR drop (7.36% and 7.76%) and found one slew fault on a new
+hold cell (341 ps against 320 ps at SS). It was killed for memory after 64 minutes, in the RTL proof, while a
+second whole sign-off ran on the machine, so rtl, goals and record gave no result and runs/signoff.csv got no row. A second round, with a margin just under zero, resized that cell and
 routed two nets again, and ``signoff run signoff/hiu.toml --only slack,electrical`` on it passed both checks::
 
     PASS  electrical   13 of 13 items passed, 386 s
