@@ -12,5 +12,5 @@ be-r4,358ed01,final,29.6,,0,10.0,2,0,9277.0,67080,be-r3 placement with root buff
 be-r5,3066a97,final,21.9,52.6,0,10.0,6,0,9827.6,72389,placement of the RTL with the APB registers in the core domain; core tree 10882 sinks near 330 ps; root delay to the core tree; hold cells 3.70 % of area
 be-r6,4ebefcd,final,23.1,143.1,0,10.0,5,0,9801.1,72046,be-r5 placement with the root delay capped at 300 ps and port buffers; shift hold cells 223; hold cells 3.44 % of area
 be-r7,4ebefcd,final,41.0,68.9,0,10.0,2,0,9067.8,66448,placement at fb29669 (one range per host; scan_out gated); second whole sign-off; hold cells 3.30 % of area; SLVT 0.29 %
-be-r7-eco1,d2f62c2,eco,met,met,0,met,,0,9146.9,,14 port buffers and 1331 hold cells on sign-off parasitics; hold cells 4.12 % of area; whole sign-off killed for memory in the RTL proof; IR 7.36 % and 7.76 %
-be-r7-eco2,0aab312,eco,met,met,0,met,,0,9146.9,,one hold cell resized for slew; slack and electrical pass; final layout
+be-r7-eco1,d2f62c2,eco,,,0,,,0,9146.9,,setup and hold met at every corner in sign-off; 14 port buffers and 1331 hold cells; hold cells 4.12 % of area; whole sign-off killed for memory in the RTL proof; IR 7.36 % and 7.76 %
+be-r7-eco2,0aab312,eco,46.0,,0,10.3,,0,9146.9,,sign-off slack and electrical pass; worst setup of all clocks at SS func and worst hold at FF shift; one hold cell resized for slew; final layout
