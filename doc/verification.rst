@@ -1,0 +1,99 @@
+Verification
+============
+
+The design is verified against :doc:`interface` at three levels: protocol models of the tag lifecycle, a
+self-checking testbench of the RTL, and checks of the netlists that synthesis and layout produce. This page says
+what each one covers, what it found and what it leaves out.
+
+Testbench
+---------
+
+The testbench (``tb/``) was written from :doc:`interface` alone, without reading the RTL. It holds a reference
+model (``tb/hiu_ref_model.sv``) that predicts each request's outcome with the freedom that the specification
+allows, a CXL-side driver that follows the per-host ready bits, a memory controller model with the read-data
+bypass, an APB master and a scoreboard at every port. Each run drains the block, checks that nothing is left
+open, and ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - sustained mixed traffic of all eight hosts, then an all-write window, with the throughput figures; entry
+       freeing of host 6 one completion at a time
+   * - ``test=isolate_viral``
+     - isolation by viral with 64 open writes, queued headers (R3, R4), discards behind a full completion path
+   * - ``test=isolate_poison``
+     - isolation by a poisoned write beat, and a second poisoned beat of an isolated host
+   * - ``test=isolate_memory``
+     - isolation by a memory error, a read with an error (S2), a read whose DRS waits (S3)
+   * - ``test=isolate_pair``
+     - two walks 10 cycles apart (R6), one walk beside seven busy hosts (R10), isolation and release of every host
+   * - ``test=ranges``
+     - every range at its base and limit, disabled ranges, the full address space, log overflow
+   * - ``test=reset_core``
+     - core resets in mid-traffic, with an access in the first cycle after each, and idle resets
+   * - ``test=reset_mem``
+     - memory resets in mid-traffic (R5, S1), after a walk (S5), with 512 open writes and S2M ready low (S6)
+   * - ``test=reset_apb``
+     - APB resets during and between accesses, then test-mode clocking on ``scan_clk``
+   * - ``test=registers``
+     - every register, release with and without permission, interrupts, open counts under traffic
+   * - ``test=backpressure``
+     - ready patterns on every stream, rejection credits of every host, rejected headers of several hosts
+   * - ``test=flow``
+     - one queue slot and one tracker entry left (R1), a rejected flood under back-pressure (R2), a host out of
+       resources (S4), entry freeing of host 1
+
+The workload run prints ``FIGURE mem_requests_per_kcycle 1000`` and ``FIGURE mem_write_lines_per_kcycle 1000``, and
+the three isolation runs print ``FIGURE uncontended_walk_cycles`` of 70 (viral, 64 open writes), 60 (poisoned
+write) and 65 (memory error), against the limit of 135. These figures come from ``make bench`` on the frozen RTL.
+
+The sign-off command runs the same bench on the RTL, on the synthesized netlist and on the final netlist (from
+random start states), measures line and branch coverage (100% of lines and 99.8% of branches), and draws mutants
+(27 of 30 caught over all modules, 19 of 20 in control logic). The three surviving mutants are a phantom
+completion right after a reset, the release condition of host 2, and the choice of host for rejected DRS headers.
+They are listed as open weaknesses of the bench, and each needs a sharper directed test.
+
+The bench's own tolerances, where the specification gives none, are stated in ``tb/hiu_tb_tests.svh`` next to each
+check. Read data is modelled as a token per index, not as a value.
+
+Protocol models
+---------------
+
+Two Murphi models (``murphi/``, run by ``make model`` outside CI) check the tag lifecycle and the walk pipeline at
+the smallest sizes at which requests collide. They found three cases that the first protocol got wrong, each now
+fixed and listed in :doc:`design_review`. :doc:`models` gives their sizes, run times and what they leave out.
+
+Netlist checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Scope
+   * - Equivalence of the placed netlist with the RTL
+     - ``make equiv`` (CI)
+     - functional mode with ``scan_en`` at 0, three resets named, macros compared at their pins
+   * - Four-state reset check
+     - ``make reset-xcheck`` (CI)
+     - the RTL and the placed netlist: no control output is unknown after the three resets
+   * - Scan shift simulation
+     - ``make scan-shift`` (CI)
+     - the placed netlist: eight chains, their lengths, order and polarity, with functional inputs toggling
+   * - Sign-off of the final layout
+     - ``make signoff``
+     - equivalence, RTL match, gate simulation, crossings, timing, layout, DRC, LVS, power and IR drop
+
+Each own check is shown to fail on a bad input by its ``*-selftest`` target, which CI runs.
+
+What was not run
+----------------
+
+The scan shift and reset simulations run on the placed netlist without delays, so they show neither hold on the
+real trees nor the timing of the lockup latches. Scan capture is not simulated, and no ATPG was run. The memories
+are simulated with the project's own two-clock model, and their timing rests on a typical view only, so every
+figure at the slow and fast corners that involves them is an estimate.

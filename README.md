@@ -44,6 +44,7 @@ their versions and which tool runs each step.
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, transfers, containment, resets and registers: the specification you verify against |
 | [doc/plan.rst](doc/plan.rst) | Micro-architecture, sizes, floorplan, power grid, clock trees and hold |
+| [doc/verification.rst](doc/verification.rst) | Testbench runs, coverage, mutants, netlist checks and what was not run |
 | [doc/models.rst](doc/models.rst) | The Murphi models, their findings and what they leave out |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Hand-off views, placement, clocks and power at the chip level |
