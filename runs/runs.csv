@@ -14,3 +14,5 @@ be-r6,4ebefcd,final,23.1,143.1,0,10.0,5,0,9801.1,72046,be-r5 placement with the 
 be-r7,4ebefcd,final,41.0,68.9,0,10.0,2,0,9067.8,66448,placement at fb29669 (one range per host; scan_out gated); second whole sign-off; hold cells 3.30 % of area; SLVT 0.29 %
 be-r7-eco1,d2f62c2,eco,,,0,,,0,9146.9,,setup and hold met at every corner in sign-off; 14 port buffers and 1331 hold cells; hold cells 4.12 % of area; whole sign-off killed for memory in the RTL proof; IR 7.36 % and 7.76 %
 be-r7-eco2,0aab312,eco,46.0,,0,10.3,,0,9146.9,,sign-off slack and electrical pass; worst setup of all clocks at SS func and worst hold at FF shift; one hold cell resized for slew; final layout
+so-1,4676658,signoff,37.6,,0,11.2,,0,9157.8,62595,make signoff from a clean clone; SIGNOFF FAIL on crossings (entry added in 33247fb) and ir 10.11 % and 11.38 % (one feed point a bump) and record; own measurements pass; hold cells 4.39 %
+ir-1,f011d4e,ir,,,,,,,,,denser macro M5 and M8 straps; signoff --only power,ir gives 5.69 % and 6.23 % with five feed points a bump
