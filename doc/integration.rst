@@ -63,8 +63,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, with straps on M7 and M8 that the top-level grid must join. Static IR
-drop inside the block was measured with each memory counted as 5 mW. The 3% limit of the chip is shared between
-the levels, because the drops add, so plan the top-level grid for what the block leaves.
+drop inside the block is measured with bumps 50 um apart for each net on the M8 straps, and it still exceeds the 3%
+limit (see ``runs/ir-grid.rst``). The limit is shared between the levels, because the drops add. A top-level M9
+mesh that joins every M8 strap at short intervals takes most of the lateral drop off the block, so plan the
+top-level grid together with the block's straps.
 
 What the neighbours must do
 ---------------------------

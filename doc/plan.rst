@@ -530,10 +530,35 @@ clock arrival means that an input's hold check compares the wire from the pin wi
 Power grid
 ----------
 
-``flow/pdn.tcl`` builds M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps that carry the block's supply
-pins for the top-level grid. A macro grid joins each macro's M4 rails to M5. Vias between M6 and M7 keep a cut pitch
-that meets the via spacing rules. Sign-off feeds the grid at the top level's bump points on the M8 straps, and
-each memory counts as 5 mW.
+``flow/pdn.tcl`` builds the grid below. The M7 and M8 straps carry the block's supply pins for the top-level grid.
+Vias between M6 and M7 keep a cut pitch that meets the via spacing rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+   * - M1, M2
+     - 18 nm rails
+     - 0.54 um (every row)
+   * - M5
+     - 0.12 um
+     - 5.4 um, and 1.08 um over the macros
+   * - M6
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - 1.6 um
+     - 10.8 um
+
+The macro grid joins the 45 M4 rails of each macro to the M5 straps over it. Sign-off feeds the grid at the top
+level's bumps, 50 um apart for each net, each taken as five points across its 16 um pad on the M8 straps. The
+macros draw most of the current (each about 5 mW by its Liberty file, with 5 mW added by the limits), so the drop
+is worst over the tracker banks. The drop is still above the 3% limit, see ``runs/ir-grid.rst``.
 
 Clock trees and hold
 --------------------
