@@ -44,6 +44,13 @@ define dft_run
 	@$(call DFT_SIM,$(1:.log=.f),$(3),$(DFT_SEED)) $(4) 2>&1 | tee $(1); echo "exit status $${PIPESTATUS[0]}" >> $(1)
 endef
 
+# Run a bad input into its log alone, so that its failing tally does not read as the run's own result
+define dft_run_quiet
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(2) > $(1:.log=.f)
+	@$(call DFT_SIM,$(1:.log=.f),$(3),$(DFT_SEED)) $(4) > $(1) 2>&1; echo "exit status $$?" >> $(1)
+endef
+
 $(DFT_CELLS): scripts/scan_shift/cell_models.sh
 	@scripts/scan_shift/cell_models.sh $@
 
@@ -82,7 +89,7 @@ reset-xcheck-selftest: $(DFT_CELLS)
 	@echo "Reset check on RTL without the reset of mem_req_valid (must fail)"
 	@rm -rf $(SELFTEST_DIR)/rtl $(SELFTEST_DIR)/xcheck.log
 	@tclsh tests/cases/reset_dropped.tcl $(SELFTEST_DIR)/rtl $(XCHECK_RTL) > /dev/null
-	$(call dft_run,$(SELFTEST_DIR)/xcheck.log,$(addprefix $(SELFTEST_DIR)/rtl/,$(notdir $(XCHECK_RTL))) $(DFT_MACRO_MODEL) $(DFT_CELLS) scripts/reset_xcheck.sv,reset_xcheck_tb)
+	$(call dft_run_quiet,$(SELFTEST_DIR)/xcheck.log,$(addprefix $(SELFTEST_DIR)/rtl/,$(notdir $(XCHECK_RTL))) $(DFT_MACRO_MODEL) $(DFT_CELLS) scripts/reset_xcheck.sv,reset_xcheck_tb)
 	@! scripts/scan_shift/tally.sh $(SELFTEST_DIR)/xcheck.log > /dev/null
 	@grep -q "^FAIL: mem_req_valid unknown" $(SELFTEST_DIR)/xcheck.log
 	@echo "Reset check failed on the bad RTL as it should"
@@ -95,7 +102,7 @@ scan-shift-selftest: $(DFT_CELLS)
 	$(call dft_netlist,$(SCAN_NETLIST),$(SELFTEST_DIR)/hiu.v)
 	@tclsh tests/cases/scan_swap_inputs.tcl $(SELFTEST_DIR)/hiu.v $(SELFTEST_DIR)/hiu_swapped.v
 	@tclsh scripts/scan_shift/chain_flops.tcl $(SCAN_CHAINS) $(SELFTEST_DIR)/chain_flops.sv scan_shift_tb.dut
-	$(call dft_run,$(SELFTEST_DIR)/shift.log,$(SCAN_FILES) $(SELFTEST_DIR)/hiu_swapped.v $(SELFTEST_DIR)/chain_flops.sv,scan_shift_tb,+chains=$(SCAN_CHAINS))
+	$(call dft_run_quiet,$(SELFTEST_DIR)/shift.log,$(SCAN_FILES) $(SELFTEST_DIR)/hiu_swapped.v $(SELFTEST_DIR)/chain_flops.sv,scan_shift_tb,+chains=$(SCAN_CHAINS))
 	@! scripts/scan_shift/tally.sh $(SELFTEST_DIR)/shift.log > /dev/null
 	@grep -q "^FAIL: chain 0, .* matches scan_in\[1\]" $(SELFTEST_DIR)/shift.log
 	@grep -q "^FAIL: chain 1, .* matches scan_in\[0\]" $(SELFTEST_DIR)/shift.log
