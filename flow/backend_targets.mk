@@ -127,9 +127,9 @@ signoff:
 
 # Draw the final layout
 layout-image:
-	@test -s $(FINAL_DEF) || { echo "No final DEF at $(FINAL_DEF)"; exit 1; }
+	@test -s $(FINAL_GDS) || { echo "No final GDS at $(FINAL_GDS)"; exit 1; }
 	mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=doc/img/hiu_layout.png openroad -no_init -exit flow/layout_image.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) doc/img/hiu_layout.png
 
 # Fail on constraints that match nothing and on errors in the back-end logs
 backend-check-logs:
