@@ -16,3 +16,4 @@ be-r7-eco1,d2f62c2,eco,,,0,,,0,9146.9,,setup and hold met at every corner in sig
 be-r7-eco2,0aab312,eco,46.0,,0,10.3,,0,9146.9,,sign-off slack and electrical pass; worst setup of all clocks at SS func and worst hold at FF shift; one hold cell resized for slew; final layout
 so-1,4676658,signoff,37.6,,0,11.2,,0,9157.8,62595,make signoff from a clean clone; SIGNOFF FAIL on crossings (entry added in 33247fb) and ir 10.11 % and 11.38 % (one feed point a bump) and record; own measurements pass; hold cells 4.39 %
 ir-1,f011d4e,ir,,,,,,,,,denser macro M5 and M8 straps; signoff --only power,ir gives 5.69 % and 6.23 % with five feed points a bump
+so-2,f011d4e,signoff,20.7,,0,11.0,,0,9191.4,62783,layout of record; whole sign-off with --record; everything passes but ir 5.69 % and 6.23 % and the stale crossing rows (crossings alone then pass); hold cells 4.53 %; clk_core insertion 353.1 ps at SS

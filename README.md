@@ -11,12 +11,46 @@ macros and about 53,000 placed logic instances.
 
 ![Layout of hiu: tracker banks west, the nine two-clock macros in three columns in the middle, the monitor keep-out in the southeast corner](doc/img/hiu_layout.png)
 
-**Status: not signed off.** The last whole sign-off run (@@RUN@@, commit @@COMMIT@@) ends SIGNOFF @@VERDICT@@.
-@@STATUS@@
+**Status: not signed off.** The last whole sign-off run, so-2, ran on commit f011d4e (the design as committed; later
+commits changed documents, the pending list and the checks' self-tests). It passed every check but static IR drop
+(5.69% on VDD and 6.23% on VSS against 3%) and the crossing check's stale pending rows, which were then removed
+(the crossing check alone then passed on the same layout). The project's own measurement finds the clk_core tree's
+insertion at SS 3.1 ps over its 350 ps limit. IR
+drop stays open after three attempts (see [runs/ir-grid.rst](runs/ir-grid.rst)), and the limits' macro power
+misstates the requirement (see [signoff/pending](signoff/pending)). Closed: the full-size RTL and its
+specification, the protocol models, the testbench and CI, scan, clock trees, routing, hold closure in both modes at
+SS, TT and FF, and the hand-off views. Open: IR drop, clk_core insertion at SS, three surviving mutants, and the items listed under
+weaknesses in [doc/verification.rst](doc/verification.rst).
 
 ## Targets and results
 
-@@TABLE@@
+Figures are from so-2 (commit f011d4e, `make signoff` in a clean clone with eight threads, whole sign-off and
+`make measure`) unless the row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV, extracted
+parasitics and the typical-only memory views derated by 10%, so every figure that rests on the memories is an
+estimate.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup, `func` and `shift` | slack >= 0 at SS | +20.7 ps worst | so-2 |
+| Hold, `func` and `shift` | slack >= 0 at SS, TT, FF | +11.0 ps worst (FF) | so-2 |
+| Hold buffers | < 10% of cell area (design 6%) | 4.53% | so-2, `make measure` |
+| clk_core skew, insertion | 80 ps, 350 ps (design 60, 300) | SS 53.1 / 353.1 ps (insertion open), TT 45.9 / 266.2 ps, FF 43.8 / 217.8 ps | so-2, `make measure` |
+| clk_mem skew, insertion | 80 ps, 350 ps (design 60, 300) | SS 58.8 / 327.9 ps, TT 51.7 / 247.4 ps, FF 47.0 / 202.4 ps | so-2, `make measure` |
+| Port budgets, uncertainty, derates | as specified | sdc and clocks checks pass | so-2 |
+| Outline | 1.2:1 wide, 54% at start | 168.26 x 140.40 um (1.198:1), 53.96% | so-2 floorplan |
+| SLVT | <= 28% of instances (design 20%) | 0.40% | so-2, `make measure` |
+| Signal routing | up to M7 | routing check passes, 0 violations | so-2 |
+| Static IR drop | <= 3% per rail, SRAM 5 mW | 5.69% VDD, 6.23% VSS (open) | so-2 |
+| Monitor keep-out | 20 x 20 um, no cells or metal below M6 | clear | so-2, `make measure` |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS clean | so-2 |
+| Request rate | >= 1000 per 1000 memory cycles | 1000 | `make bench` |
+| Write line rate | >= 1000 per 1000 memory cycles | 1000 | `make bench` |
+| Uncontended walk | <= 135 core cycles | 70 worst (viral, 64 open writes) | `make bench` |
+| Coverage | 90% of lines and branches | 100%, 99.8% | so-2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | so-2 |
+| Size | about 48,000 placed instances | 52,546 synthesized cells, 62,783 placed | so-2 |
+
+The run table is [runs/runs.csv](runs/runs.csv), and each run that decided something has a record beside it.
 
 ## Using the repository
 
