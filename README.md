@@ -7,20 +7,22 @@ requests are queued toward memory, and S2M completion headers go back to the CXL
 sends a poisoned line or takes an uncorrectable memory error, the block isolates it, answers every open request of
 that host with poison and drops its buffered writes, while the other seven hosts keep running. The design has three
 asynchronous clocks (clk_core 1.0 GHz, clk_mem 800 MHz, pclk 100 MHz), a scan clock, thirteen `fakeregfile_128x64`
-macros and about 53,000 placed logic instances.
+macros and about 63,000 placed standard cells (52,546 from synthesis).
 
 ![Layout of hiu: tracker banks west, the nine two-clock macros in three columns in the middle, the monitor keep-out in the southeast corner](doc/img/hiu_layout.png)
 
-**Status: not signed off.** The last whole sign-off run, so-2, ran on commit f011d4e (the design as committed; later
+**Status: not signed off.** The last whole sign-off run, so-2, ran on the design as committed at f011d4e (later
 commits changed documents, the pending list and the checks' self-tests). It passed every check but static IR drop
-(5.69% on VDD and 6.23% on VSS against 3%) and the crossing check's stale pending rows, which were then removed
-(the crossing check alone then passed on the same layout). The project's own measurement finds the clk_core tree's
-insertion at SS 3.1 ps over its 350 ps limit. IR
-drop stays open after three attempts (see [runs/ir-grid.rst](runs/ir-grid.rst)), and the limits' macro power
-misstates the requirement (see [signoff/pending](signoff/pending)). Closed: the full-size RTL and its
-specification, the protocol models, the testbench and CI, scan, clock trees, routing, hold closure in both modes at
-SS, TT and FF, and the hand-off views. Open: IR drop, clk_core insertion at SS, three surviving mutants, and the items listed under
-weaknesses in [doc/verification.rst](doc/verification.rst).
+(5.69% on VDD and 6.23% on VSS against 3%) and two stale rows of the pending list, which were then removed; the
+crossing check alone then passed on the same layout. The project's own measurement finds the clk_core tree's
+insertion at SS 3.1 ps over its 350 ps limit. IR drop stays open after three attempts (see
+[runs/ir-grid.rst](runs/ir-grid.rst)), and the limits' macro power misstates the requirement (see
+[signoff/pending](signoff/pending)).
+
+Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees,
+routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, and the hand-off views. Open:
+IR drop, the clk_core insertion at SS, three surviving mutants, and the weaknesses listed in
+[doc/verification.rst](doc/verification.rst).
 
 ## Targets and results
 
