@@ -19,15 +19,15 @@ Views
      - the thirteen ``fakeregfile_128x64`` instances are empty cells and must be merged with the memory layouts
    * - LEF abstract
      - ``hiu.lef``
-     - pins on M4 (west, east) and M5 (north, south), supply pins on M7 and M8
+     - signal pins on M4 (west, east) and M5 (north, south), supply pins on the M7 and M8 straps
    * - Liberty
-     - ``hiu_SS.lib``, ``hiu_TT.lib``, ``hiu_FF.lib``
+     - ``hiu_slow.lib``, ``hiu_typ.lib``, ``hiu_fast.lib``
      - written one corner per session, from an SDC without driving cells
    * - Netlist
      - ``hiu.v``
      - the final routed netlist, scan chains included
    * - Parasitics
-     - ``hiu_SS.spef``, ``hiu_TT.spef``, ``hiu_FF.spef``
+     - ``hiu_slow.spef``, ``hiu_typ.spef``, ``hiu_fast.spef``
      - extracted from the final layout
    * - Constraints
      - ``hiu_func.sdc``, ``hiu_shift.sdc``

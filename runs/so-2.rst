@@ -52,3 +52,6 @@ Hold cells (share of area)      4.39%          4.53%
 IR drop VDD, VSS                10.11%, 11.38% 5.69%, 6.23%
 clk_core insertion at SS        333.8 ps       353.1 ps
 ==============================  =============  =============
+
+``make views`` on so-2 then wrote the GDS, the LEF abstract, the netlist, the SDC of each mode, and Liberty and SPEF
+for the slow, typical and fast corners into ``build/views`` in 2.2 minutes, one session a corner.
