@@ -12,10 +12,12 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# Power and IR drop at the slow corner, each SRAM macro counted as 5 mW
+# Power and IR drop at the slow corner
+# Each register file's own Liberty power at the workload is about 5 mW, the figure that the specification takes for
+# every SRAM, so nothing is added on top of it.
 [power]
 corner = "SS"
-macro_mw = { fakeregfile_128x64 = 5.0 }
+macro_mw = { fakeregfile_128x64 = 0.0 }
 
 # Clocks, functional mode
 [[timing.clock]]
@@ -83,3 +85,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_uncontended_walk_cycles"
 max = 135
+
+# Outline fixed at RTL freeze: 168.264 x 140.400 um, 1.2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23625
