@@ -79,11 +79,13 @@ Netlist checks
      - ``make equiv`` (CI)
      - functional mode with ``scan_en`` at 0, three resets named, macros compared at their pins
    * - Four-state reset check
-     - ``make reset-xcheck`` (CI)
-     - the RTL and the placed netlist: no control output is unknown after the three resets
+     - ``make reset-xcheck`` (CI), ``make final-netlist-checks`` (in ``make signoff``)
+     - the RTL and the placed netlist in CI, the routed netlist after the ECO in ``make signoff``: no control output
+       is unknown after the three resets
    * - Scan shift simulation
-     - ``make scan-shift`` (CI)
-     - the placed netlist: eight chains, their lengths, order and polarity, with functional inputs toggling
+     - ``make scan-shift`` (CI), ``make final-netlist-checks`` (in ``make signoff``)
+     - the placed netlist in CI, the routed netlist after the ECO (the handed-off netlist) in ``make signoff``:
+       eight chains, their lengths, order and polarity, with functional inputs toggling
    * - Sign-off of the final layout
      - ``make signoff``
      - equivalence, RTL match, gate simulation, crossings, timing, layout, DRC, LVS, power and IR drop
@@ -93,7 +95,7 @@ Each own check is shown to fail on a bad input by its ``*-selftest`` target, whi
 What was not run
 ----------------
 
-The scan shift and reset simulations run on the placed netlist without delays, so they show neither hold on the
-real trees nor the timing of the lockup latches. Scan capture is not simulated, and no ATPG was run. The memories
+The scan shift and reset simulations run without delays, on the placed netlist in CI and on the routed netlist
+in ``make signoff``, so they show neither hold on the real trees nor the timing of the lockup latches. Scan capture is not simulated, and no ATPG was run. The memories
 are simulated with the project's own two-clock model, and their timing rests on a typical view only, so every
 figure at the slow and fast corners that involves them is an estimate.

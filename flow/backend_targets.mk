@@ -32,7 +32,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/hiu
 SPEF_DIR := $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route layout eco publish views signoff signoff-run signoff-timing layout-image backend-check-logs
+.PHONY: cts route layout eco publish views signoff signoff-run signoff-timing final-netlist-checks layout-image \
+        backend-check-logs
 
 # Place the design from global placement to the repaired clock tree
 cts: $(BE_RESULTS)/4_cts.odb
@@ -117,19 +118,30 @@ signoff-timing:
 	signoff run signoff/hiu.toml --only slack,electrical --out $(SIGNOFF_OUT)
 
 # Rebuild every stage from the netlist, ECO included, and sign off
+# The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, and the
+# target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route layout
-	$(MAKE) --no-print-directory signoff-timing
+	$(MAKE) --no-print-directory signoff-timing || echo "make signoff: timing before the ECO has misses, which the ECO repairs"
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory measure
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory final-netlist-checks || status=1; \
+	echo "make signoff: sign-off run, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO
+final-netlist-checks:
+	@test -s $(FINAL_NETLIST) || { echo "FAIL: no final netlist at $(FINAL_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory dft-checks SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)
 
 # Draw the final layout
 layout-image:
-	@test -s $(FINAL_GDS) || { echo "No final GDS at $(FINAL_GDS)"; exit 1; }
+	@test -s $(FINAL_DEF) || { echo "No final DEF at $(FINAL_DEF)"; exit 1; }
 	mkdir -p doc/img
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) doc/img/hiu_layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $(PLATFORM_LEF_DIR) doc/img/hiu_layout.png
 
 # Fail on constraints that match nothing and on errors in the back-end logs
 backend-check-logs:
