@@ -14,3 +14,4 @@ include tools/tools.mk
 -include scripts/scripts.mk
 -include scripts/measure.mk
 -include scripts/dft_checks.mk
+-include scripts/views_check.mk

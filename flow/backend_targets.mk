@@ -108,6 +108,7 @@ views: flow/views.tcl
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(VIEWS_DIR)
+	$(MAKE) --no-print-directory views-check
 
 # Run the sign-off command on the final layout
 signoff-run:
