@@ -2,6 +2,43 @@
 
 set block [ord::get_db_block]
 
+# Take out the port buffer of each functional clock
+# The tree builder puts a root buffer of its own at the pin and moves the port buffer and the clock mux to the
+# middle of the tree, so the port buffer only adds a stage (38 ps at SS on clk_core) ahead of the mux. The root
+# buffer at the pin stays as the port's buffer.
+foreach port {clk_core clk_mem pclk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set root_buffer ""
+    foreach iterm [$port_net getITerms] {
+        set root_buffer [$iterm getInst]
+    }
+    if {[llength [$port_net getITerms]] != 1 || ![string match clkbuf_* [$root_buffer getName]]} {
+        puts "Clock port $port: no tree root buffer at the pin, port buffer kept"
+        continue
+    }
+    set root_net [[$root_buffer findITerm Y] getNet]
+    set port_buffer ""
+    foreach iterm [$root_net getITerms] {
+        if {[string match port_buf_* [[$iterm getInst] getName]]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    if {$port_buffer eq ""} {
+        puts "Clock port $port: no port buffer behind [$root_buffer getName]"
+        continue
+    }
+    set buffered_net [[$port_buffer findITerm Y] getNet]
+    foreach iterm [$buffered_net getITerms] {
+        if {[$iterm getInst] ne $port_buffer} {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    }
+    puts "Clock port $port: [$port_buffer getName] removed, [$root_buffer getName] drives [$buffered_net getName]'s loads"
+    odb::dbInst_destroy $port_buffer
+    odb::dbNet_destroy $buffered_net
+}
+
 # Report the root of each tree
 foreach mux [get_cells *clock_mux.u_mux] {
     set root [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
