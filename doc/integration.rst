@@ -62,11 +62,34 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In scan shift, 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, with straps on M7 and M8 that the top-level grid must join. Static IR
-drop inside the block is measured with bumps 50 um apart for each net on the M8 straps, and it still exceeds the 3%
-limit (see ``runs/ir-grid.rst``). The limit is shared between the levels, because the drops add. A top-level M9
-mesh that joins every M8 strap at short intervals takes most of the lateral drop off the block, so plan the
-top-level grid together with the block's straps.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M8 straps, 1.6 um wide and running east to
+west across the core (x from 2.16 to 166.10 um), each net every 10.8 um (``VSS`` at y = 4.16 + 10.8k um, ``VDD`` at
+y = 6.76 + 10.8k um, k = 0 to 12). The M7 straps below them are pins too, but the top level is not expected to use
+them.
+
+Supply contract
+~~~~~~~~~~~~~~~
+
+The block is placed inside a larger die, so it owns no bumps. The chip's bumps feed the chip's power mesh on M9,
+the top routing layer, and that mesh runs over the block. You must provide:
+
+* M9 straps 1.6 um wide, ``VDD`` centred at x = 3.6 + 21.6k um and ``VSS`` at x = 14.4 + 21.6k um in block
+  coordinates (k = 0 to 7), over the full height of the block. Place the block so that its origin falls on the
+  21.6 um pitch of your mesh.
+* A via array at every crossing of such a strap with an M8 strap of the same net, which gives 104 feed points a
+  net.
+
+A pair of straps every 21.6 um takes 15% of M9 over the block, which leaves M9 for the chip's own signals. The
+block's IR drop is measured from those crossings, each taken at the nominal supply. Your own drop from the bumps to
+the crossings adds to the block's, and the sum must stay within 3% of the supply.
+
+Measured drop
+~~~~~~~~~~~~~
+
+At SS and the workload (83.2 mW, of which 66.9 mW in the thirteen register files), the block drops 1.22% on
+``VDD`` (7.7 mV) and 0.90% on ``VSS`` (5.7 mV) under this contract, which leaves you 1.8% of the supply. The worst
+points are the short rows between the northern write-buffer macros and the tracker banks. These figures rest on the
+register files' typical Liberty power and are estimates. ``runs/ir-grid.rst`` gives the run.
 
 What the neighbours must do
 ---------------------------

@@ -555,10 +555,11 @@ Vias between M6 and M7 keep a cut pitch that meets the via spacing rules.
      - 1.6 um
      - 10.8 um
 
-The macro grid joins the 45 M4 rails of each macro to the M5 straps over it. Sign-off feeds the grid at the top
-level's bumps, 50 um apart for each net, each taken as five points across its 16 um pad on the M8 straps. The
-macros draw most of the current (each about 5 mW by its Liberty file, with 5 mW added by the limits), so the drop
-is worst over the tracker banks. The drop is still above the 3% limit, see ``runs/ir-grid.rst``.
+The macro grid joins the 45 M4 rails of each macro to the M5 straps over it. The block is fed where the top
+level's M9 straps cross its M8 straps, as the supply contract in :doc:`integration` states, and sign-off takes
+every such crossing as a feed point. The macros draw most of the current (each about 5 mW by its Liberty file at
+the workload), so the drop is worst over the tracker banks and in the short rows between the write-buffer macros.
+``runs/ir-grid.rst`` gives the figures.
 
 Clock trees and hold
 --------------------

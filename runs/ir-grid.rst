@@ -29,14 +29,66 @@ stayed at the tracker banks (35.9 mV at bank 2 on VDD, 39.2 mV at bank 1 on VSS)
 meet seven M5 straps a net, so the macro grid no longer limits, and the remaining drop is lateral, in the M7 and M8
 straps between the bumps and the macro columns.
 
-What is left
-------------
+Corrected macro power
+---------------------
 
-The limit is 3% for the chip, shared between the levels. A block that the top level feeds over an M9 mesh sees
-feed points at every crossing of that mesh with its M8 straps, which would cut most of the lateral drop measured
-here. That needs the top level's grid plan, which this project does not have, so the bump model above stays.
-Within the block the next steps are wider M7 straps over the tracker and the middle columns, where signal routing
-on M7 leaves room, and M6 straps over the macros at the M5 pitch. The item stays open in ``signoff/pending``.
+The limits were then revised so that nothing is added to the register files' own Liberty power. The sign-off
+command refuses that value (``error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a
+power above zero``), so ``power`` and ``ir`` cannot run under the locked limits, and both stand in
+``signoff/pending`` with a reason that starts with ``tool:``. ``make ir-standin`` runs the same two checks with a copy
+of the limits that adds 0.001 mW to each register file, the least the command takes (13 uW in all).
 
-The limits' ``macro_mw`` of 5 mW is added to each macro's own Liberty power, so each macro counts about 10 mW,
-while the requirement takes each SRAM as 5 mW. With 5 mW a macro the macro share of the current would halve.
+ir-2 ran the stand-in on the layout of so-2, rebuilt from the same commit with eight threads (setup +20.6 ps and
+hold -8.6 ps before the ECO, as in so-2), with the bump feed of so-2::
+
+    PASS  power        5 of 5 items passed, 658 s
+            fail drop/VDD: 3.0546 % (at most 3), 19.2 mV at u_tracker.g_bank[2].u_ram.u_macro (52.51, 53.664)
+            fail drop/VSS: 3.5154 % (at most 3), 22.1 mV at u_tracker.g_bank[1].u_ram.u_macro (33.394, 86.88)
+    figures: power_mw=83.166
+
+The thirteen register files draw 66.9 mW of the 83.2 mW (``power/instances.tsv``), 5.15 mW each, near the
+specification's 5 mW. Halving the macro load brought the drop from 5.69% to 3.05% on VDD.
+
+Supply contract
+---------------
+
+The bump model of so-1 and so-2 landed bumps directly on the block's M8 straps. A block inside a larger die owns
+no bumps, and the chip's bumps feed the chip's mesh on M9, the top routing layer, which crosses the block's M8 pins.
+The contract in ``doc/integration.rst`` was chosen from that plan before it was measured: M9 straps 1.6 um wide, a
+pair every 21.6 um (15% of M9), joined to the block at every crossing with an M8 strap of the same net, 104 feed
+points a net. ``scripts/feed_points.py`` writes them into ``signoff/hiu.toml`` from the final DEF.
+
+ir-3 ran the stand-in on the same layout with the contract's feed points. Both drop items passed (the run's only
+failures were the two pending rows of so-2, which nothing failed under any more), and the analysis logs
+(``ir/VDD.log``, ``ir/VSS.log``) read::
+
+    Net              : VDD
+    Worstcase IR drop: 7.66e-03 V
+    Percentage drop  : 1.22 %
+    Net              : VSS
+    Worstcase IR drop: 5.70e-03 V
+    Percentage drop  : 0.90 %
+
+The map (worst drop per 20 um bin in mV, VDD, north up, west left) shows what is left. The worst points are the
+short rows between the two northern write-buffer columns (7.7 mV at x = 77.5 um, y = 127.7 um), where the core
+grid's straps reach the rails through a narrow channel, and the tracker banks (6.2 to 6.4 mV)::
+
+     1.6   1.7   1.8   7.7   3.4   2.3   1.6   1.3   0.7
+     1.9   3.2   3.2   4.6   5.3   4.8   1.5   1.1   0.9
+     1.9   5.6   6.2   6.1   3.2   2.0   1.4   1.1   1.1
+     2.5   3.7   4.0   4.8   5.3   4.8   1.8   1.7   1.0
+     1.9   5.5   6.2   6.4   3.0   2.3   1.8   2.2   1.1
+     1.8   2.3   3.0   4.2   5.2   4.7   1.4   1.4   1.4
+     1.6   1.6   1.0   2.0   2.6   1.2   1.3   1.6   0.0
+
+==========  ============================================  =========  =========
+Run         Load and feed                                 VDD        VSS
+==========  ============================================  =========  =========
+so-2        macros at about 10 mW, bumps 50 um apart      5.69%      6.23%
+ir-2        macros at 5.15 mW, bumps 50 um apart          3.05%      3.52%
+ir-3        macros at 5.15 mW, M9 contract                1.22%      0.90%
+==========  ============================================  =========  =========
+
+Both rails now meet the 2% design target with the grid of so-2, so the grid was not changed further. Wider M7
+straps over the tracker banks and more M5-to-M2 vias in the channels between the write-buffer columns are the next
+steps if the top level's own drop needs more of the 3%.

@@ -17,3 +17,6 @@ be-r7-eco2,0aab312,eco,46.0,,0,10.3,,0,9146.9,,sign-off slack and electrical pas
 so-1,4676658,signoff,37.6,,0,11.2,,0,9157.8,62595,make signoff from a clean clone; SIGNOFF FAIL on crossings (entry added in 33247fb) and ir 10.11 % and 11.38 % (one feed point a bump) and record; own measurements pass; hold cells 4.39 %
 ir-1,f011d4e,ir,,,,,,,,,denser macro M5 and M8 straps; signoff --only power,ir gives 5.69 % and 6.23 % with five feed points a bump
 so-2,f011d4e,signoff,20.7,,0,11.0,,0,9191.4,62783,layout of record; whole sign-off with --record; everything passes but ir 5.69 % and 6.23 % and the stale crossing rows (crossings alone then pass); hold cells 4.53 %; clk_core insertion 353.1 ps at SS
+ir-2,e97b1da,ir,,,,,,,,,so-2 layout rebuilt at eight threads; make ir-standin (macros at their own Liberty power plus 0.001 mW) with the bumps of so-2 gives 3.05 % and 3.52 %; power 83.2 mW of which macros 66.9 mW
+ir-3,e97b1da,ir,,,,,,,,,same layout; make ir-standin with the M9 supply contract (104 crossings a net) gives 1.22 % and 0.90 %
+ct1,uncommitted,route,43.7,,0,-0.2,,,,,port buffers of the functional clocks taken out after the tree; sign-off timing before the ECO; clk_core insertion at SS 319.6 ps and skew 48.4 ps (make measure-clocks)
