@@ -298,6 +298,8 @@ module hiu_tb;
   int release_credits [HOSTS];
   int error_host;
   int error_kind;
+  bit error_every;
+  int error_completions;
   int cpl_next;
   bit mem_busy [INDICES];
   int mem_due [INDICES];
@@ -417,6 +419,8 @@ module hiu_tb;
     hold_hosts = '0;
     error_host = -1;
     error_kind = -1;
+    error_every = 0;
+    error_completions = 0;
     for (int index = 0; index < INDICES; index++) begin
       mem_busy[index] = 0;
       mem_due[index] = 0;
@@ -883,6 +887,7 @@ module hiu_tb;
       // Completion offered by the model
       if (cpl_offered && mem_cpl_ready) begin
         model.mem_completion(cpl_index, cpl_error_bit, now, core_cycle, mem_edge, mem_ready_low_count);
+        if (cpl_error_bit) error_completions++;
         mem_busy[cpl_index] = 0;
         foreach (mem_list[position])
           if (mem_list[position] == cpl_index) begin
@@ -951,6 +956,7 @@ module hiu_tb;
           cpl_error_bit = 1;
           error_host = -1;
         end
+        if (error_every) cpl_error_bit = 1;
       end
     end
     mem_cpl_valid <= cpl_offered;

@@ -32,6 +32,26 @@
     end
   endtask
 
+  // Directed phases name themselves in every failure and stop the run at their end once they have failed
+  string phase_name = "";
+  int phase_errors = 0;
+
+  task automatic begin_phase(string name);
+    phase_name = name;
+    phase_errors = error_count;
+    $display("phase %s", name);
+  endtask
+
+  function automatic void phase_fail(string message);
+    report_error($sformatf("FAIL %s: %s", phase_name, message));
+  endfunction
+
+  task automatic end_phase();
+    if (error_count > phase_errors) $display("FAIL phase %s: %0d errors", phase_name, error_count - phase_errors);
+    else $display("phase %s passed", phase_name);
+    stop_if_failed();
+  endtask
+
   // ------------------------------------------------------------------------------------------------------------
   // APB access
 
@@ -730,7 +750,302 @@
 
     drain("isolate_viral");
     check_log("isolate_viral");
+
+    for (int host = 0; host < HOSTS; host++) begin
+      release_waiting(host);
+      release_beside(host, (host + 1) % HOSTS);
+      release_queued_beside(host, (host + 1) % HOSTS);
+      release_late(host, 0);
+      release_late(host, 1);
+      check_log($sformatf("release of host %0d", host));
+    end
     finish_run();
+  endtask
+
+  // Release attempt, judged against the caller's expectation
+  task automatic try_release(int host, bit expect_ok, string reason, output bit released);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    model.release_pending[host] = 1;
+    apb_access(1, host_state_addr(host), 32'h8000_0000, rdata, error, aborted);
+    released = !error;
+    if (released) model.release_host(host);
+    model.release_pending[host] = 0;
+    $display("[%0.1f ns] release of host %0d %s", $realtime, host, released ? "done" : "refused");
+    if (expect_ok && !released) phase_fail($sformatf("release of host %0d refused with %s", host, reason));
+    if (!expect_ok && released) phase_fail($sformatf("release of host %0d took effect with %s", host, reason));
+  endtask
+
+  task automatic wait_open(int host, int level, string label);
+    int waited = 0;
+    while (model.open_requests(host) > level && waited < 2000) begin
+      core_wait(1);
+      waited++;
+    end
+    if (model.open_requests(host) > level)
+      phase_fail($sformatf("%s: host %0d still has %0d open requests, expected %0d", label, host,
+                           model.open_requests(host), level));
+  endtask
+
+  task automatic wait_memory_done(int host, string label);
+    int waited = 0;
+    while (model.at_memory_count(host) > 0 && waited < 2000) begin
+      core_wait(1);
+      waited++;
+    end
+    if (model.at_memory_count(host) > 0)
+      phase_fail($sformatf("%s: memory still holds %0d requests of host %0d", label, model.at_memory_count(host),
+                           host));
+  endtask
+
+  // Send a new read and a new write of a released host
+  task automatic expect_accepted(int host);
+    int accepted_before = model.accepted[host];
+    send_reads(host, 1);
+    send_writes(host, 1);
+    wait_directed($sformatf("new requests of host %0d after its release", host), 1000);
+    if (model.accepted[host] - accepted_before != 2)
+      phase_fail($sformatf("%0d of 2 new requests of host %0d accepted after its release",
+                           model.accepted[host] - accepted_before, host));
+  endtask
+
+  function automatic string waiting_headers(int host);
+    return $sformatf("%0d headers of the host waiting", model.open_requests(host));
+  endfunction
+
+  // The walk's NDRs and the poisoned DRS of one isolated host wait at the west port, so the release is refused
+  // until they have transferred, even once memory has answered everything
+  task automatic release_waiting(int host);
+    bit released;
+    logic [31:0] data;
+    bit error;
+    begin_phase($sformatf("release of host %0d with its poisoned headers held", host));
+    hold_open_writes(host, 8, 4);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    viral_queue.push_back(host);
+    core_wait(60);
+    hold_hosts[host] = 0;
+    wait_memory_done(host, "held requests");
+    core_wait(40);
+    try_release(host, 0, waiting_headers(host), released);
+    check_host_state(host);
+
+    // Answer the reads, hold the walk's NDRs
+    drs_ready_mode = 0;
+    wait_open(host, 8, "poisoned reads");
+    core_wait(40);
+    apb_read(host_open_addr(host), data, error);
+    $display("[%0.1f ns] host %0d: HOST_OPEN %0d, %s", $realtime, host, data, waiting_headers(host));
+    if (!released) try_release(host, 0, waiting_headers(host), released);
+
+    ndr_ready_mode = 0;
+    wait_open(host, 0, "poisoned writes");
+    core_wait(20);
+    if (!released) try_release(host, 1, "every header of the host transferred", released);
+    check_host_state(host);
+    if (released) expect_accepted(host);
+    drain($sformatf("release of host %0d", host));
+
+    // Queue headers of completions before the isolation, with S2M ready low
+    hold_open_writes(host, 6, 6);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    hold_hosts[host] = 0;
+    wait_memory_done(host, "held requests");
+    core_wait(40);
+    viral_queue.push_back(host);
+    core_wait(60);
+    released = 0;
+    try_release(host, 0, waiting_headers(host), released);
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    wait_open(host, 0, "queued headers");
+    core_wait(20);
+    if (!released) try_release(host, 1, "every header of the host transferred", released);
+    check_host_state(host);
+    if (released) expect_accepted(host);
+    drain($sformatf("release of host %0d after queued headers", host));
+    end_phase();
+  endtask
+
+  // Writes of the host transfer across its error edge, so some may be accepted and answered by a poisoned NDR after
+  // the walk. With S2M ready low the release is refused until every such header has transferred.
+  task automatic release_late(int host, bit memory_error);
+    bit released;
+    int sent;
+    int waited;
+    if (memory_error) begin_phase($sformatf("release of host %0d after writes in the ten cycles after a memory error",
+                                            host));
+    else begin_phase($sformatf("release of host %0d after writes in flight at its viral report", host));
+    hold_open_writes(host, 4, 2);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    if (memory_error) begin
+      error_host = host;
+      error_kind = -1;
+      release_credits[host] = 1;
+      waited = 0;
+      while (!model.isolated[host] && waited < 500) begin
+        #0.05;
+        @(posedge clk_mem);
+        waited++;
+      end
+      send_writes(host, 3);
+    end
+    else begin
+      sent = transfers_rwd[host];
+      send_writes(host, 4);
+      waited = 0;
+      while (transfers_rwd[host] < sent + 2 && waited < 100) begin
+        core_wait(1);
+        waited++;
+      end
+      viral_queue.push_back(host);
+    end
+    wait_directed("writes across the error edge", 500);
+    core_wait(60);
+    hold_hosts[host] = 0;
+    wait_memory_done(host, "held requests");
+    core_wait(40);
+    $display("[%0.1f ns] host %0d: %s", $realtime, host, waiting_headers(host));
+    try_release(host, 0, waiting_headers(host), released);
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    wait_open(host, 0, "headers after the error edge");
+    core_wait(20);
+    if (!released) try_release(host, 1, "every header of the host transferred", released);
+    check_host_state(host);
+    if (released) expect_accepted(host);
+    drain($sformatf("release of host %0d after writes across its error edge", host));
+    end_phase();
+  endtask
+
+  // Two hosts isolated with headers queued from before: the writes of the host wait on NDR while the neighbour's
+  // twice as many reads leave on DRS, then the NDRs go one at a time with a release attempt after each
+  task automatic release_queued_beside(int host, int neighbour);
+    bit released;
+    bit neighbour_released;
+    int steps;
+    int waited;
+    begin_phase($sformatf("release of host %0d with queued NDRs while host %0d's queued DRS flow", host, neighbour));
+    hold_open_writes(neighbour, 0, 12);
+    hold_open_writes(host, 6, 0);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    hold_hosts[host] = 0;
+    hold_hosts[neighbour] = 0;
+    wait_memory_done(host, "held writes");
+    wait_memory_done(neighbour, "held reads of the neighbour");
+    core_wait(40);
+    viral_queue.push_back(host);
+    core_wait(5);
+    viral_queue.push_back(neighbour);
+    core_wait(60);
+    released = 0;
+    try_release(host, 0, waiting_headers(host), released);
+
+    // The walk of the host may hold the neighbour's walk while NDR ready is low, so some DRS may not come yet
+    drs_ready_mode = 0;
+    core_wait(150);
+    $display("[%0.1f ns] host %0d: %0d open requests with NDR ready low, host %0d: %s", $realtime, neighbour,
+             model.open_requests(neighbour), host, waiting_headers(host));
+    if (!released) try_release(host, 0, waiting_headers(host), released);
+
+    ndr_credits = 0;
+    ndr_ready_mode = 3;
+    steps = 0;
+    while (!released && model.open_requests(host) > 0 && steps < 20) begin
+      ndr_credits = 1;
+      waited = 0;
+      while (ndr_credits > 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      if (ndr_credits > 0) phase_fail("no NDR header offered with headers of the host waiting");
+      core_wait(20);
+      steps++;
+      if (model.open_requests(host) > 0) try_release(host, 0, waiting_headers(host), released);
+      stop_on_errors();
+    end
+    ndr_ready_mode = 0;
+    if (!released) begin
+      wait_open(host, 0, "queued writes");
+      core_wait(20);
+      try_release(host, 1, "every header of the host transferred", released);
+    end
+    wait_open(neighbour, 0, "queued reads of the neighbour");
+    core_wait(20);
+    try_release(neighbour, 1, "every header of the host transferred", neighbour_released);
+    if (released) expect_accepted(host);
+    if (neighbour_released) expect_accepted(neighbour);
+    drain($sformatf("release of host %0d beside host %0d with queued headers", host, neighbour));
+    end_phase();
+  endtask
+
+  // Two hosts isolated together. The neighbour's poisoned DRS wait first and flow while the walk's NDRs of the host
+  // are held, then the NDRs of both go one at a time with a release attempt of the host after each.
+  task automatic release_beside(int host, int neighbour);
+    bit released;
+    bit neighbour_released;
+    int steps;
+    int waited;
+    begin_phase($sformatf("release of host %0d while host %0d's poisoned headers flow", host, neighbour));
+    hold_open_writes(neighbour, 4, 14);
+    hold_open_writes(host, 4, 0);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    viral_queue.push_back(neighbour);
+    core_wait(60);
+    hold_hosts[neighbour] = 0;
+    wait_memory_done(neighbour, "held reads and writes of the neighbour");
+    viral_queue.push_back(host);
+    core_wait(60);
+    hold_hosts[host] = 0;
+    wait_memory_done(host, "held writes");
+    core_wait(40);
+    try_release(host, 0, waiting_headers(host), released);
+
+    // The neighbour's DRS go, the NDRs of the host stay. The walks may hold completions while NDR ready is low,
+    // so not every DRS of the neighbour need come yet.
+    drs_ready_mode = 0;
+    core_wait(150);
+    $display("[%0.1f ns] host %0d: %0d open requests with NDR ready low, host %0d: %s", $realtime, neighbour,
+             model.open_requests(neighbour), host, waiting_headers(host));
+    if (!released) try_release(host, 0, waiting_headers(host), released);
+
+    ndr_credits = 0;
+    ndr_ready_mode = 3;
+    steps = 0;
+    while (!released && model.open_requests(host) > 0 && steps < 20) begin
+      ndr_credits = 1;
+      waited = 0;
+      while (ndr_credits > 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      if (ndr_credits > 0) phase_fail("no NDR header offered with headers of both hosts waiting");
+      core_wait(20);
+      steps++;
+      if (model.open_requests(host) > 0) try_release(host, 0, waiting_headers(host), released);
+      stop_on_errors();
+    end
+    $display("[%0.1f ns] %0d NDR headers sent one at a time, host %0d has %0d left", $realtime, steps, neighbour,
+             model.open_requests(neighbour));
+    ndr_ready_mode = 0;
+    if (!released) begin
+      wait_open(host, 0, "poisoned writes");
+      core_wait(20);
+      try_release(host, 1, "every header of the host transferred", released);
+    end
+    wait_open(neighbour, 0, "poisoned writes of the neighbour");
+    core_wait(20);
+    try_release(neighbour, 1, "every header of the host transferred", neighbour_released);
+    if (released) expect_accepted(host);
+    if (neighbour_released) expect_accepted(neighbour);
+    drain($sformatf("release of host %0d beside host %0d", host, neighbour));
+    end_phase();
   endtask
 
   task automatic test_isolate_poison();
@@ -883,9 +1198,62 @@
     for (int host = 0; host < HOSTS; host++) release_round(host, 0);
     for (int host = HOSTS - 1; host >= 0; host--) release_round(host, 1);
 
+    for (int host = 0; host < HOSTS; host++) begin
+      crossed_walks(host, (host + 1) % HOSTS);
+      crossed_walks((host + 1) % HOSTS, host);
+    end
+
     drain("isolate_pair");
     check_log("isolate_pair");
     finish_run();
+  endtask
+
+  // Two neighbours each hold headers queued from before their isolation and open writes at memory, and are isolated
+  // one cycle apart while S2M ready is random. The model judges the poison bit of every header against the walk of
+  // its host, then both hosts are released and take new requests.
+  task automatic crossed_walks(int first, int second);
+    bit released;
+    begin_phase($sformatf("walks of hosts %0d and %0d with queued headers, one cycle apart", first, second));
+    hold_open_writes(first, 6, 4);
+    hold_open_writes(second, 6, 4);
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    hold_hosts[first] = 0;
+    hold_hosts[second] = 0;
+    wait_memory_done(first, "queued headers");
+    wait_memory_done(second, "queued headers");
+    hold_hosts[first] = 1;
+    hold_hosts[second] = 1;
+    send_writes(first, 4);
+    send_writes(second, 4);
+    wait_directed("open writes", 500);
+    wait_at_memory(first, 4, "open writes");
+    wait_at_memory(second, 4, "open writes");
+    viral_queue.push_back(first);
+    viral_queue.push_back(second);
+    core_wait(20);
+    ndr_ready_mode = 2;
+    ndr_ready_percent = 40;
+    drs_ready_mode = 2;
+    drs_ready_percent = 40;
+    core_wait(150);
+    hold_hosts[first] = 0;
+    hold_hosts[second] = 0;
+    core_wait(150);
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    wait_open(first, 0, "headers of the first host");
+    wait_open(second, 0, "headers of the second host");
+    wait_memory_done(first, "open writes");
+    wait_memory_done(second, "open writes");
+    core_wait(20);
+    try_release(first, 1, "every header of the host transferred", released);
+    if (released) expect_accepted(first);
+    try_release(second, 1, "every header of the host transferred", released);
+    if (released) expect_accepted(second);
+    drain($sformatf("walks of hosts %0d and %0d", first, second));
+    check_log($sformatf("walks of hosts %0d and %0d", first, second));
+    end_phase();
   endtask
 
   // Isolate a host that holds writes and reads at memory and keeps sending across its error edge, then release it
@@ -1011,7 +1379,123 @@
     random_addresses = 0;
     drain("random addresses");
     check_log("random addresses");
+
+    rejected_picks(STREAM_REQ);
+    rejected_picks(STREAM_RWD);
+    rejected_floods(STREAM_REQ);
+    rejected_floods(STREAM_RWD);
     finish_run();
+  endtask
+
+  // Every host in turn waits with three rejected requests beside a neighbour on either side that floods them
+  task automatic rejected_floods(int stream);
+    if (stream == STREAM_REQ) begin_phase("rejected reads beside a host flooding them on a slow DRS port");
+    else begin_phase("rejected writes beside a host flooding them on a slow NDR port");
+    for (int host = 0; host < HOSTS; host++) begin
+      rejected_beside_flood(stream, (host + 1) % HOSTS, host);
+      rejected_beside_flood(stream, (host + HOSTS - 1) % HOSTS, host);
+    end
+    drain(phase_name);
+    check_log(phase_name);
+    end_phase();
+  endtask
+
+  // The S2M port takes one header every 24 cycles, so the flooding host refills its rejection queue before it runs
+  // empty. The order of S2M headers is free, but the flood must stall only the flooding host, so the bench asks for
+  // the other host's three headers within 32 such periods, where taking turns needs six.
+  task automatic rejected_beside_flood(int stream, int flooding, int host);
+    int periods;
+    read_percent = 100;
+    reject_hosts = 8'h01 << flooding;
+    ndr_credits = 0;
+    drs_credits = 0;
+    if (stream == STREAM_REQ) begin
+      drs_ready_mode = 3;
+      start_traffic(8'h01 << flooding, 8'h00);
+    end
+    else begin
+      ndr_ready_mode = 3;
+      start_traffic(8'h00, 8'h01 << flooding);
+    end
+    core_wait(30);
+    for (int beat = 0; beat < 3; beat++)
+      if (stream == STREAM_REQ)
+        send_beat(STREAM_REQ, host, 4'($urandom_range(2, 1)), missing_address(host));
+      else send_beat(STREAM_RWD, host, 4'($urandom_range(15)), missing_address(host));
+    periods = 0;
+    do begin
+      if (stream == STREAM_REQ) drs_credits = 1;
+      else ndr_credits = 1;
+      core_wait(24);
+      periods++;
+    end while ((directed_req.size() > 0 || directed_rwd.size() > 0 || model.rejections_outstanding(host) > 0) &&
+               periods < 32);
+    if (model.rejections_outstanding(host) > 0 || directed_req.size() > 0 || directed_rwd.size() > 0)
+      phase_fail($sformatf("host %0d: %0d rejected requests without header after 32 periods beside host %0d's flood",
+                           host, model.rejections_outstanding(host), flooding));
+    else $display("[%0.1f ns] host %0d answered within %0d periods beside host %0d's flood", $realtime, host, periods,
+                  flooding);
+    stop_traffic();
+    reject_hosts = '0;
+    read_percent = 70;
+    ndr_ready_mode = 0;
+    drs_ready_mode = 0;
+    core_wait(30);
+    stop_on_errors();
+  endtask
+
+  // Rejected requests of several hosts wait together behind their S2M port: every pair of hosts in both orders,
+  // then all eight. Three per host keep the rejection credits of each host clear of the last request's worth.
+  task automatic rejected_picks(int stream);
+    int hosts [$];
+    if (stream == STREAM_REQ) begin_phase("rejected reads of several hosts waiting together on DRS");
+    else begin_phase("rejected writes of several hosts waiting together on NDR");
+    for (int distance = 1; distance < HOSTS; distance++)
+      for (int host = 0; host < HOSTS; host++) begin
+        hosts = '{host, (host + distance) % HOSTS};
+        rejected_round(stream, hosts);
+      end
+    hosts = '{0, 1, 2, 3, 4, 5, 6, 7};
+    rejected_round(stream, hosts);
+    hosts = '{7, 6, 5, 4, 3, 2, 1, 0};
+    rejected_round(stream, hosts);
+    drain(phase_name);
+    check_log(phase_name);
+    end_phase();
+  endtask
+
+  // Each rejected request must get exactly one poisoned header of its own host and tag, which the model checks as
+  // it transfers. The bench allows 1000 core cycles for the last of them once S2M ready is high.
+  task automatic rejected_round(int stream, int hosts [$]);
+    string label;
+    int waited;
+    int left;
+    if (stream == STREAM_REQ) label = "rejected reads of hosts";
+    else label = "rejected writes of hosts";
+    foreach (hosts[position]) label = $sformatf("%s %0d", label, hosts[position]);
+    if (stream == STREAM_REQ) drs_ready_mode = 1;
+    else ndr_ready_mode = 1;
+    foreach (hosts[position])
+      for (int beat = 0; beat < 3; beat++)
+        if (stream == STREAM_REQ)
+          send_beat(STREAM_REQ, hosts[position], 4'($urandom_range(2, 1)), missing_address(hosts[position]));
+        else send_beat(STREAM_RWD, hosts[position], 4'($urandom_range(15)), missing_address(hosts[position]));
+    wait_directed(label, 500);
+    core_wait(20);
+    drs_ready_mode = 0;
+    ndr_ready_mode = 0;
+    waited = 0;
+    do begin
+      core_wait(1);
+      waited++;
+      left = 0;
+      foreach (hosts[position]) left += model.rejections_outstanding(hosts[position]);
+    end while (left > 0 && waited < 1000);
+    foreach (hosts[position])
+      if (model.rejections_outstanding(hosts[position]) > 0)
+        phase_fail($sformatf("%s: %0d of host %0d got no header within 1000 cycles", label,
+                             model.rejections_outstanding(hosts[position]), hosts[position]));
+    stop_on_errors();
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -1110,10 +1594,133 @@
       check_log($sformatf("idle core reset %0d", round));
     end
 
+    stale_errors_reset(0);
+    stale_errors_reset(1);
+
     program_default_ranges();
     start_traffic(8'hFF, 8'hFF);
     core_wait(300);
     finish_run();
+  endtask
+
+  // Hold the core reset for 14 cycles, which covers both its four cycles and its 12 ns
+  task automatic pulse_core_reset(real offset_ns);
+    #(offset_ns);
+    rst_core_n = 0;
+    core_wait(14);
+    rst_core_n = 1;
+  endtask
+
+  // Every completion since the previous core reset carries mem_cpl_error, so the completion path holds nothing
+  // but errors when the core is reset again. Nothing of it may be acted on after that reset.
+  task automatic stale_errors_reset(bit queued);
+    int errors_before;
+    int waited;
+    int headers_seen;
+    int at_release;
+    logic [31:0] data;
+    bit error;
+    if (queued) begin_phase("stale completions: core reset released while errored completions still return");
+    else begin_phase("stale completions: core reset after 32 errored completions have drained");
+    drain("before stale completions");
+    pulse_core_reset(0.43);
+    wait_ready_all("after the core reset before the errored reads", 4000);
+    program_default_ranges();
+
+    // Hold four reads of every host at memory, then complete them with an error
+    hold_hosts = 8'hFF;
+    for (int host = 0; host < HOSTS; host++) send_reads(host, 4);
+    wait_directed("errored reads");
+    for (int host = 0; host < HOSTS; host++) wait_at_memory(host, 4, "errored reads");
+    errors_before = error_completions;
+    error_every = 1;
+    if (!queued) begin
+      hold_hosts = '0;
+      waited = 0;
+      while ((mem_list.size() > 0 || model.open_total() > 0) && waited < 3000) begin
+        core_wait(10);
+        waited += 10;
+      end
+      if (waited >= 3000) phase_fail($sformatf("%0d reads still open before the core reset", model.open_total()));
+      core_wait(50);
+      $display("[%0.1f ns] %0d completions with mem_cpl_error, all answered", $realtime,
+               error_completions - errors_before);
+      if (error_completions - errors_before < 20)
+        phase_fail($sformatf("only %0d completions with mem_cpl_error before the core reset",
+                             error_completions - errors_before));
+      pulse_core_reset(0.29);
+    end
+    else begin
+      // Hosts 0 to 3 complete just before the reset, hosts 4 and 5 during it and hosts 6 and 7 across its release
+      hold_hosts = 8'hF0;
+      waited = 0;
+      while (mem_list.size() > 16 && waited < 500) begin
+        core_wait(1);
+        waited++;
+      end
+      core_wait(2);
+      #0.29;
+      rst_core_n = 0;
+      hold_hosts = 8'hC0;
+      core_wait(12);
+      hold_hosts = '0;
+      core_wait(2);
+      rst_core_n = 1;
+      at_release = mem_list.size();
+      $display("[%0.1f ns] rst_core_n rises with %0d errored completions returned and %0d still at memory",
+               $realtime, error_completions - errors_before, at_release);
+      if (at_release == 0) phase_fail("no completion was left at memory when rst_core_n rose");
+    end
+
+    // Watch 250 core cycles for a header or an interrupt
+    headers_seen = 0;
+    for (int cycle = 0; cycle < 250; cycle++) begin
+      core_wait(1);
+      if ((cxl_s2m_ndr_valid || cxl_s2m_drs_valid) && headers_seen == 0)
+        phase_fail($sformatf("S2M header (NDR %0b, DRS %0b host %0d tag 0x%04h) %0d cycles after the core reset",
+                             cxl_s2m_ndr_valid, cxl_s2m_drs_valid, cxl_s2m_drs_host, cxl_s2m_drs_tag, cycle));
+      if (cxl_s2m_ndr_valid || cxl_s2m_drs_valid) headers_seen++;
+      if (irq) phase_fail($sformatf("irq high %0d cycles after the core reset", cycle));
+      stop_on_errors();
+    end
+    waited = 0;
+    while (mem_list.size() > 0 && waited < 2000) begin
+      core_wait(10);
+      waited += 10;
+    end
+    if (error_completions - errors_before < 20)
+      phase_fail($sformatf("only %0d completions carried mem_cpl_error", error_completions - errors_before));
+    error_every = 0;
+
+    // Check the log, the interrupt status and the host state
+    apb_read(REG_LOG_STATUS, data, error);
+    if (error || data != 0)
+      phase_fail($sformatf("LOG_STATUS reads 0x%08h (pslverr %0b) after the core reset, expected an empty log", data,
+                           error));
+    apb_read(REG_IRQ_STATUS, data, error);
+    if (error || data != 0)
+      phase_fail($sformatf("IRQ_STATUS reads 0x%08h (pslverr %0b) after the core reset, expected 0", data, error));
+    for (int host = 0; host < HOSTS; host++) begin
+      apb_read(host_state_addr(host), data, error);
+      if (error || data != 0)
+        phase_fail($sformatf("HOST_STATE of host %0d reads 0x%08h (pslverr %0b) after the core reset, expected 0",
+                             host, data, error));
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h1FF);
+    pclk_wait(IRQ_DELAY_LIMIT + 4);
+    if (irq) phase_fail("irq high with every status bit enabled after the core reset");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Send new requests of every host
+    wait_ready_all("after the core reset with errored completions", 4000);
+    program_default_ranges();
+    for (int host = 0; host < HOSTS; host++) begin
+      send_reads(host, 1);
+      send_writes(host, 1);
+    end
+    drain("after stale completions");
+    check_log("after stale completions");
+    end_phase();
   endtask
 
   // Traffic with completions held back for some hosts, released a few cycles before the caller's reset so that
