@@ -110,9 +110,9 @@ views: flow/views.tcl
 	@ls $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-check
 
-# Run the sign-off command on the final layout
+# Run the sign-off command on the final layout (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff-run:
-	signoff run signoff/hiu.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/hiu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Time the final layout with sign-off's own extraction, for the ECO
 signoff-timing:
