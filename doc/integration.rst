@@ -1,12 +1,18 @@
 Integration notes
 =================
 
-The block is delivered as one flat hard macro, ``hiu``, with its views built by ``make views`` into
-``build/views``. This page gives what you need to place it, connect it and time it at the chip level. The port
-behaviour is in :doc:`interface`.
+The block ``hiu`` is delivered as one flat hard macro of 168.264 by 140.400 um in ASAP7. It holds 62,783 placed
+cells and thirteen ``fakeregfile_128x64`` register files (so-2), and it runs on three asynchronous functional clocks,
+``clk_core`` at 1 GHz, ``clk_mem`` at 800 MHz and ``pclk`` at 100 MHz, with ``scan_clk`` for scan shift. This page
+gives what you need to place it, connect it and time it in your chip. The port behaviour is in :doc:`interface`.
+
+Each figure below names the run it comes from (see ``runs/runs.csv``). The views in ``build/views`` were written
+from the layout of record, so-2, as rebuilt from the same commit for ir-2 and ir-3.
 
 Views
 -----
+
+``make views`` writes the views into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -16,48 +22,271 @@ Views
      - Notes
    * - GDS
      - ``hiu.gds``
-     - the thirteen ``fakeregfile_128x64`` instances are empty cells and must be merged with the memory layouts
+     - The thirteen ``fakeregfile_128x64`` instances are empty cells. You must merge them with the memories' own
+       layouts.
    * - LEF abstract
      - ``hiu.lef``
-     - signal pins on M4 (west, east) and M5 (north, south), supply pins on the M7 and M8 straps
+     - Signal pins on M4 (west, east) and M5 (north, south), supply pins on the M7 and M8 straps, the keep-out open
+       on M1 to M5.
    * - Liberty
      - ``hiu_slow.lib``, ``hiu_typ.lib``, ``hiu_fast.lib``
-     - written one corner per session, from an SDC without driving cells
+     - Functional mode at SS, TT and FF, one session a corner, from the functional SDC without driving cells.
    * - Netlist
      - ``hiu.v``
-     - the final routed netlist, scan chains included
+     - The final routed netlist without fill and tap cells, scan chains included.
    * - Parasitics
      - ``hiu_slow.spef``, ``hiu_typ.spef``, ``hiu_fast.spef``
-     - extracted from the final layout
+     - Extracted from the final layout for each corner. ASAP7 has one set of RC rules, so the three files are equal.
    * - Constraints
      - ``hiu_func.sdc``, ``hiu_shift.sdc``
-     - one for each mode, as committed in ``constraints/``
+     - One for each mode as timed on the final layout, written from ``constraints/`` with each port budget
+       referenced to the clock pin of one register.
 
-The memories have a typical timing view only. Every figure that rests on their timing at the slow or fast corner
-is an estimate, and their paths carry a 10% derate in both modes.
+Each Liberty view is written in a session that loads only its corner, because with several corners loaded a
+fast model takes the slow clock-to-output delay. The driving cells are left out of the SDC that the models are
+written from, because they would otherwise be counted into every arc, and your top level drives the ports itself.
+
+Views check
+~~~~~~~~~~~
+
+``make views`` ends with a check (``scripts/check_views.py`` and ``scripts/check_views_timing.tcl``, also run by
+``make views-check``) that reads the views back as a top level does. It fails when a view is missing or cannot be
+read. It compares:
+
+* the LEF outline, class and origin with the final DEF,
+* the edge and layer of each signal pin with the pin plan, including the limits at the keep-out,
+* the M1 to M5 obstructions of the abstract, which must cover the outline and leave the keep-out open,
+* the ports of ``hiu.v``, ``hiu.lef`` and the three Liberty files (1,423 port bits in 60 ports),
+* for each corner, the worst port slack of a test top timed with the Liberty view and the functional SDC, against
+  the block's port slack on the final layout.
+
+The view's slack minus the block's must lie between -10 ps and S + 10 ps, where S is the widest spread at that
+corner between the maximum and the minimum clock tree path that the view gives for a clock pin. The 10 ps on
+either side covers the interpolation in the view's slew and load tables. The spread is allowed because the two
+count from different points. The block counts each port budget from the clock arrival at one register near the
+mean of its tree, with the 5% derates of the SDC on that register's clock path. A timer that reads the view puts the
+block's registers on the ideal clock edge and takes the view's minimum tree path for one side of each check and the
+maximum for the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - S (``clk_core``)
+     - Band
+     - Differences seen
+     - Run
+   * - slow
+     - 64.9 ps
+     - -10 to +74.9 ps
+     - +12.4 to +53.9 ps
+     - so-2
+   * - typ
+     - 54.5 ps
+     - -10 to +64.5 ps
+     - +9.2 to +40.8 ps
+     - so-2
+   * - fast
+     - 49.2 ps
+     - -10 to +59.2 ps
+     - +6.3 to +37.4 ps
+     - so-2
+
+A top level that times the Liberty view with ideal clocks will therefore see up to about 55 ps more port slack than
+the block has, and the largest excess is on the output setup paths. Do not take that margin. Hold the block's port
+budgets at the top level instead. They are set in ``constraints/hiu_func.sdc`` against each clock's mean arrival in
+the block, and they give the top level the share of the cycle below, outside the block, for an input from the clock
+edge to the pin and for an output from the pin to the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input and output budget
+     - Minimum delay
+   * - west
+     - ``cxl_*``, ``rst_core_n``
+     - ``clk_core``, 1000 ps
+     - 400 ps
+     - 0 ps
+   * - east
+     - ``mem_*``, ``rst_mem_n``
+     - ``clk_mem``, 1250 ps
+     - 625 ps
+     - 0 ps
+   * - north
+     - ``apb_*``, ``irq``
+     - ``pclk``, 10000 ps
+     - 5000 ps
+     - 0 ps
+
+With a minimum delay of 0, an input's hold check inside the block compares your wire to the pin with the spread of
+the block's tree. In functional mode ``scan_out`` takes the west budget against ``clk_core``, because each chain
+ends on a ``clk_core`` flop.
 
 Placement at the top
 --------------------
 
-The block is a 1.2:1 rectangle, wider than tall. The CXL controller must sit against the west edge and the
-memory controller against the east edge, because their port budgets (400 ps and 625 ps) leave no room for long
-top-level wires. The APB bus and the interrupt come in on the north edge, and the scan ports on the south edge.
+The block must be placed in R0, without rotation or mirroring. Its pin edges, its keep-out corner and the supply
+contract below are fixed in block coordinates, and the abstract declares no symmetry. The block is a 1.2:1 rectangle,
+168.264 um wide and 140.400 um tall. The CXL controller must sit against the west edge and the memory controller
+against the east edge, because their port budgets leave no room for long top-level wires. The APB bus and the
+interrupt come in on the north edge, and the scan ports on the south edge.
 
-The southeast corner holds a 20 by 20 um area without cells and without any metal below M6. It is reserved for the
-sense lines of the process and thermal monitor, which you place against that corner. Top-level routing over the
-block may use M8 and above there, and M6 and M7 only where the block's own straps leave room.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Extent
+   * - west
+     - ``cxl_*``, ``clk_core``, ``rst_core_n``
+     - M4
+     - 735
+     - whole edge
+   * - east
+     - ``mem_*``, ``clk_mem``, ``rst_mem_n``
+     - M4
+     - 585
+     - from y = 21 um, above the keep-out
+   * - north
+     - ``apb_*``, ``pclk``, ``irq``
+     - M5
+     - 84
+     - whole edge
+   * - south
+     - ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - M5
+     - 19
+     - up to x = 147.264 um, west of the keep-out
+
+The pin plan (``flow/io_pins.tcl``) keeps 1 um between the pins and the keep-out. In so-2 the lowest east pin starts
+at y = 21.024 um and the last south pin ends at x = 128.760 um.
+
+Keep-out
+~~~~~~~~
+
+The southeast corner, x from 148.264 to 168.264 um and y from 0 to 20 um, is a 20 by 20 um keep-out for the sense
+lines of the process and thermal monitor, which you place against that corner. It holds no cells and no signal,
+fill or supply metal below M6. The abstract leaves it open on M1 to M5, so your sense lines can be routed into it
+from the south and east on those layers. The block's M6 and higher layers run over the keep-out, and the abstract
+obstructs M6 to M8 over the whole outline, keep-out included. Your routing over the block is therefore on M9.
 
 Clocks and resets
 -----------------
 
-The three functional clocks are asynchronous to each other, and every crossing is inside the block. Each clock
-enters at its own edge (``clk_core`` west, ``clk_mem`` east, ``pclk`` north) and passes a clock mux at the root of
-its tree, which selects ``scan_clk`` when ``test_mode`` is 1. Balance the top-level clock trees to the block's
-clock pins, using the insertion delays that the Liberty views give. Each reset may be asserted asynchronously and
-is synchronized inside the block.
+The three functional clocks are asynchronous to each other, and every crossing between them is inside the block,
+with its synchronizers. Declare them asynchronous at the top level. Each clock enters at its own edge (``clk_core``
+west, ``clk_mem`` east, ``pclk`` north) and passes a clock mux at the root of its tree, which selects ``scan_clk``
+when ``test_mode`` is 1.
 
-Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In scan shift, ``test_mode`` and ``scan_en`` are
-1, and the eight chains shift on ``scan_clk`` from ``scan_in`` to ``scan_out``.
+The insertion delay below is the latest arrival at any sink of the tree, from the clock pin, with the 5% late
+derate of the functional constraints (``make measure-clocks``). That measurement covers ``clk_core`` and
+``clk_mem`` only, so ct1 gives no figure for ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk_core``
+     - 319.6 ps
+     - 239.2 ps
+     - 195.2 ps
+     - ct1
+   * - ``clk_mem``
+     - 301.1 ps
+     - 227.3 ps
+     - 186.3 ps
+     - ct1
+   * - ``pclk``
+     - not measured
+     - not measured
+     - not measured
+     - ct1
+
+Each arc of the Liberty views is measured from the block's clock pin and already contains the block's clock tree.
+At the slow corner, for example, the setup arc of ``cxl_m2s_req_valid`` against ``clk_core`` is -78 ps and the
+clock-to-output arc of ``cxl_s2m_ndr_valid`` starts at 409 ps, both at the smallest slew and load (so-2). The clock
+pins also carry the tree's range as a minimum and a maximum clock tree path (``clk_core`` 264.1 to 329.0 ps at the
+slow corner, so-2). End your clock trees at the block's clock pins and balance them with that insertion, so that
+the block's registers switch with yours, as the port budgets assume. Do not add the insertion again when you time
+the top level, as a clock latency or otherwise, because the arcs hold it already.
+
+Each reset is active low, may be asserted and released at any time, and must stay low for at least four cycles of
+its own clock and 12 ns. Inside the block it is synchronized to its clock by two flops, and the block's registers
+take it at the third rising edge of that clock after the pin changes. The functional constraints bound each reset
+from its pin to its synchronizer by one period of its clock and check no hold on it, so no synchronizer is needed
+for it at the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Bound from the pin
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 1000 ps
+   * - ``rst_mem_n``
+     - ``clk_mem``
+     - 1250 ps
+   * - ``apb_presetn``
+     - ``pclk``
+     - 10000 ps
+
+Scan
+----
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. ``scan_in`` is ignored then, and each ``scan_out``
+is held at 0 by an AND with ``scan_en`` behind the last flop of its chain. In scan shift both are 1, the root muxes
+pass ``scan_clk`` to all three trees, and the eight chains shift on the rising edge of ``scan_clk`` from
+``scan_in[n]`` to ``scan_out[n]``. Shift runs at 100 MHz, the 10 ns period of ``constraints/hiu_shift.sdc``, which
+gives 2 ns of each cycle to the path outside the block on ``scan_in`` and on ``scan_out``.
+
+Along each chain the flops of ``pclk`` come first, then those of ``clk_mem`` and then those of ``clk_core``. The
+chains hold 11,986 scan flops and 16 lockup latches in all (so-2, ``build/flow/scan_chains.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan flops
+     - ``pclk``
+     - ``clk_mem``
+     - ``clk_core``
+     - Lockup latches
+   * - 0, 2, 3, 5, 7
+     - 1,499
+     - 11
+     - 232
+     - 1,256
+     - 2
+   * - 1, 4, 6
+     - 1,497
+     - 11
+     - 231
+     - 1,255
+     - 2
+
+A lockup latch (DLLx1, transparent while its clock is low) sits at each change of domain, one after the last
+``pclk`` flop and one after the last ``clk_mem`` flop. It is clocked by the domain that it follows and placed at
+that domain's last flop. It holds the bit for half a cycle, so the first flop of the next domain keeps its hold
+margin although the trees differ. The latches are named after the domain they lead into (``scan_lockup_0_clk_mem``
+and ``scan_lockup_0_clk_core`` on chain 0, and so on), and ``flow/scan_stitch.tcl`` inserts them.
+
+The chains invert. The ASAP7 scan flops (SDFHx1 and its larger sizes) have a QN output only, and each flop's QN
+drives the next flop's scan input. All eight chains have an odd number of flops, so each ``scan_out[n]`` gives the
+inverse of the bit shifted into ``scan_in[n]`` 1,499 or 1,497 cycles earlier. The latches do not invert. The shift
+simulation in ``scripts/scan_shift/`` confirmed the length, order and polarity of all eight chains on the routed
+netlist of so-2.
 
 Power
 -----
@@ -86,10 +315,28 @@ the crossings adds to the block's, and the sum must stay within 3% of the supply
 Measured drop
 ~~~~~~~~~~~~~
 
-At SS and the workload (83.2 mW, of which 66.9 mW in the thirteen register files), the block drops 1.22% on
-``VDD`` (7.7 mV) and 0.90% on ``VSS`` (5.7 mV) under this contract, which leaves you 1.8% of the supply. The worst
-points are the short rows between the northern write-buffer macros and the tracker banks. These figures rest on the
-register files' typical Liberty power and are estimates. ``runs/ir-grid.rst`` gives the run.
+At SS and the workload, the block drops 1.22% on ``VDD`` (7.7 mV) and 0.90% on ``VSS`` (5.7 mV) under this
+contract (ir-3), which leaves you 1.8% of the supply. The worst points are the short rows between the northern
+write-buffer macros and the tracker banks. ``runs/ir-grid.rst`` describes the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at the workload, SS
+     - 83.2 mW
+     - ir-3
+   * - Of which the thirteen register files
+     - 66.9 mW
+     - ir-3
+   * - IR drop on ``VDD``, ``VSS``
+     - 1.22%, 0.90%
+     - ir-3
+   * - Hold cells, share of standard-cell area on the final routed layout
+     - 4.53%
+     - so-2
 
 What the neighbours must do
 ---------------------------
@@ -102,3 +349,14 @@ What the neighbours must do
   DRS header. The CXL controller, which is reset with ``rst_core_n``, must drop such beats.
 * The memory controller returns exactly one completion for every request it accepted, and it is reset together
   with ``rst_mem_n``.
+
+Figures that rest on the register files' typical view
+-----------------------------------------------------
+
+ASAP7 gives the register files a typical timing and power view only. The following figures rest on that view and
+are estimates:
+
+* every timing figure at SS and FF of a path that starts or ends at a register file, in the block's sign-off and
+  in the slow and fast Liberty views, where those paths carry a 10% derate in both modes instead of a corner view,
+* the power at the workload (83.2 mW), in which the register files count with their typical Liberty power,
+* the IR drop (1.22% and 0.90%), which follows from that power.
