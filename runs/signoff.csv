@@ -2,16 +2,15 @@ name,figure,value
 hiu,bench_mem_requests_per_kcycle,1000
 hiu,bench_mem_write_lines_per_kcycle,1000
 hiu,bench_uncontended_walk_cycles,70
-hiu,cell_area_um2,9191.44
+hiu,cell_area_um2,9186.49
 hiu,core_area_um2,22309.5
 hiu,die_area_um2,23624.3
 hiu,excepted_endpoints,4650
 hiu,exceptions,21
-hiu,hold_slack_ns,0.010957
+hiu,hold_slack_ns,0.00715
 hiu,max_delays_ns,12.25
 hiu,period_ns,1
-hiu,power_mw,148.153
-hiu,setup_slack_ns,0.020669
+hiu,setup_slack_ns,0.043723
 hiu,synth_cells,52546
 hiu,timed_endpoints,51358
-hiu,wire_length_um,462627
+hiu,wire_length_um,464075
