@@ -57,6 +57,10 @@ routed on M5 and M6 under a rule of double width and spacing, which every clock 
 The tree builder is held to 40 ps of skew, half the specification's limit, so that routing and the macro pins can
 use the rest.
 
+The tree builder puts a root buffer of its own at each clock pin and moves the port buffer and the clock mux to
+the middle of the tree. The port buffer then only adds a stage, 38 ps at SS on clk_core, so it is taken out after
+the tree is built, and the root buffer at the pin serves as the port's buffer (``runs/clock-tree.rst``).
+
 The thirteen register files are taken off their clock nets before the tree is built, because the tree builder
 would otherwise put them on a shallow tree of their own. Afterwards each macro clock pin gets a BUFx8 beside the
 macro, fed from the tree net two levels above the leaves of the flops that drive the macro's data pins, and only
@@ -117,9 +121,13 @@ is placed there.
 Power feed for sign-off
 -----------------------
 
-Sign-off feeds each supply at nine points on the block's M8 straps, one for each bump of that rail at the top
-level, with the bumps of one rail 50 um apart and the two rails staggered by 25 um. You will find the points in
-``signoff/hiu.toml`` under ``[power]``. If the top level's bump map changes, the points must follow it.
+Sign-off feeds each supply at every crossing of the top level's M9 straps with the block's M8 straps of the same
+net, 104 points a net, as the supply contract in :doc:`integration` states. ``scripts/feed_points.py`` writes the
+points from the final DEF into ``signoff/hiu.toml`` under ``[power]``. If the contract or the M8 straps change, run
+it again and replace the two lists.
+
+The sign-off command refuses the locked macro power of 0 mW, so ``make ir-standin`` runs its power and IR drop
+checks with a copy of the limits that adds 0.001 mW to each register file, under a configuration name of its own.
 
 Hand-off views
 --------------

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-The block ``hiu`` is delivered as one flat hard macro of 168.264 by 140.400 um in ASAP7. It holds 62,783 placed
-cells and thirteen ``fakeregfile_128x64`` register files (so-2), and it runs on three asynchronous functional clocks,
+The block ``hiu`` is delivered as one flat hard macro of 168.264 by 140.400 um in ASAP7. It holds 62,878 placed
+cells and thirteen ``fakeregfile_128x64`` register files (so-3), and it runs on three asynchronous functional clocks,
 ``clk_core`` at 1 GHz, ``clk_mem`` at 800 MHz and ``pclk`` at 100 MHz, with ``scan_clk`` for scan shift. This page
 gives what you need to place it, connect it and time it in your chip. The port behaviour is in :doc:`interface`.
 
 Each figure below names the run it comes from (see ``runs/runs.csv``). The views in ``build/views`` were written
-from the layout of record, so-2, as rebuilt from the same commit for ir-2 and ir-3.
+from the layout of record, so-3, by ``make views`` in the same clone.
 
 Views
 -----
@@ -77,23 +77,23 @@ maximum for the other.
      - Differences seen
      - Run
    * - slow
-     - 64.9 ps
-     - -10 to +74.9 ps
-     - +12.4 to +53.9 ps
-     - so-2
+     - 61.0 ps
+     - -10 to +71.0 ps
+     - +10.4 to +59.1 ps
+     - so-3
    * - typ
-     - 54.5 ps
-     - -10 to +64.5 ps
-     - +9.2 to +40.8 ps
-     - so-2
+     - 52.5 ps
+     - -10 to +62.5 ps
+     - +3.7 to +40.2 ps
+     - so-3
    * - fast
-     - 49.2 ps
-     - -10 to +59.2 ps
-     - +6.3 to +37.4 ps
-     - so-2
+     - 47.0 ps
+     - -10 to +57.0 ps
+     - +2.5 to +35.2 ps
+     - so-3
 
-A top level that times the Liberty view with ideal clocks will therefore see up to about 55 ps more port slack than
-the block has, and the largest excess is on the output setup paths. Do not take that margin. Hold the block's port
+A top level that times the Liberty view with ideal clocks will therefore see up to about 60 ps more port slack than
+the block has, and the largest excess is on the input hold paths at the slow corner. Do not take that margin. Hold the block's port
 budgets at the top level instead. They are set in ``constraints/hiu_func.sdc`` against each clock's mean arrival in
 the block, and they give the top level the share of the cycle below, outside the block, for an input from the clock
 edge to the pin and for an output from the pin to the next edge.
@@ -164,7 +164,7 @@ interrupt come in on the north edge, and the scan ports on the south edge.
      - 19
      - up to x = 147.264 um, west of the keep-out
 
-The pin plan (``flow/io_pins.tcl``) keeps 1 um between the pins and the keep-out. In so-2 the lowest east pin starts
+The pin plan (``flow/io_pins.tcl``) keeps 1 um between the pins and the keep-out. In so-3 the lowest east pin starts
 at y = 21.024 um and the last south pin ends at x = 128.760 um.
 
 Keep-out
@@ -185,8 +185,9 @@ west, ``clk_mem`` east, ``pclk`` north) and passes a clock mux at the root of it
 when ``test_mode`` is 1.
 
 The insertion delay below is the latest arrival at any sink of the tree, from the clock pin, with the 5% late
-derate of the functional constraints (``make measure-clocks``). That measurement covers ``clk_core`` and
-``clk_mem`` only, so ct1 gives no figure for ``pclk``.
+derate of the functional constraints (``make measure-clocks``; for ``pclk``, ``CLOCKS=pclk make measure-clocks``).
+The ``clk_mem`` and ``pclk`` trees carry root buffers that bring their mean insertion to the ``clk_core`` tree's, so
+that the three trees match in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +200,24 @@ derate of the functional constraints (``make measure-clocks``). That measurement
    * - ``clk_core``
      - 319.6 ps
      - 239.2 ps
-     - 195.2 ps
-     - ct1
+     - 195.3 ps
+     - so-3
    * - ``clk_mem``
      - 301.1 ps
      - 227.3 ps
      - 186.3 ps
-     - ct1
+     - so-3
    * - ``pclk``
-     - not measured
-     - not measured
-     - not measured
-     - ct1
+     - 287.3 ps
+     - 212.4 ps
+     - 170.2 ps
+     - so-3
 
 Each arc of the Liberty views is measured from the block's clock pin and already contains the block's clock tree.
-At the slow corner, for example, the setup arc of ``cxl_m2s_req_valid`` against ``clk_core`` is -78 ps and the
-clock-to-output arc of ``cxl_s2m_ndr_valid`` starts at 409 ps, both at the smallest slew and load (so-2). The clock
-pins also carry the tree's range as a minimum and a maximum clock tree path (``clk_core`` 264.1 to 329.0 ps at the
-slow corner, so-2). End your clock trees at the block's clock pins and balance them with that insertion, so that
+At the slow corner, for example, the setup arc of ``cxl_m2s_req_valid`` against ``clk_core`` is -72 ps and the
+clock-to-output arc of ``cxl_s2m_ndr_valid`` starts at 381 ps, both at the smallest slew and load (so-3). The clock
+pins also carry the tree's range as a minimum and a maximum clock tree path (``clk_core`` 236.4 to 296.1 ps at the
+slow corner, so-3). End your clock trees at the block's clock pins and balance them with that insertion, so that
 the block's registers switch with yours, as the port budgets assume. Do not add the insertion again when you time
 the top level, as a clock latency or otherwise, because the arcs hold it already.
 
@@ -252,7 +253,7 @@ pass ``scan_clk`` to all three trees, and the eight chains shift on the rising e
 gives 2 ns of each cycle to the path outside the block on ``scan_in`` and on ``scan_out``.
 
 Along each chain the flops of ``pclk`` come first, then those of ``clk_mem`` and then those of ``clk_core``. The
-chains hold 11,986 scan flops and 16 lockup latches in all (so-2, ``build/flow/scan_chains.tsv``).
+chains hold 11,986 scan flops and 16 lockup latches in all (so-3, ``build/flow/scan_chains.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +287,7 @@ The chains invert. The ASAP7 scan flops (SDFHx1 and its larger sizes) have a QN 
 drives the next flop's scan input. All eight chains have an odd number of flops, so each ``scan_out[n]`` gives the
 inverse of the bit shifted into ``scan_in[n]`` 1,499 or 1,497 cycles earlier. The latches do not invert. The shift
 simulation in ``scripts/scan_shift/`` confirmed the length, order and polarity of all eight chains on the routed
-netlist of so-2.
+netlist of so-3 after the ECO.
 
 Power
 -----
@@ -315,8 +316,8 @@ the crossings adds to the block's, and the sum must stay within 3% of the supply
 Measured drop
 ~~~~~~~~~~~~~
 
-At SS and the workload, the block drops 1.22% on ``VDD`` (7.7 mV) and 0.90% on ``VSS`` (5.7 mV) under this
-contract (ir-3), which leaves you 1.8% of the supply. The worst points are the short rows between the northern
+At SS and the workload, the block drops 1.21% on ``VDD`` (7.6 mV) and 0.90% on ``VSS`` (5.7 mV) under this
+contract (so-3, ``make ir-standin``), which leaves you 1.8% of the supply. The worst points are the short rows between the northern
 write-buffer macros and the tracker banks. ``runs/ir-grid.rst`` describes the run.
 
 .. list-table::
@@ -326,17 +327,17 @@ write-buffer macros and the tracker banks. ``runs/ir-grid.rst`` describes the ru
      - Value
      - Run
    * - Power at the workload, SS
-     - 83.2 mW
-     - ir-3
+     - 83.1 mW
+     - so-3, stand-in
    * - Of which the thirteen register files
      - 66.9 mW
-     - ir-3
+     - so-3, stand-in
    * - IR drop on ``VDD``, ``VSS``
-     - 1.22%, 0.90%
-     - ir-3
+     - 1.21%, 0.90%
+     - so-3, stand-in
    * - Hold cells, share of standard-cell area on the final routed layout
-     - 4.53%
-     - so-2
+     - 4.56%
+     - so-3
 
 What the neighbours must do
 ---------------------------

@@ -58,7 +58,7 @@ write) and 65 (memory error), against the limit of 135. These figures come from 
 
 The sign-off command runs the same bench on the RTL, on the synthesized netlist and on the final netlist (from
 random start states), measures line and branch coverage (100% of lines and 99.8% of branches), and draws mutants
-(28 of 30 caught over all modules, 19 of 20 in control logic). Two mutants survive. One changes which host's
+(29 of 30 caught over all modules, 19 of 20 in control logic, in so-3). One mutant survives in each draw. One changes which host's
 departing headers reduce the count of poisoned headers that host 2 waits for. No release or walk test showed a
 difference at the ports, and the bench's full trace of the affected runs matched the RTL's line for line. The other
 changes only which of host 2's two ready bits is high first after a pause, which the interface leaves open.
@@ -101,6 +101,10 @@ Each own check is shown to fail on a bad input by its ``*-selftest`` target, whi
 
 What was not run
 ----------------
+
+The Liberty views read up to 59 ps more port slack than the block's own timing (so-3, ``make views``), because a
+timing model counts the registers from the clock edge and not from the mean arrival that the port budgets use.
+The views check allows that spread, and :doc:`integration` tells the top level to hold the port budgets instead.
 
 The scan shift and reset simulations run without delays, on the placed netlist in CI and on the routed netlist
 in ``make signoff``, so they show neither hold on the real trees nor the timing of the lockup latches. Scan capture is not simulated, and no ATPG was run. The memories

@@ -1,4 +1,5 @@
 """Supply feed points of the top-level M9 straps"""
+import os
 import re
 import sys
 
@@ -9,6 +10,8 @@ M9_FIRST = {"VDD": 3.6, "VSS": 14.4}
 
 def m8_straps(def_path):
     """Return the M8 stripes of each supply net as (y, x_start, x_end) in um."""
+    if not os.path.isfile(def_path):
+        sys.exit(f"FAIL: no DEF at {def_path}")
     straps = {"VDD": [], "VSS": []}
     units = None
     net = None
