@@ -7,50 +7,53 @@ requests are queued toward memory, and S2M completion headers go back to the CXL
 sends a poisoned line or takes an uncorrectable memory error, the block isolates it, answers every open request of
 that host with poison and drops its buffered writes, while the other seven hosts keep running. The design has three
 asynchronous clocks (clk_core 1.0 GHz, clk_mem 800 MHz, pclk 100 MHz), a scan clock, thirteen `fakeregfile_128x64`
-macros and about 63,000 placed standard cells (52,546 from synthesis).
+macros and 62,878 placed standard cells (52,546 from synthesis).
 
-![Layout of hiu: tracker banks west, the nine two-clock macros in three columns in the middle, the monitor keep-out in the southeast corner](doc/img/hiu_layout.png)
+![Layout of hiu: tracker banks west of the middle, the write-buffer and header-queue macros in three columns, the memory-side logic along the east edge and the monitor keep-out in the southeast corner](doc/img/hiu_layout.png)
 
-**Status: not signed off.** The last whole sign-off run, so-2, ran on the design as committed at f011d4e (later
-commits changed documents, the pending list and the checks' self-tests). It passed every check but static IR drop
-(5.69% on VDD and 6.23% on VSS against 3%) and two stale rows of the pending list, which were then removed; the
-crossing check alone then passed on the same layout. The project's own measurement finds the clk_core tree's
-insertion at SS 3.1 ps over its 350 ps limit. IR drop stays open after three attempts (see
-[runs/ir-grid.rst](runs/ir-grid.rst)), and the limits' macro power misstates the requirement (see
-[signoff/pending](signoff/pending)).
+**Release 1.0, not signed off.** The layout of record of release 1.0 is so-3, built by `make
+signoff` from a clean clone with eight threads ([runs/so-3.rst](runs/so-3.rst)). The whole sign-off gave
+`SIGNOFF OPEN`: every check passed except power and static IR drop, which the sign-off command cannot run under the
+locked limits. The limits give the register files 0 mW on top of their own Liberty power, and the command refuses 0
+(`power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero`). Both stay open as
+tool items in [signoff/pending](signoff/pending), and `make ir-standin` measures them with 0.001 mW a register file,
+the least the command takes: 83.1 mW, and 1.21% on VDD and 0.90% on VSS.
 
-Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees,
-routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, and the hand-off views. Open:
-IR drop, the clk_core insertion at SS, three surviving mutants, and the weaknesses listed in
+Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees within
+their insertion limit, routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, the supply
+contract, the hand-off views and their check. Open: power and IR drop under the locked limits (tool), two surviving
+mutants, the clk_core insertion's design target (319.6 ps against 300 ps), and the weaknesses listed in
 [doc/verification.rst](doc/verification.rst).
 
 ## Targets and results
 
-Figures are from so-2 (commit f011d4e, `make signoff` in a clean clone with eight threads, whole sign-off and
-`make measure`) unless the row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV, extracted
-parasitics and the typical-only memory views derated by 10%, so every figure that rests on the memories is an
-estimate.
+Figures are from so-3 (`make signoff` with `--record`, see [runs/so-3.rst](runs/so-3.rst)) unless the row names
+another run. Timing is at SS (0.63 V, 100 C) with 5% OCV, extracted parasitics and the typical-only memory views
+derated by 10%, so every figure that rests on the memories is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func` and `shift` | slack >= 0 at SS | +20.7 ps worst | so-2 |
-| Hold, `func` and `shift` | slack >= 0 at SS, TT, FF | +11.0 ps worst (FF) | so-2 |
-| Hold buffers | < 10% of cell area (design 6%) | 4.53% | so-2, `make measure` |
-| clk_core skew, insertion | 80 ps, 350 ps (design 60, 300) | SS 53.1 / 353.1 ps (insertion open), TT 45.9 / 266.2 ps, FF 43.8 / 217.8 ps | so-2, `make measure` |
-| clk_mem skew, insertion | 80 ps, 350 ps (design 60, 300) | SS 58.8 / 327.9 ps, TT 51.7 / 247.4 ps, FF 47.0 / 202.4 ps | so-2, `make measure` |
-| Port budgets, uncertainty, derates | as specified | sdc and clocks checks pass | so-2 |
-| Outline | 1.2:1 wide, 54% at start | 168.26 x 140.40 um (1.198:1), 53.96% | so-2 floorplan |
-| SLVT | <= 28% of instances (design 20%) | 0.40% | so-2, `make measure` |
-| Signal routing | up to M7 | routing check passes, 0 violations | so-2 |
-| Static IR drop | <= 3% per rail, SRAM 5 mW | 5.69% VDD, 6.23% VSS (open) | so-2 |
-| Monitor keep-out | 20 x 20 um, no cells or metal below M6 | clear | so-2, `make measure` |
-| DRC, LVS | clean | 0 markers beyond a stock block's, LVS clean | so-2 |
-| Request rate | >= 1000 per 1000 memory cycles | 1000 | `make bench` |
-| Write line rate | >= 1000 per 1000 memory cycles | 1000 | `make bench` |
-| Uncontended walk | <= 135 core cycles | 70 worst (viral, 64 open writes) | `make bench` |
-| Coverage | 90% of lines and branches | 100%, 99.8% | so-2 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | so-2 |
-| Size | about 48,000 placed instances | 52,546 synthesized cells, 62,783 placed | so-2 |
+| Setup, `func` and `shift` | slack >= 0 at SS | +43.7 ps worst | so-3 |
+| Hold, `func` and `shift` | slack >= 0 at SS, TT, FF | +7.2 ps worst (shift, FF) | so-3 |
+| Hold buffers | < 10% of cell area (design 6%) | 4.56% | so-3, `make measure` |
+| clk_core skew, insertion | 80 ps, 350 ps (design 60, 300) | SS 48.4 / 319.6 ps, TT 42.0 / 239.2 ps, FF 39.9 / 195.3 ps | so-3, `make measure` |
+| clk_mem skew, insertion | 80 ps, 350 ps (design 60, 300) | SS 58.0 / 301.1 ps, TT 50.9 / 227.3 ps, FF 46.2 / 186.3 ps | so-3, `make measure` |
+| Port budgets, uncertainty, derates | as specified | sdc and clocks checks pass | so-3 |
+| Outline | 1.2:1 wide, 54% at start, die <= 23,625 um2 | 168.26 x 140.40 um (1.198:1), 23,624 um2, 53.96% at start | so-3 |
+| SLVT | <= 28% of instances (design 20%) | 0.40% | so-3, `make measure` |
+| Signal routing | up to M7 | routing check passes, 0 violations | so-3 |
+| Static IR drop | <= 3% per rail (design 2%), SRAM 5 mW | 1.21% VDD, 0.90% VSS under the supply contract (stand-in; open as a tool item) | so-3, `make ir-standin` |
+| Power at the workload | SRAM 5 mW | 83.1 mW, of which 66.9 mW in the 13 register files (stand-in) | so-3, `make ir-standin` |
+| Monitor keep-out | 20 x 20 um, no cells or metal below M6 | clear | so-3, `make measure` |
+| DRC, LVS | clean | 0 markers beyond a stock block's, LVS clean | so-3 |
+| Request rate | >= 1000 per 1000 memory cycles | 1000 | so-3 bench |
+| Write line rate | >= 1000 per 1000 memory cycles | 1000 | so-3 bench |
+| Uncontended walk | <= 135 core cycles | 70 worst (viral, 64 open writes) | so-3 bench |
+| Coverage | 90% of lines and branches | 100%, 99.8% | so-3 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | so-3 |
+| Scan shift, reset on the final netlist | all chains, no unknown control output | 8 chains, 47 checks pass | so-3, `make final-netlist-checks` |
+| Hand-off views | read back as the top level does | 34 checks pass; the Liberty views read up to 59 ps more port slack than the block, within the check's band (see [doc/integration.rst](doc/integration.rst)) | so-3, `make views` |
+| Size | about 48,000 placed instances | 52,546 synthesized cells, 62,878 placed | so-3 |
 
 The run table is [runs/runs.csv](runs/runs.csv), and each run that decided something has a record beside it.
 
@@ -62,9 +65,11 @@ The run table is [runs/runs.csv](runs/runs.csv), and each run that decided somet
 | `make bench` | The twelve testbench runs in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the tag lifecycle (needs the `rumur` package; outside CI) |
 | `make synth`, `make place` | Synthesis, and the flow through global placement with scan |
-| `make signoff` | Every stage from the RTL to GDS, the ECO, the whole sign-off and the own measurements |
-| `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/views` |
+| `make signoff` | Every stage from the RTL to GDS, the ECO, the whole sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the power and IR drop stand-in, the own measurements and the scan and reset simulations of the final netlist |
+| `make ir-standin` | Power and IR drop by the sign-off command with 0.001 mW added to each register file, while the command refuses the locked 0 |
+| `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/views`, then the views check (`make views-check`, self-test `make views-check-selftest`) |
 | `make measure`, `make dft-checks` | Clock skew and insertion per corner, hold-buffer and SLVT shares, keep-out; scan shift and four-state reset simulations |
+| `make layout-image` | The layout picture, from the final DEF |
 
 `build/` is a link to a folder of your choice (for example under `/var/cache`); every result rebuilds from the
 committed files.
@@ -83,7 +88,7 @@ their versions and which tool runs each step.
 | [doc/verification.rst](doc/verification.rst) | Testbench runs, coverage, mutants, netlist checks and what was not run |
 | [doc/models.rst](doc/models.rst) | The Murphi models, their findings and what they leave out |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
-| [doc/integration.rst](doc/integration.rst) | Hand-off views, placement, clocks and power at the chip level |
+| [doc/integration.rst](doc/integration.rst) | Hand-off views and their check, placement, pins, clocks, resets, scan, the supply contract and power at the chip level |
 | [runs/](runs/) | The run table (`runs.csv`) and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | Every sign-off item still open, with its figure |
 
