@@ -11,13 +11,15 @@ macros and 62,878 placed standard cells (52,546 from synthesis).
 
 ![Layout of hiu: tracker banks west of the middle, the write-buffer and header-queue macros in three columns, the memory-side logic along the east edge and the monitor keep-out in the southeast corner](doc/img/hiu_layout.png)
 
-**Release 1.0, not signed off.** The layout of record of release 1.0 is so-3, built by `make
+**Release 1.0 (commit 6faefe7), not signed off.** The layout of record of release 1.0 is so-3, built by `make
 signoff` from a clean clone with eight threads ([runs/so-3.rst](runs/so-3.rst)). The whole sign-off gave
 `SIGNOFF OPEN`: every check passed except power and static IR drop, which the sign-off command cannot run under the
 locked limits. The limits give the register files 0 mW on top of their own Liberty power, and the command refuses 0
 (`power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero`). Both stay open as
 tool items in [signoff/pending](signoff/pending), and `make ir-standin` measures them with 0.001 mW a register file,
-the least the command takes: 83.1 mW, and 1.21% on VDD and 0.90% on VSS.
+the least the command takes: 83.1 mW, and 1.21% on VDD and 0.90% on VSS. The release run (`signoff run
+signoff/hiu.toml --release` at 6faefe7, [runs/release-1.0.rst](runs/release-1.0.rst)) gave `SIGNOFF FAIL` on the same
+two checks and passed the other 26, the record check included, so the release is not signed off.
 
 Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees within
 their insertion limit, routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, the supply
@@ -27,7 +29,8 @@ mutants, the clk_core insertion's design target (319.6 ps against 300 ps), and t
 
 ## Targets and results
 
-Figures are from so-3 (`make signoff` with `--record`, see [runs/so-3.rst](runs/so-3.rst)) unless the row names
+Figures are from so-3 (`make signoff` with `--record` at commit 8729634, whose layout stages ran at 2cfe2fd with
+the same inputs, see [runs/so-3.rst](runs/so-3.rst)) unless the row names
 another run. Timing is at SS (0.63 V, 100 C) with 5% OCV, extracted parasitics and the typical-only memory views
 derated by 10%, so every figure that rests on the memories is an estimate.
 
