@@ -126,8 +126,8 @@ net, 104 points a net, as the supply contract in :doc:`integration` states. ``sc
 points from the final DEF into ``signoff/hiu.toml`` under ``[power]``. If the contract or the M8 straps change, run
 it again and replace the two lists.
 
-The sign-off command refuses the locked macro power of 0 mW, so ``make ir-standin`` runs its power and IR drop
-checks with a copy of the limits that adds 0.001 mW to each register file, under a configuration name of its own.
+The locked limits take each register file at its own Liberty power at the workload, so power and IR drop come
+from the sign-off run itself.
 
 Hand-off views
 --------------

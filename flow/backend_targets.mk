@@ -32,7 +32,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/hiu
 SPEF_DIR := $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route layout eco publish views signoff signoff-run signoff-timing final-netlist-checks ir-standin layout-image \
+.PHONY: cts route layout eco publish views signoff signoff-run signoff-timing final-netlist-checks layout-image \
         backend-check-logs
 
 # Place the design from global placement to the repaired clock tree
@@ -128,28 +128,10 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory ir-standin || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory final-netlist-checks || status=1; \
-	echo "make signoff: sign-off run, power and IR stand-in, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	echo "make signoff: sign-off run, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
-
-# Stand-in for the power and IR drop checks
-# The sign-off command refuses the locked macro_mw of 0 for the register files ("must be a macro of the layout, with
-# a power above zero"), so power and IR drop are measured with a copy of the limits that adds 0.001 mW to each, the
-# least it takes (13 uW in all). The figures stand in until the command takes the locked file. The run has a name of
-# its own, so that the pending rows of the two checks do not apply to it.
-IR_STANDIN := $(BUILD)/ir-standin
-IR_CONFIG ?= signoff/hiu.toml
-
-ir-standin:
-	@mkdir -p $(IR_STANDIN)
-	sed 's/fakeregfile_128x64 = 0\.0 }/fakeregfile_128x64 = 0.001 }/' signoff/hiu.limits.toml > $(IR_STANDIN)/hiu.limits.toml
-	@grep -q 'fakeregfile_128x64 = 0.001 }' $(IR_STANDIN)/hiu.limits.toml || { echo "FAIL: macro_mw not found in the limits"; exit 1; }
-	sed -e 's|^include = "signoff/hiu.limits.toml"|include = "$(IR_STANDIN)/hiu.limits.toml"\nname = "hiu-standin"|' \
-	  $(IR_CONFIG) > $(IR_STANDIN)/hiu.toml
-	@grep -q '^include = "$(IR_STANDIN)/hiu.limits.toml"' $(IR_STANDIN)/hiu.toml || { echo "FAIL: no include line in $(IR_CONFIG)"; exit 1; }
-	signoff run $(IR_STANDIN)/hiu.toml --only power,ir --out $(IR_STANDIN)/out $(IR_STANDIN_ARGS)
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO
 final-netlist-checks:

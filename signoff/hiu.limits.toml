@@ -13,11 +13,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 # Power and IR drop at the slow corner
-# Each register file's own Liberty power at the workload is about 5 mW, the figure that the specification takes for
-# every SRAM, so nothing is added on top of it.
+# Each register file's own Liberty power at the workload is about 5.1 mW, at least the 5 mW that the specification
+# takes for every SRAM, so no power is added to it.
 [power]
 corner = "SS"
-macro_mw = { fakeregfile_128x64 = 0.0 }
 
 # Clocks, functional mode
 [[timing.clock]]

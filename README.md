@@ -68,8 +68,7 @@ The run table is [runs/runs.csv](runs/runs.csv), and each run that decided somet
 | `make bench` | The twelve testbench runs in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the tag lifecycle (needs the `rumur` package; outside CI) |
 | `make synth`, `make place` | Synthesis, and the flow through global placement with scan |
-| `make signoff` | Every stage from the RTL to GDS, the ECO, the whole sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the power and IR drop stand-in, the own measurements and the scan and reset simulations of the final netlist |
-| `make ir-standin` | Power and IR drop by the sign-off command with 0.001 mW added to each register file, while the command refuses the locked 0 |
+| `make signoff` | Every stage from the RTL to GDS, the ECO, the whole sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own measurements and the scan and reset simulations of the final netlist |
 | `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/views`, then the views check (`make views-check`, self-test `make views-check-selftest`) |
 | `make measure`, `make dft-checks` | Clock skew and insertion per corner, hold-buffer and SLVT shares, keep-out; scan shift and four-state reset simulations |
 | `make layout-image` | The layout picture, from the final DEF |
