@@ -489,10 +489,10 @@ the macro area, over the core area. ``flow/floorplan.tcl`` derives the outline f
      - 53.91%
 
 The data flows from west to east, and the floorplan follows it. The west third holds the M2S port registers, the
-check, the merger and the tracker. The four tracker banks stand as two facing pairs, banks 0 and 1 mirrored (MY,
-pins east) at x = 29.2 um and banks 2 and 3 unmirrored (R0, pins west) at x = 48.3 um, around a 10.8 um channel that
-holds the walk and lookup logic. Four banks in one column would need 134.4 um, which the 136 um core cannot hold
-with its margins.
+check, the merger and the tracker's banks. The four tracker banks stand as two facing pairs, banks 0 and 1 mirrored
+(MY, pins east) at x = 29.2 um and banks 2 and 3 unmirrored (R0, pins west) at x = 48.3 um, around a 10.8 um channel
+that holds their address and enable logic and the memory error log. Four banks in one column would need 134.4 um,
+which the 136 um core cannot hold with its margins.
 
 The middle third holds the nine two-clock macros in three columns of three: the header queue and write-buffer banks
 0 and 1 mirrored at x = 61.2 um, banks 2 to 4 unmirrored at x = 80.3 um, and banks 5 to 7 mirrored at x = 99.2 um.
@@ -526,6 +526,57 @@ blockage and routing blockages on M1 to M5, and the power grid leaves out every 
 Port budgets leave 600 ps of the core cycle inside the block on the west edge and 625 ps of the memory cycle on the
 east edge. The port registers therefore sit near their pins, and the minimum input delay of 0 ns against the mean
 clock arrival means that an input's hold check compares the wire from the pin with the spread of the tree.
+
+The tracker's entry states do not sit with its banks. They are 1,024 flops, and with their update decoders, the
+free-entry search of each host and the read-outs toward the lookup and the walk they make a group of 11,167 cells
+(1,351 um2) that never connects to a bank. Fewer than 100 signals leave the group. In so-3 it fills the east third
+north of the middle line, about 85 um east of banks 2 and 3, and only 1,301 of the tracker's 14,972 cells are in
+the west third. The reason is room, not connectivity. The west third has 5,480 um2 of free core beside the banks
+and their halos, and its 3,385 um2 of cells already reach the placement density of 0.62 (the group would bring it
+to 0.86). The middle channels are 6.8 um wide between the halos. Global placement therefore puts the group east of
+the third macro column, already before the pins are placed, and the registers at the far ends of its signals
+follow it (``c2_slot`` and ``c2_valid`` of the ingress, the walk's ``decide_row``, the lookup index).
+
+The table gives the tracker's worst setup paths in the routed database of so-3 (``6_final``, before the hold ECO)
+at the slow corner, where the block's worst path has +38.8 ps. Lengths are Manhattan distances from cell to cell.
+Paths inside the group are as long as the group is wide, wherever it sits. Only the completion lookup pays for the
+distance, because the bank's kind bits go about 100 um east to the state read-out and the result comes about
+130 um back to the NDR and DRS queues by the merger. These paths keep at least 80 ps, so you need no region or
+guide. A region in the west third would overfill it and crowd the ingress and merger paths that hold the block's
+worst slack. If the lookup ever limits ``clk_core``, guide the 118 queue flops toward the read-out rather than
+moving the entry states (not tried).
+
+.. list-table:: Tracker paths in so-3 (slow corner)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Length
+     - Slack
+   * - ``picked_host[1]``
+     - ``u_ingress.c2_slot[4]`` (free-entry search)
+     - 59 um
+     - +53.8 ps
+   * - ``lookup_index[6]``
+     - ``entry_state[225][0]`` (lookup update)
+     - 104 um
+     - +66.7 ps
+   * - ``u_containment.decide_row[0]``
+     - ``entry_state[185][1]`` (walk update)
+     - 100 um
+     - +72.3 ps
+   * - ``lookup_index[5]``
+     - ``drs_entry[0][12]``
+     - 208 um
+     - +80.3 ps
+   * - ``lookup_index[7]``
+     - ``ndr_entry[0][17]``
+     - 193 um
+     - +100.8 ps
+   * - bank 0 ``rdata_out[57]``
+     - ``ndr_entry[0][17]``
+     - 279 um
+     - +183.3 ps
 
 Power grid
 ----------
