@@ -529,7 +529,7 @@ clock arrival means that an input's hold check compares the wire from the pin wi
 
 The tracker's entry states do not sit with its banks. They are 1,024 flops, and with their update decoders, the
 free-entry search of each host and the read-outs toward the lookup and the walk they make a group of 11,167 cells
-(1,351 um2) that never connects to a bank. Fewer than 100 signals leave the group. In so-3 it fills the east third
+(1,351 um2) that never connects to a bank. In so-3 it fills the east third
 north of the middle line, about 85 um east of banks 2 and 3, and only 1,301 of the tracker's 14,972 cells are in
 the west third. The reason is room, not connectivity. The west third has 5,480 um2 of free core beside the banks
 and their halos, and its 3,385 um2 of cells already reach the placement density of 0.62 (the group would bring it
