@@ -1739,10 +1739,86 @@
     core_wait(2 + 3 * round);
   endtask
 
+  // Hosts 2 and 3 are isolated with reads held at memory, so the flush answers those reads with poisoned DRS from
+  // the poison queue, the only way such headers use the DRS port. Their DRS then go one at a time with a release
+  // attempt of host 2 after each. It runs first after the core reset, which clears the waiting counts, and host 2
+  // holds more reads than host 3, so a count that follows the wrong host or never drops cannot pass for 0.
+  task automatic release_after_flush();
+    bit released;
+    bit neighbour_released;
+    int steps;
+    int waited;
+    begin_phase("release of host 2 after a flush, with poisoned DRS of hosts 2 and 3 interleaved");
+    hold_open_writes(3, 0, 4);
+    hold_open_writes(2, 4, 6);
+    viral_queue.push_back(2);
+    core_wait(5);
+    viral_queue.push_back(3);
+    wait_walk(2, "viral before the flush");
+    wait_walk(3, "viral before the flush");
+    core_wait(40);
+
+    // Reset memory with S2M ready low
+    check_mem_recovery_time = 0;
+    ndr_ready_mode = 1;
+    drs_ready_mode = 1;
+    #0.41;
+    rst_mem_n = 0;
+    core_wait(14);
+    rst_mem_n = 1;
+    hold_hosts[2] = 0;
+    hold_hosts[3] = 0;
+    core_wait(400);
+    $display("[%0.1f ns] after the flush: host 2 %s, host 3 %0d open", $realtime, waiting_headers(2),
+             model.open_requests(3));
+    if (model.open_requests(2) != 6 || model.open_requests(3) != 4)
+      phase_fail($sformatf("hosts 2 and 3 hold %0d and %0d open reads after the flush, expected 6 and 4",
+                           model.open_requests(2), model.open_requests(3)));
+    released = 0;
+    try_release(2, 0, waiting_headers(2), released);
+
+    // Send the DRS one at a time. The interface gives no delay from a header's transfer to the release condition,
+    // so each attempt waits 20 cycles after the transfer.
+    drs_credits = 0;
+    drs_ready_mode = 3;
+    steps = 0;
+    while (!released && model.open_requests(2) > 0 && steps < 20) begin
+      drs_credits = 1;
+      waited = 0;
+      while (drs_credits > 0 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      if (drs_credits > 0) phase_fail("no DRS header offered with poisoned reads waiting");
+      core_wait(20);
+      steps++;
+      $display("[%0.1f ns] DRS %0d sent: host 2 has %0d open, host 3 has %0d", $realtime, steps,
+               model.open_requests(2), model.open_requests(3));
+      try_release(2, model.open_requests(2) == 0,
+                  model.open_requests(2) > 0 ? waiting_headers(2) : "every header of the host transferred", released);
+      stop_on_errors();
+    end
+    $display("[%0.1f ns] host 2 released %0s after %0d DRS, %0d of host 3 still waiting", $realtime,
+             released ? "done" : "refused", steps, model.open_requests(3));
+
+    // Release host 3 once its own DRS have left
+    drs_ready_mode = 0;
+    wait_open(3, 0, "poisoned reads of host 3");
+    core_wait(20);
+    try_release(3, 1, "every header of the host transferred", neighbour_released);
+    if (released) expect_accepted(2);
+    if (neighbour_released) expect_accepted(3);
+    drain("release after a flush", 8000);
+    check_mem_recovery_time = 1;
+    check_log("release after a flush");
+    end_phase();
+  endtask
+
   task automatic test_reset_mem();
     logic [7:0] others;
     int open_count;
     start_run();
+    release_after_flush();
 
     $display("phase memory reset: traffic from all hosts, S2M ready high");
     start_traffic(8'hFF, 8'hFF);
