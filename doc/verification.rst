@@ -41,7 +41,9 @@ open, and ends with ``BENCH PASS``.
      - core resets in mid-traffic, with an access in the first cycle after each, and idle resets; core resets
        after 32 completions with an error, once drained and once still returning at the release
    * - ``test=reset_mem``
-     - memory resets in mid-traffic (R5, S1), after a walk (S5), with 512 open writes and S2M ready low (S6)
+     - memory resets in mid-traffic (R5, S1), after a walk (S5), with 512 open writes and S2M ready low (S6);
+       release of host 2 after a flush, tried after each of the poisoned DRS of hosts 2 and 3 as they leave one at
+       a time
    * - ``test=reset_apb``
      - APB resets during and between accesses, then test-mode clocking on ``scan_clk``
    * - ``test=registers``
@@ -57,10 +59,17 @@ the three isolation runs print ``FIGURE uncontended_walk_cycles`` of 70 (viral, 
 write) and 65 (memory error), against the limit of 135. These figures come from ``make bench`` on the frozen RTL.
 
 The sign-off command runs the same bench on the RTL, on the synthesized netlist and on the final netlist (from
-random start states), measures line and branch coverage (100% of lines and 99.8% of branches), and draws mutants
-(29 of 30 caught over all modules, 19 of 20 in control logic, in so-3). One mutant survives in each draw. One changes which host's
-departing headers reduce the count of poisoned headers that host 2 waits for. No release or walk test showed a
-difference at the ports, and the bench's full trace of the affected runs matched the RTL's line for line. The other
+random start states), measures line and branch coverage (100% of lines and 99.8% of branches), and draws mutants.
+In so-3, 29 of 30 mutants were caught over all modules and 19 of 20 in control logic. The survivor of the full draw
+(mutant 23) made host 2 count the departing poisoned DRS of host 3 instead of its own. Poisoned DRS leave from the
+poison queue only in the flush after a memory reset, and the ``test=reset_mem`` run then released no host 2, so the
+wrong count was never read. That run now begins with a flush in which hosts 2 and 3 are isolated with reads held at
+memory (six of host 2, four of host 3). Their poisoned DRS leave one at a time, and a release of host 2 is tried
+after each. On the mutant the release after host 2's last DRS ends with ``apb_pslverr`` and the run fails. The
+phase adds 3 us of simulated time to the run (25 us before, 28 us after, ``make bench``).
+
+The mutation check on branch mut23, with the same draw, caught 30 of 30 mutants over all modules (2 more proved
+equivalent) and 19 of 20 in control logic (3 more proved equivalent). The survivor in control logic (mutant 94)
 changes only which of host 2's two ready bits is high first after a pause, which the interface leaves open.
 
 The bench's own tolerances, where the specification gives none, are stated in ``tb/hiu_tb_tests.svh`` next to each
