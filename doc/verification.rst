@@ -68,7 +68,7 @@ memory (six of host 2, four of host 3). Their poisoned DRS leave one at a time, 
 after each. On the mutant the release after host 2's last DRS ends with ``apb_pslverr`` and the run fails. The
 phase adds 3 us of simulated time to the run (25 us before, 28 us after, ``make bench``).
 
-The mutation check on branch mut23, with the same draw, caught 30 of 30 mutants over all modules (2 more proved
+A mutation check of the same draw on this bench caught 30 of 30 mutants over all modules (2 more proved
 equivalent) and 19 of 20 in control logic (3 more proved equivalent). The survivor in control logic (mutant 94)
 changes only which of host 2's two ready bits is high first after a pause, which the interface leaves open.
 
