@@ -7,7 +7,9 @@ cells and thirteen ``fakeregfile_128x64`` register files (so-3), and it runs on 
 gives what you need to place it, connect it and time it in your chip. The port behaviour is in :doc:`interface`.
 
 Each figure below names the run it comes from (see ``runs/runs.csv``). The views in ``build/views`` were written
-from the layout of record, so-3, by ``make views`` in the same clone.
+from so-3 by ``make views`` in the same clone. The layout of record of release 1.0.1, so-4, is the same layout
+rebuilt from a clean clone, with the same timing, clock and cell figures, and its sign-off run gives the power and
+IR drop below.
 
 Views
 -----
@@ -317,7 +319,7 @@ Measured drop
 ~~~~~~~~~~~~~
 
 At SS and the workload, the block drops 1.21% on ``VDD`` (7.6 mV) and 0.90% on ``VSS`` (5.7 mV) under this
-contract (so-3, ``make ir-standin``), which leaves you 1.8% of the supply. The worst points are the short rows between the northern
+contract (so-4, the sign-off run of release 1.0.1), which leaves you 1.8% of the supply. The worst points are the short rows between the northern
 write-buffer macros and the tracker banks. ``runs/ir-grid.rst`` describes the run.
 
 .. list-table::
@@ -328,13 +330,13 @@ write-buffer macros and the tracker banks. ``runs/ir-grid.rst`` describes the ru
      - Run
    * - Power at the workload, SS
      - 83.1 mW
-     - so-3, stand-in
+     - so-4
    * - Of which the thirteen register files
      - 66.9 mW
-     - so-3, stand-in
+     - so-4
    * - IR drop on ``VDD``, ``VSS``
      - 1.21%, 0.90%
-     - so-3, stand-in
+     - so-4
    * - Hold cells, share of standard-cell area on the final routed layout
      - 4.56%
      - so-3

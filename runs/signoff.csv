@@ -10,6 +10,7 @@ hiu,exceptions,21
 hiu,hold_slack_ns,0.00715
 hiu,max_delays_ns,12.25
 hiu,period_ns,1
+hiu,power_mw,83.1328
 hiu,setup_slack_ns,0.043723
 hiu,synth_cells,52546
 hiu,timed_endpoints,51358
