@@ -15,3 +15,4 @@ include tools/tools.mk
 -include scripts/measure.mk
 -include scripts/dft_checks.mk
 -include scripts/views_check.mk
+include eco/eco.mk
