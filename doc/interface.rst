@@ -337,8 +337,20 @@ A host is isolated by any of these events:
    * - a memory completion with ``mem_cpl_error``
      - the ``clk_mem`` edge at which the completion transfers
      - 5
+   * - a write of 1 to bit 30 of ``HOST_STATE`` (added in release 1.1)
+     - the ``clk_core`` edge at which the write takes effect, within the span below
+     - 6
 
-Isolating an already isolated host has no further effect, apart from the log entry.
+Isolating an already isolated host has no further effect, apart from the log entry. This holds for a write of bit
+30 too (added in release 1.1).
+
+The write of bit 30 crosses from ``pclk``, so its error edge cannot be seen at the ports. It is one of the
+``clk_core`` edges after the ``pclk`` edge that samples the access phase (the first edge with ``apb_psel`` and
+``apb_penable`` high) and before the ``pclk`` edge that samples ``apb_pready`` high. A beat of the host that
+transfers before this span is checked normally, one that transfers after it is rejected and never reaches the east
+port, and one within it may have either outcome, as for a request in flight. From its error edge the host is handled
+as after a viral report, in every item below and for the interrupt, the ready bits and the release. A write that
+meets a core reset, or an APB reset in mid-access, follows the rules of Resets (added in release 1.1).
 
 From the error edge on, until the host is released:
 
@@ -367,6 +379,12 @@ The walk of an isolated host ends within 135 ``clk_core`` cycles of the error ed
 (S2M ready high and no other walk pending or running). The time is measured from the error edge to the transfer
 of the last poisoned NDR of that host at the west port. A second isolation during a walk waits and is walked
 afterwards. The walk of a host with 64 open writes takes about 90 cycles.
+
+For an isolation by a write of bit 30 the limit holds from its error edge too (added in release 1.1). That edge
+lies in a span, so the testbench measures from the end of the span, the latest place it can have. The walk of a host
+with 64 open writes then took 32 cycles, and 72 from the start of the span, which was 40 ns long
+(``test=isolate_register`` on the release 1.1 RTL). Only the walk's NDRs are bound by the limit. A read of the host
+is answered as in item 3 of Isolation however late its completion returns.
 
 Release
 ~~~~~~~
@@ -401,6 +419,8 @@ Contention on one entry or resource
      - Either rejected, or accepted and then answered as an open request of the isolated host.
    * - A completion with ``mem_cpl_error`` for an entry not yet walked
      - Answered poisoned by that completion itself, whatever the state of the walk.
+   * - A viral report of a host within the span of its write of bit 30 (added in release 1.1)
+     - ``HOST_STATE`` keeps cause 4 or 6, whichever error edge came first. The log holds both entries in that order.
 
 Resets
 ------
@@ -512,7 +532,8 @@ rises within 16 ``pclk`` cycles of the access phase, because every register live
      - ``HOST_STATE`` (host h)
      - RO, W
      - 0
-     - [0] isolated, [7:4] cause of isolation (3, 4 or 5), write [31] = 1 to release
+     - [0] isolated, [7:4] cause of isolation (3, 4, 5 or 6), write [31] = 1 to release, write [30] = 1 to isolate
+       (added in release 1.1, reads 0)
    * - 0x104 + 0x80h
      - ``HOST_OPEN`` (host h)
      - RO
@@ -538,6 +559,9 @@ rises within 16 ``pclk`` cycles of the access phase, because every register live
      - RW
      - 0
      - [13:0] limit [45:32]
+
+A write to ``HOST_STATE`` with bits 31 and 30 both at 1 has no effect and ends with ``apb_pslverr``, so that a blind
+write of all ones, which released the host before release 1.1, is not taken as an isolation (added in release 1.1).
 
 Ranges r from ``RANGES_PER_HOST`` to 3 read 0 and ignore writes. ``irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set, delayed by the synchronizers by at most four ``pclk`` cycles.
@@ -569,6 +593,10 @@ and the overflow bit is set. Entries of events in the same cycle are appended in
    * - 5
      - memory completion with an error
      - the request's tag, address bits 39:0 (bits 45:40 read 0)
+   * - 6
+     - write of bit 30 of ``HOST_STATE`` (added in release 1.1)
+     - 0
 
 ``HOST_STATE`` keeps the cause code of the event that isolated the host. When several events isolate a host in one
-cycle, the lowest cause code is kept.
+cycle, the lowest cause code is kept, so a viral report, a poisoned write or a memory error wins over a write of bit
+30 in the same cycle (added in release 1.1).
