@@ -16,3 +16,4 @@ include tools/tools.mk
 -include scripts/dft_checks.mk
 -include scripts/views_check.mk
 include eco/eco.mk
+-include eco/eco_layout.mk

@@ -156,3 +156,53 @@ The models in :doc:`models` found three further cases under the draft protocol. 
        poisons a free entry.
      - The match stage reads the state flops in the cycle it decides.
      - walk pipeline model run ``pipe``; no directed bench test
+
+Findings on the register isolation of release 1.1
+-------------------------------------------------
+
+The change was reviewed before it was made, and the findings below were folded into its specification
+(:doc:`interface`, rows marked as added in release 1.1). The bench runs ``test=isolate_register`` and
+``test=reset_register`` belong to the patched bench of the ECO (``eco/tb.patch``), and the ECO run is recorded in
+``runs/eco1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - moderate
+     - A read of the host completes at memory 200 cycles after the error edge. A bound of 135 cycles on every
+       poisoned header would force a DRS with ``nodata`` at 1 while its data beat still comes.
+     - The 135-cycle bound covers the walk's last NDR. Reads are answered when their fate is known, as in
+       Isolation, item 3.
+     - bench ``test=isolate_register`` (phase reads of host 4 completing 400 cycles after the walk)
+   * - E2
+     - moderate
+     - The write crosses from ``pclk`` through synchronizers, so a beat of the host near the write can be accepted
+       or rejected, and a viral report at the same time leaves cause 4 or 6.
+     - The error edge lies in a stated span of ``clk_core`` edges, and either outcome stands within it.
+     - bench ``test=isolate_register`` (phases beats of the host before, within and after the span, viral report
+       before, within and after the span)
+   * - E3
+     - serious
+     - A new register on a clock leaf and rerouted neighbours move untouched shift-mode hold paths at FF, where 1.0
+       has +7.2 ps.
+     - The whole design is timed in both modes at SS, TT and FF after the route, and every failing endpoint is
+       repaired.
+     - ECO run (``make eco1-layout``) and its sign-off (``signoff/hiu_eco1.toml``), ``runs/eco1.rst``
+   * - E4
+     - moderate
+     - The change replaces logic cones that feed existing registers, so start cells are removed and the frozen
+       placement check fails.
+     - The removed gates and new sinks are named under ``except`` with the reason.
+     - frozen check of ``signoff/hiu_eco1.toml``
+   * - E5
+     - minor
+     - A blind write of all ones released the host in 1.0.1 and would isolate it in 1.1.
+     - Bits 31 and 30 together have no effect and end with ``apb_pslverr``.
+     - bench ``test=isolate_register`` (phase HOST_STATE writes with bits 31 and 30 both set)

@@ -119,8 +119,8 @@ signoff-timing:
 	signoff run signoff/hiu.toml --only slack,electrical --out $(SIGNOFF_OUT)
 
 # Rebuild every stage from the netlist, ECO included, and sign off
-# The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, and the
-# target fails if any of them failed.
+# The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, then the
+# same for the functional ECO of release 1.1, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route layout
@@ -130,7 +130,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory final-netlist-checks || status=1; \
-	echo "make signoff: sign-off run, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory eco1-all || status=1; \
+	echo "make signoff: sign-off runs of 1.0.1 and of the ECO, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO
