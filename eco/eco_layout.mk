@@ -26,7 +26,7 @@ eco1-start:
 eco1-diff:
 	$(MAKE) --no-print-directory eco1-synth
 	@test -s $(ECO1_START)/hiu.v || { echo "FAIL: no start layout: run make eco1-start"; exit 1; }
-	set -o pipefail; python3 eco/netlist_diff.py --frozen $(ECO1_START)/hiu_synth.v --patched $(ECO1_SYNTH)/hiu.v \
+	set -o pipefail; PYTHONHASHSEED=0 python3 eco/netlist_diff.py --frozen $(ECO1_START)/hiu_synth.v --patched $(ECO1_SYNTH)/hiu.v \
 	  --layout $(ECO1_START)/hiu.v --lef $(ECO1_LEFS) --liberty $(ECO1_LIBERTY) --tcl $(ECO1_PATCH) \
 	  | tee $(ECO1_BUILD)/diff.log
 

@@ -1,11 +1,8 @@
 # Cell functions, random simulation and equivalence proofs for gate netlists
 
 import gzip
-import itertools
-import os
 import re
 import subprocess
-import tempfile
 import zlib
 
 import numpy
@@ -46,10 +43,6 @@ def compile_function(expression):
     code = re.sub(r"(?<![\w'])1(?![\w'])", "ONES", code)
     code = re.sub(r"(?<![\w'])0(?![\w'])", "ZERO", code)
     return code
-
-
-def function_inputs(expression):
-    return sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)))
 
 
 class Simulator:
@@ -121,95 +114,6 @@ def simulated_signatures(design, functions, nets, words, rounds):
     return signatures
 
 
-class Prover:
-    """Proves two nets equal by SAT on their cones, with the boundary shared."""
-
-    def __init__(self, functions, solver):
-        self.functions = functions
-        self.solver = solver
-        self.tables = {}
-        self.proofs = 0
-
-    def table(self, base, pin):
-        key = (base, pin)
-        if key not in self.tables:
-            expression = self.functions[base][pin]
-            names = function_inputs(expression)
-            code = compile_function(expression)
-            rows = []
-            for bits in itertools.product((0, 1), repeat=len(names)):
-                words = {name: numpy.uint64(bit) for name, bit in zip(names, bits)}
-                result = eval(code, {"ONES": numpy.uint64(1), "ZERO": numpy.uint64(0)}, {"v": words})
-                rows.append((bits, int(result) & 1))
-            self.tables[key] = (names, rows)
-        return self.tables[key]
-
-    def equal(self, first_design, first_net, second_design, second_net):
-        variables = {}
-        clauses = []
-
-        def variable(key):
-            if key not in variables:
-                variables[key] = len(variables) + 1
-            return variables[key]
-
-        def encode(design, net, tag):
-            stack = [net]
-            done = set()
-            while stack:
-                current = stack.pop()
-                if current in done:
-                    continue
-                done.add(current)
-                key = design.boundary_key(current)
-                if key is not None:
-                    if key[0] == "CONST":
-                        literal = variable(("B",) + key)
-                        clauses.append([literal if key[1] == "1'b1" else -literal])
-                    continue
-                cell, pin = design.driver[current]
-                master, pins = design.netlist.cells[cell]
-                names, rows = self.table(base_name(master), pin)
-                output = variable((tag, current))
-                literals = []
-                for name in names:
-                    input_net = pins[name]
-                    input_key = design.boundary_key(input_net)
-                    literals.append(variable(("B",) + input_key) if input_key is not None else variable((tag, input_net)))
-                    stack.append(input_net)
-                for bits, result in rows:
-                    clause = [-literal if bit else literal for literal, bit in zip(literals, bits)]
-                    clause.append(output if result else -output)
-                    clauses.append(clause)
-
-        def top(design, net, tag):
-            key = design.boundary_key(net)
-            return variable(("B",) + key) if key is not None else variable((tag, net))
-
-        encode(first_design, first_net, "a")
-        encode(second_design, second_net, "b")
-        left = top(first_design, first_net, "a")
-        right = top(second_design, second_net, "b")
-        clauses.append([left, right])
-        clauses.append([-left, -right])
-        self.proofs += 1
-        with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
-            handle.write(f"p cnf {len(variables)} {len(clauses)}\n")
-            for clause in clauses:
-                handle.write(" ".join(map(str, clause)) + " 0\n")
-            path = handle.name
-        try:
-            result = subprocess.run([self.solver, path], capture_output=True, text=True, timeout=600)
-        finally:
-            os.unlink(path)
-        answer = result.stdout.strip().split("\n")[0] if result.stdout.strip() else ""
-        if answer == "unsat":
-            return True
-        if answer == "sat":
-            return False
-        raise RuntimeError(f"solver gave no answer: {result.stdout[:200]} {result.stderr[:200]}")
-
-
 def sop_terms(expression):
     """Product terms of a flat sum-of-products function, each a list of (input, positive)."""
     text = expression.strip()
@@ -254,7 +158,7 @@ class Matcher:
     """Finds the nets of a patched netlist that equal nets of the frozen one: by structure over nets already matched,
     and by a SAT proof, cut at matched nets, where random simulation gives equal values."""
 
-    def __init__(self, frozen, patched, functions, frozen_values, patched_values, solver, cone_limit=300, timeout=60):
+    def __init__(self, frozen, patched, functions, frozen_values, patched_values, solver, cone_limit=300, timeout=900):
         self.timeout = timeout
         self.timeouts = 0
         self.frozen = frozen

@@ -98,55 +98,6 @@ class Design:
             return ("MACRO", cell, pin)
         return None
 
-    def signature(self, net):
-        """Structural signature of a net, computed without recursion."""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.signatures:
-                stack.pop()
-                continue
-            if current.startswith("1'b"):
-                self.signatures[current] = ("CONST", current)
-                stack.pop()
-                continue
-            source = self.driver.get(current)
-            if source is None:
-                self.signatures[current] = ("UNDRIVEN", current)
-                stack.pop()
-                continue
-            cell, pin = source
-            if cell == "PORT":
-                self.signatures[current] = ("PORT", current)
-                stack.pop()
-                continue
-            master, pins = self.netlist.cells[cell]
-            if SEQUENTIAL.match(master):
-                self.signatures[current] = ("REG", register_name(cell), pin)
-                stack.pop()
-                continue
-            if master.startswith("TIEHI"):
-                self.signatures[current] = ("CONST", "1'b1")
-                stack.pop()
-                continue
-            if master.startswith("TIELO"):
-                self.signatures[current] = ("CONST", "1'b0")
-                stack.pop()
-                continue
-            if not master.endswith(("_R", "_L", "_SL")):
-                self.signatures[current] = ("MACRO", cell, pin)
-                stack.pop()
-                continue
-            inputs = sorted((p, n) for p, n in pins.items() if not self.is_output(master, p))
-            missing = [n for _, n in inputs if n not in self.signatures]
-            if missing:
-                stack.extend(missing)
-                continue
-            function = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
-            self.signatures[current] = hash((function, pin, tuple((p, self.signatures[n]) for p, n in inputs)))
-            stack.pop()
-        return self.signatures[net]
-
 
 def endpoints(design):
     """Every point whose logic is compared: register inputs, output ports and macro inputs."""
@@ -175,7 +126,7 @@ def prove_endpoint(key):
         return "cut"
     if matcher.equal(old_net, net, cut=False, cone_limit=6000):
         return "whole"
-    return "changed"
+    return "timeout" if matcher.timeouts else "changed"
 
 
 def main():
@@ -246,6 +197,10 @@ def main():
     with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
         verdicts = pool.map(prove_endpoint, candidates, chunksize=16)
     changed = []
+    timeouts = verdicts.count("timeout") + matcher.timeouts
+    if timeouts:
+        raise SystemExit(f"netlist_diff: FAIL {timeouts} proofs ran out of time, so the difference would depend on the "
+                         f"machine's load")
     for key, verdict in zip(candidates, verdicts):
         if verdict == "changed":
             changed.append(key)
