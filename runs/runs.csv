@@ -23,3 +23,4 @@ ct1,uncommitted,route,43.7,,0,-0.2,,,,,port buffers of the functional clocks tak
 so-3,8729634,signoff,43.7,,0,7.2,,0,9186.5,62878,layout of record; layout stages at 2cfe2fd and make signoff with --record at 8729634 (inputs of the layout unchanged); SIGNOFF OPEN with power and ir open as tool items; make ir-standin 1.21 % and 0.90 % and 83.1 mW; hold cells 4.56 %; clk_core insertion 319.6 ps at SS
 release-1.0,6faefe7,release,43.7,,0,7.2,,0,9186.5,62878,signoff run --release on the layout of so-3; SIGNOFF FAIL on power and ir only (the command refuses the locked macro power of 0); record check passes
 so-4,bc313cf,signoff,43.7,,0,7.2,,0,9186.5,62878,layout of record of 1.0.1; layout stages at fd7bfa7 and make signoff with --record at bc313cf (inputs of the layout unchanged); SIGNOFF PASS with 27 checks; power 83.1 mW and IR drop 1.21 % and 0.90 % in the sign-off itself; mutants 30/30 and 19/20
+release-1.0.1,bd39cdc,release,43.7,,0,7.2,,0,9186.5,62878,signoff run --release on the layout of so-4; SIGNOFF PASS with 28 checks including record

@@ -11,11 +11,12 @@ macros and 62,878 placed standard cells (52,546 from synthesis).
 
 ![Layout of hiu: tracker banks west of the middle, the write-buffer and header-queue macros in three columns, the memory-side logic along the east edge and the monitor keep-out in the southeast corner](doc/img/hiu_layout.png)
 
-**Release 1.0.1, signed off.** The layout of record of release 1.0.1 is so-4, built by
+**Release 1.0.1 (commit bd39cdc), signed off.** The layout of record of release 1.0.1 is so-4, built by
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone ([runs/so-4.rst](runs/so-4.rst)). The whole
 sign-off gave `SIGNOFF PASS hiu: 27 passed`, with power and static IR drop computed by the sign-off run itself under
-the revised locked limits, and the release run (`signoff run signoff/hiu.toml --release` on the same layout,
-run at this commit) is recorded in [runs/release-1.0.1.rst](runs/release-1.0.1.rst) when it ends. Release 1.0 (commit 6faefe7) was not signed
+the revised locked limits, and the release run (`signoff run signoff/hiu.toml --release` on the same layout at
+bd39cdc, [runs/release-1.0.1.rst](runs/release-1.0.1.rst)) gave `SIGNOFF PASS hiu: 28 passed`, the record check
+included. Release 1.0 (commit 6faefe7) was not signed
 off, because the locked limits of that time gave the register files a macro power of 0, which the command refuses
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
@@ -66,7 +67,9 @@ The run table is [runs/runs.csv](runs/runs.csv), and each run that decided somet
 | `make bench` | The twelve testbench runs in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the tag lifecycle (needs the `rumur` package; outside CI) |
 | `make synth`, `make place` | Synthesis, and the flow through global placement with scan |
-| `make signoff` | Every stage from the RTL to GDS, the ECO, the whole sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own measurements and the scan and reset simulations of the final netlist |
+| `make signoff` | Release 1.0.1: every stage from the RTL to GDS, the hold ECO, the whole sign-off (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own measurements and the scan and reset simulations of the final netlist; then the same for the functional ECO of release 1.1 (`make eco1-all`) |
+| `make eco1-src`, `make eco1-bench` | The patched sources of release 1.1 in `build/eco1/src`, and their bench with the two added runs |
+| `make eco1-layout`, `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | The functional ECO on the layout of 1.0.1, its sign-off (`signoff/hiu_eco1.toml`), measurements and netlist checks, and its views, as [doc/eco.rst](doc/eco.rst) describes |
 | `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/views`, then the views check (`make views-check`, self-test `make views-check-selftest`) |
 | `make measure`, `make dft-checks` | Clock skew and insertion per corner, hold-buffer and SLVT shares, keep-out; scan shift and four-state reset simulations |
 | `make layout-image` | The layout picture, from the final DEF |
@@ -75,7 +78,8 @@ The run table is [runs/runs.csv](runs/runs.csv), and each run that decided somet
 committed files.
 
 The project needs the `signoff` command for sign-off, OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`), OpenROAD, Verilator, KLayout with its Python module (`$PYTHON_EXE`), and the synthesis,
+(`$FLOW_HOME`), OpenROAD, Verilator, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy and the
+Yices SAT solver (`yices-sat`) for the ECO's netlist difference, and the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also gives
 their versions and which tool runs each step.
 
@@ -88,6 +92,7 @@ their versions and which tool runs each step.
 | [doc/verification.rst](doc/verification.rst) | Testbench runs, coverage, mutants, netlist checks and what was not run |
 | [doc/models.rst](doc/models.rst) | The Murphi models, their findings and what they leave out |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [doc/eco.rst](doc/eco.rst) | Release 1.1: the register isolation, its patches and how the functional ECO is made |
 | [doc/integration.rst](doc/integration.rst) | Hand-off views and their check, placement, pins, clocks, resets, scan, the supply contract and power at the chip level |
 | [runs/](runs/) | The run table (`runs.csv`) and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | Every sign-off item still open, with its figure |
