@@ -1,6 +1,6 @@
 diff -ruN a/tb/hiu_ref_model.sv b/tb/hiu_ref_model.sv
---- a/tb/hiu_ref_model.sv	2026-12-20 17:53:01.000000000 +0000
-+++ b/tb/hiu_ref_model.sv	2026-12-20 18:07:44.765139178 +0000
+--- a/tb/hiu_ref_model.sv	2026-12-20 20:43:23.734618365 +0000
++++ b/tb/hiu_ref_model.sv	2026-12-20 20:43:23.738988762 +0000
 @@ -20,6 +20,13 @@
      bit isolated [HOSTS];
      int isolation_cause [HOSTS];
@@ -192,8 +192,8 @@ diff -ruN a/tb/hiu_ref_model.sv b/tb/hiu_ref_model.sv
        int offset;
        host = 0;
 diff -ruN a/tb/hiu_tb.sv b/tb/hiu_tb.sv
---- a/tb/hiu_tb.sv	2026-12-20 17:53:01.000000000 +0000
-+++ b/tb/hiu_tb.sv	2026-12-20 18:07:44.765343076 +0000
+--- a/tb/hiu_tb.sv	2026-12-20 20:43:23.734739738 +0000
++++ b/tb/hiu_tb.sv	2026-12-20 20:43:23.739155044 +0000
 @@ -345,6 +345,9 @@
    int irq_history [8];
    int irq_quiet;
@@ -264,8 +264,8 @@ diff -ruN a/tb/hiu_tb.sv b/tb/hiu_tb.sv
      if (!apb_presetn) begin
        if (apb_state != 0) begin
 diff -ruN a/tb/hiu_tb_pkg.sv b/tb/hiu_tb_pkg.sv
---- a/tb/hiu_tb_pkg.sv	2026-12-20 17:53:01.000000000 +0000
-+++ b/tb/hiu_tb_pkg.sv	2026-12-20 18:07:44.765441637 +0000
+--- a/tb/hiu_tb_pkg.sv	2026-12-20 20:43:23.734816039 +0000
++++ b/tb/hiu_tb_pkg.sv	2026-12-20 20:43:23.739240728 +0000
 @@ -69,6 +69,7 @@
    localparam int CAUSE_POISON = 3;
    localparam int CAUSE_VIRAL = 4;
@@ -283,8 +283,8 @@ diff -ruN a/tb/hiu_tb_pkg.sv b/tb/hiu_tb_pkg.sv
    } log_entry_t;
  
 diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
---- a/tb/hiu_tb_tests.svh	2026-12-20 17:53:01.000000000 +0000
-+++ b/tb/hiu_tb_tests.svh	2026-12-20 18:31:44.421588247 +0000
+--- a/tb/hiu_tb_tests.svh	2026-12-20 20:43:23.734888315 +0000
++++ b/tb/hiu_tb_tests.svh	2026-12-20 21:02:51.480713843 +0000
 @@ -2,6 +2,8 @@
  
    int walk_worst;
@@ -311,7 +311,7 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
      if (error_count == 0) $display("BENCH PASS");
      else begin
        $display("BENCH FAIL (%0d errors)", error_count);
-@@ -2485,10 +2488,546 @@
+@@ -2561,10 +2564,692 @@
    endtask
  
    // ------------------------------------------------------------------------------------------------------------
@@ -628,7 +628,153 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +
 +    register_round(3);
 +    register_round(6);
++    log_pileup_sweep(0, 5, 3, 7);
 +    finish_run();
++  endtask
++
++  // Pop every log entry through the model and return causes and hosts in log order
++  task automatic pop_log_entries(string label, int expected, ref int causes [$], ref int hosts [$]);
++    logic [31:0] status;
++    logic [31:0] head;
++    logic [31:0] addr_low;
++    logic [31:0] addr_high;
++    bit error;
++    causes.delete();
++    hosts.delete();
++    if (model.log_required() != expected || model.log_expected.size() != expected)
++      phase_fail($sformatf("%s: the model holds %0d log entries, expected %0d", label, model.log_expected.size(),
++                           expected));
++    apb_read(REG_LOG_STATUS, status, error);
++    if (status[4:0] != expected || status[8])
++      phase_fail($sformatf("%s: LOG_STATUS 0x%08h, expected %0d entries", label, status, expected));
++    for (int entry = 0; entry < status[4:0]; entry++) begin
++      apb_read(REG_LOG_HEAD, head, error);
++      apb_read(REG_LOG_ADDR_LO, addr_low, error);
++      apb_read(REG_LOG_ADDR_HI, addr_high, error);
++      model.log_pop_check(head[3:0], head[6:4], head[31:16], {addr_high[13:0], addr_low}, LOG_REORDER_NS);
++      causes.push_back(head[3:0]);
++      hosts.push_back(head[6:4]);
++      apb_write(REG_LOG_POP, 32'h1);
++    end
++    apb_read(REG_LOG_STATUS, status, error);
++    if (status[4:0] != 0) phase_fail($sformatf("%s: log holds %0d entries after popping", label, status[4:0]));
++    if (model.log_expected.size() != 0)
++      phase_fail($sformatf("%s: %0d expected log entries never popped", label, model.log_expected.size()));
++    model.log_expected.delete();
++    model.log_full = 0;
++  endtask
++
++  // Offsets of the sweep from the memory error
++  localparam int PILEUP_FIRST = 12;
++  localparam int PILEUP_LAST = 27;
++
++  // Range misses of hosts first and second in consecutive core cycles, a viral report of viral_host delay cycles
++  // after the first, and with memory a memory error of memory_host whose crossing lands about offset cycles after
++  // it transferred. The viral entry shares the cycle of the first miss when place is 1. With memory, place is 0, 1
++  // or 2 when the memory entry came before the first miss, in its cycle, or after the second.
++  task automatic log_pileup_try(int offset, int delay, bit memory, int first, int second, int viral_host,
++                                int memory_host, output int place);
++    int errors_before;
++    int waited = 0;
++    int causes [$];
++    int hosts [$];
++    string found = "";
++    string pair = $sformatf(" 1/%0d 4/%0d 1/%0d", first, viral_host, second);
++    string memory_entry = $sformatf(" 5/%0d", memory_host);
++    string label = memory ? $sformatf("offset %0d", offset) : $sformatf("viral delay %0d", delay);
++    place = -1;
++
++    // Hold one write of the memory host and start in a fixed phase of the core and memory clocks
++    if (memory) begin
++      hold_open_writes(memory_host, 1, 0);
++      while (core_cycle % 5 != 0) core_wait(1);
++      errors_before = error_completions;
++      error_host = memory_host;
++      error_kind = -1;
++      release_credits[memory_host] = 1;
++      while (error_completions == errors_before && waited < 50) begin
++        core_wait(1);
++        waited++;
++      end
++      if (error_completions == errors_before) phase_fail($sformatf("%s: memory error never transferred", label));
++      core_wait(offset);
++    end
++
++    // Offer the misses back to back and the viral report delay cycles after the first, checking each edge
++    for (int step = 0; step <= (delay > 1 ? delay : 1); step++) begin
++      if (step == 0) begin
++        send_beat(STREAM_REQ, first, 4'd1, missing_address(first));
++        send_beat(STREAM_REQ, second, 4'd0, missing_address(second));
++      end
++      if (step == delay) viral_queue.push_back(viral_host);
++      @(negedge clk_core);
++      #0.4;
++      if (step < 2 && (!cxl_m2s_req_valid || cxl_m2s_req_host != (step == 0 ? first : second) ||
++                       !cxl_m2s_req_ready[step == 0 ? first : second]))
++        phase_fail($sformatf("%s: miss of host %0d does not transfer at edge %0d", label,
++                             step == 0 ? first : second, step));
++      if (cxl_viral_valid != (step == delay) || (step == delay && cxl_viral_host != viral_host))
++        phase_fail($sformatf("%s: viral report of host %0d not sampled at edge %0d", label, viral_host, delay));
++    end
++    core_wait(memory ? 40 : 10);
++
++    pop_log_entries(label, memory ? 4 : 3, causes, hosts);
++    foreach (causes[position]) found = {found, $sformatf(" %0d/%0d", causes[position], hosts[position])};
++    if (memory) begin
++      if (found == {memory_entry, pair}) place = 0;
++      if (found == $sformatf(" 1/%0d 4/%0d 5/%0d 1/%0d", first, viral_host, memory_host, second)) place = 1;
++      if (found == {pair, memory_entry}) place = 2;
++    end
++    else begin
++      if (found == $sformatf(" 4/%0d 1/%0d 1/%0d", viral_host, first, second)) place = 0;
++      if (found == pair) place = 1;
++      if (found == $sformatf(" 1/%0d 1/%0d 4/%0d", first, second, viral_host)) place = 2;
++    end
++    $display("[%0.1f ns] %s: log cause/host%s", $realtime, label, found);
++    if (place < 0) phase_fail($sformatf("%s: log order%s fits no cycle of the events", label, found));
++
++    recover_host(viral_host);
++    if (memory) recover_host(memory_host);
++  endtask
++
++  // Find the viral delay that logs the viral report in the cycle of the first miss. Then move the three across the
++  // crossing of the memory error, one core cycle a try. The memory entry must move from after the second miss to
++  // before the first, and share the cycle of the first miss in at least one try.
++  task automatic log_pileup_sweep(int first, int second, int viral_host, int memory_host);
++    int place;
++    int places [$];
++    int delay = -1;
++    int together = 0;
++    realtime started = $realtime;
++    begin_phase("range misses, viral report and memory error in one core cycle");
++    drain(phase_name);
++    check_log(phase_name);
++    for (int shift = 0; shift < 4; shift++) begin
++      log_pileup_try(0, shift, 0, first, second, viral_host, memory_host, place);
++      if (place == 1) begin
++        if (delay >= 0) phase_fail($sformatf("viral delays %0d and %0d both share the cycle", delay, shift));
++        delay = shift;
++      end
++    end
++    if (delay < 0) begin
++      phase_fail("no viral delay logs the viral report in the cycle of the range miss");
++      delay = 0;
++    end
++    for (int offset = PILEUP_FIRST; offset <= PILEUP_LAST; offset++) begin
++      log_pileup_try(offset, delay, 1, first, second, viral_host, memory_host, place);
++      places.push_back(place);
++      if (place == 1) together++;
++      if (places.size() > 1 && place >= 0 && places[places.size() - 2] >= 0 && place > places[places.size() - 2])
++        phase_fail($sformatf("offset %0d: memory entry moved later than at the offset before", offset));
++    end
++    if (places[0] != 2 || places[places.size() - 1] != 0)
++      phase_fail("the sweep does not span the crossing of the memory error");
++    if (together == 0) phase_fail("no try put the three events in one core cycle");
++    $display("[%0.1f ns] viral delay %0d, %0d of %0d tries with three log events in one core cycle, sweep took %0.0f ns",
++             $realtime, delay, together, places.size(), $realtime - started);
++    drain(phase_name);
++    check_log(phase_name);
++    end_phase();
 +  endtask
 +
 +  // A viral report of the host before the span, early or late within it, or after it. HOST_STATE keeps the cause
@@ -859,7 +1005,7 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
  
    initial begin
      bit known;
-@@ -2514,3 +3053,5 @@
+@@ -2590,3 +3275,5 @@
    initial begin #0.5; if (test_name == "registers") test_registers(); end
    initial begin #0.5; if (test_name == "backpressure") test_backpressure(); end
    initial begin #0.5; if (test_name == "flow") test_flow(); end
