@@ -161,8 +161,8 @@ Findings on the register isolation of release 1.1
 -------------------------------------------------
 
 The change was reviewed before it was made, and the findings below were folded into its specification
-(:doc:`interface`, rows marked as added in release 1.1). The bench runs ``test=isolate_register`` and
-``test=reset_register`` belong to the patched bench of the ECO (``eco/tb.patch``), and the ECO run is recorded in
+(:doc:`interface`, rows marked as added in release 1.1). The register isolation phases at the end of
+``test=isolate_viral`` belong to the patched bench of the ECO (``eco/tb.patch``), and the ECO run is recorded in
 ``runs/eco1.rst``.
 
 .. list-table::
@@ -180,13 +180,13 @@ The change was reviewed before it was made, and the findings below were folded i
        poisoned header would force a DRS with ``nodata`` at 1 while its data beat still comes.
      - The 135-cycle bound covers the walk's last NDR. Reads are answered when their fate is known, as in
        Isolation, item 3.
-     - bench ``test=isolate_register`` (phase reads of host 4 completing 400 cycles after the walk)
+     - patched bench ``test=isolate_viral`` (phase reads of host 4 completing 400 cycles after the walk)
    * - E2
      - moderate
      - The write crosses from ``pclk`` through synchronizers, so a beat of the host near the write can be accepted
        or rejected, and a viral report at the same time leaves cause 4 or 6.
      - The error edge lies in a stated span of ``clk_core`` edges, and either outcome stands within it.
-     - bench ``test=isolate_register`` (phases beats of the host before, within and after the span, viral report
+     - patched bench ``test=isolate_viral`` (phases beats of the host before, within and after the span, viral report
        before, within and after the span)
    * - E3
      - serious
@@ -205,4 +205,4 @@ The change was reviewed before it was made, and the findings below were folded i
      - minor
      - A blind write of all ones released the host in 1.0.1 and would isolate it in 1.1.
      - Bits 31 and 30 together have no effect and end with ``apb_pslverr``.
-     - bench ``test=isolate_register`` (phase HOST_STATE writes with bits 31 and 30 both set)
+     - patched bench ``test=isolate_viral`` (phase HOST_STATE writes with bits 31 and 30 both set)

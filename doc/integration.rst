@@ -353,6 +353,16 @@ What the neighbours must do
 * The memory controller returns exactly one completion for every request it accepted, and it is reset together
   with ``rst_mem_n``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds isolation by a ``HOST_STATE`` write (:doc:`eco`) as a functional ECO on the layout of 1.0.1. Nothing
+changes at the boundary: the ports, pins, pin order, outline, keep-out, clock trees, scan chains, supply contract
+and port budgets are those of 1.0.1, and the sign-off's frozen check holds the ports, pins, outline, placement of
+every remaining cell and the clock tree. The figures that move are these (eco-1, ``runs/eco1.rst``):
+
+ECO_FIGURES
+
 Figures that rest on the register files' typical view
 -----------------------------------------------------
 
@@ -361,5 +371,5 @@ are estimates:
 
 * every timing figure at SS and FF of a path that starts or ends at a register file, in the block's sign-off and
   in the slow and fast Liberty views, where those paths carry a 10% derate in both modes instead of a corner view,
-* the power at the workload (83.2 mW), in which the register files count with their typical Liberty power,
-* the IR drop (1.22% and 0.90%), which follows from that power.
+* the power at the workload (83.1 mW in so-4), in which the register files count with their typical Liberty power,
+* the IR drop (1.21% and 0.90% in so-4), which follows from that power.

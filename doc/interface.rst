@@ -383,7 +383,7 @@ afterwards. The walk of a host with 64 open writes takes about 90 cycles.
 For an isolation by a write of bit 30 the limit holds from its error edge too (added in release 1.1). That edge
 lies in a span, so the testbench measures from the end of the span, the latest place it can have. The walk of a host
 with 64 open writes then took 32 cycles, and 72 from the start of the span, which was 40 ns long
-(``test=isolate_register`` on the release 1.1 RTL). Only the walk's NDRs are bound by the limit. A read of the host
+(the register isolation phases of ``test=isolate_viral`` on the release 1.1 RTL). Only the walk's NDRs are bound by the limit. A read of the host
 is answered as in item 3 of Isolation however late its completion returns.
 
 Release

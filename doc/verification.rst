@@ -68,12 +68,33 @@ memory (six of host 2, four of host 3). Their poisoned DRS leave one at a time, 
 after each. On the mutant the release after host 2's last DRS ends with ``apb_pslverr`` and the run fails. The
 phase adds 3 us of simulated time to the run (25 us before, 28 us after, ``make bench``).
 
-A mutation check of the same draw on this bench caught 30 of 30 mutants over all modules (2 more proved
-equivalent) and 19 of 20 in control logic (3 more proved equivalent). The survivor in control logic (mutant 94)
+In so-4, the same draw on this bench caught 30 of 30 mutants over all modules (2 more proved equivalent) and 19
+of 20 in control logic (3 more proved equivalent). The survivor in control logic (mutant 94)
 changes only which of host 2's two ready bits is high first after a pause, which the interface leaves open.
 
 The bench's own tolerances, where the specification gives none, are stated in ``tb/hiu_tb_tests.svh`` next to each
 check. Read data is modelled as a token per index, not as a value.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is the frozen bench with ``eco/tb.patch`` applied (``make eco1-bench``), and it runs the
+patched RTL. The reference model learns cause 6, and the twelve runs gain phases at their end, since sign-off takes
+at most twelve runs. The register isolation phases, at the end of ``test=isolate_viral``, isolate hosts by
+register in mid-traffic with open reads and writes and traffic of the others, send beats of the host just before,
+within and just after the span of the error edge, send a viral report of the same host before, within and after the
+span, isolate a host while another host's walk runs, return reads of the host 400 cycles after its walk, write bits
+31 and 30 together, isolate an isolated host, release a host and send traffic again, and sweep two range misses, a
+viral report and a memory error over 16 offsets until all three are logged in one core cycle (one offset did).
+The reset phases, at the end of ``test=reset_core``, apply each reset alone right after an isolating write, with an access in the first cycle
+after each reset ends. Where the error edge lies in the span, the bench accepts either outcome for a beat or a viral
+report within it, and checks the beats and reports outside it strictly.
+
+The walk of a register isolation with 64 open writes took 32 cycles from the end of the span and 72 from its start
+(``FIGURE uncontended_walk_cycles_register 32``, ``make eco1-bench``). The new phases fail on the frozen RTL (the
+walk gives no poisoned NDR, and ``HOST_STATE`` reads 0 where 0x61 is due), as a build of the patched bench against
+the frozen RTL showed while they still ran as runs of their own. The bench passes all 12 runs on the patched RTL in
+``make eco1-bench``. MUTANTS_ECO
 
 Protocol models
 ---------------

@@ -83,9 +83,7 @@
       "+test=reset_apb",
       "+test=registers",
       "+test=backpressure",
-      "+test=flow",
-      "+test=isolate_register",
-      "+test=reset_register"
+      "+test=flow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/tb/hiu_ref_model.sv b/tb/hiu_ref_model.sv
---- a/tb/hiu_ref_model.sv	2026-12-20 20:43:23.734618365 +0000
-+++ b/tb/hiu_ref_model.sv	2026-12-20 20:43:23.738988762 +0000
+--- a/tb/hiu_ref_model.sv	2026-12-20 21:10:10.006674032 +0000
++++ b/tb/hiu_ref_model.sv	2026-12-20 21:10:10.016397922 +0000
 @@ -20,6 +20,13 @@
      bit isolated [HOSTS];
      int isolation_cause [HOSTS];
@@ -192,8 +192,8 @@ diff -ruN a/tb/hiu_ref_model.sv b/tb/hiu_ref_model.sv
        int offset;
        host = 0;
 diff -ruN a/tb/hiu_tb.sv b/tb/hiu_tb.sv
---- a/tb/hiu_tb.sv	2026-12-20 20:43:23.734739738 +0000
-+++ b/tb/hiu_tb.sv	2026-12-20 20:43:23.739155044 +0000
+--- a/tb/hiu_tb.sv	2026-12-20 21:10:10.006848649 +0000
++++ b/tb/hiu_tb.sv	2026-12-20 21:10:10.017483790 +0000
 @@ -345,6 +345,9 @@
    int irq_history [8];
    int irq_quiet;
@@ -264,8 +264,8 @@ diff -ruN a/tb/hiu_tb.sv b/tb/hiu_tb.sv
      if (!apb_presetn) begin
        if (apb_state != 0) begin
 diff -ruN a/tb/hiu_tb_pkg.sv b/tb/hiu_tb_pkg.sv
---- a/tb/hiu_tb_pkg.sv	2026-12-20 20:43:23.734816039 +0000
-+++ b/tb/hiu_tb_pkg.sv	2026-12-20 20:43:23.739240728 +0000
+--- a/tb/hiu_tb_pkg.sv	2026-12-20 21:10:10.007340120 +0000
++++ b/tb/hiu_tb_pkg.sv	2026-12-20 21:10:10.017978254 +0000
 @@ -69,6 +69,7 @@
    localparam int CAUSE_POISON = 3;
    localparam int CAUSE_VIRAL = 4;
@@ -283,8 +283,8 @@ diff -ruN a/tb/hiu_tb_pkg.sv b/tb/hiu_tb_pkg.sv
    } log_entry_t;
  
 diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
---- a/tb/hiu_tb_tests.svh	2026-12-20 20:43:23.734888315 +0000
-+++ b/tb/hiu_tb_tests.svh	2026-12-20 21:02:51.480713843 +0000
+--- a/tb/hiu_tb_tests.svh	2026-12-20 21:10:10.005505177 +0000
++++ b/tb/hiu_tb_tests.svh	2026-12-20 21:10:23.262504356 +0000
 @@ -2,6 +2,8 @@
  
    int walk_worst;
@@ -311,7 +311,23 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
      if (error_count == 0) $display("BENCH PASS");
      else begin
        $display("BENCH FAIL (%0d errors)", error_count);
-@@ -2561,10 +2564,692 @@
+@@ -759,6 +762,7 @@
+       release_late(host, 1);
+       check_log($sformatf("release of host %0d", host));
+     end
++    isolate_register_phases();
+     finish_run();
+   endtask
+ 
+@@ -1600,6 +1604,7 @@
+     program_default_ranges();
+     start_traffic(8'hFF, 8'hFF);
+     core_wait(300);
++    reset_register_phases();
+     finish_run();
+   endtask
+ 
+@@ -2561,6 +2566,683 @@
    endtask
  
    // ------------------------------------------------------------------------------------------------------------
@@ -425,7 +441,7 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    watch_times.delete();
 +  endtask
 +
-+  task automatic test_isolate_register();
++  task automatic isolate_register_phases();
 +    logic [7:0] others;
 +    int early_beats;
 +    int span_beats;
@@ -434,7 +450,6 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    int data_before;
 +    int rejected_before;
 +    bit released;
-+    start_run();
 +    apb_write(REG_IRQ_ENABLE, 32'h0FF);
 +
 +    begin_phase("register walk: host 5 with 64 open writes, the others running");
@@ -629,7 +644,6 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    register_round(3);
 +    register_round(6);
 +    log_pileup_sweep(0, 5, 3, 7);
-+    finish_run();
 +  endtask
 +
 +  // Pop every log entry through the model and return causes and hosts in log order
@@ -859,12 +873,11 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    end_phase();
 +  endtask
 +
-+  task automatic test_reset_register();
++  task automatic reset_register_phases();
 +    logic [31:0] data;
 +    bit error;
 +    int waited;
 +    realtime released_time;
-+    start_run();
 +
 +    // The write of host 2 may take effect before the core reset and end without pslverr, or end with it. Either
 +    // way the reset clears its isolation. The bridge learns of the end of the reset through synchronizers, so the
@@ -992,22 +1005,9 @@ diff -ruN a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +
 +    start_traffic(8'hFF, 8'hFF);
 +    core_wait(300);
-+    finish_run();
 +  endtask
 +
 +  // ------------------------------------------------------------------------------------------------------------
    // Run selection, one process for each run so that each compiles on its own
  
    string tests [$] = '{"workload", "isolate_viral", "isolate_poison", "isolate_memory", "isolate_pair", "ranges",
--                       "reset_core", "reset_mem", "reset_apb", "registers", "backpressure", "flow"};
-+                       "reset_core", "reset_mem", "reset_apb", "registers", "backpressure", "flow",
-+                       "isolate_register", "reset_register"};
- 
-   initial begin
-     bit known;
-@@ -2590,3 +3275,5 @@
-   initial begin #0.5; if (test_name == "registers") test_registers(); end
-   initial begin #0.5; if (test_name == "backpressure") test_backpressure(); end
-   initial begin #0.5; if (test_name == "flow") test_flow(); end
-+  initial begin #0.5; if (test_name == "isolate_register") test_isolate_register(); end
-+  initial begin #0.5; if (test_name == "reset_register") test_reset_register(); end
