@@ -13,7 +13,7 @@ REPAIR_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(REPAIR_VARIANT)
 ECO1_LEFS := $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_[LRS]*_1x_220121a.lef $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef
 ECO1_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*
 
-.PHONY: eco1-start eco1-diff eco1-patch eco1-timing eco1-repair eco1-publish eco1-layout eco1-signoff eco1-checks eco1-views eco1-all
+.PHONY: eco1-start eco1-diff eco1-patch eco1-timing eco1-repair eco1-publish eco1-layout eco1-signoff eco1-checks eco1-views eco1-all eco1-except-check
 
 # Keep the signed-off layout of 1.0.1 as the ECO's start
 eco1-start:
@@ -31,7 +31,6 @@ eco1-diff:
 	  | tee $(ECO1_BUILD)/diff.log
 
 # Patch the routed layout and route the touched nets
-# The cells that the patch removes must be those that signoff/hiu_eco1_removed.toml excepts from the frozen check.
 eco1-patch:
 	@test -s $(ECO1_PATCH) || { echo "FAIL: no patch: run make eco1-diff"; exit 1; }
 	mkdir -p $(PATCH_RESULTS)
@@ -42,8 +41,6 @@ eco1-patch:
 	  ECO_SOURCE_SDC=5_9_eco_in.sdc ECO_PATCH=$(abspath $(ECO1_PATCH)) RUN_SCRIPT=$(abspath eco/apply_patch.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_patch run
 	python3 eco/frozen_except.py $(ORFS_WORK)/reports/asap7/hiu/$(PATCH_VARIANT)/eco_removed_cells.txt $(ECO1_BUILD)/removed.toml
-	diff -q $(ECO1_BUILD)/removed.toml signoff/hiu_eco1_removed.toml || \
-	  { echo "FAIL: the patch removed other cells than signoff/hiu_eco1_removed.toml lists"; exit 1; }
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)' do-6_report do-gds
 	$(MAKE) --no-print-directory eco1-publish ECO1_FROM=$(PATCH_RESULTS)
@@ -81,6 +78,7 @@ eco1-layout:
 	$(MAKE) --no-print-directory eco1-start
 	$(MAKE) --no-print-directory eco1-diff
 	$(MAKE) --no-print-directory eco1-patch
+	$(MAKE) --no-print-directory eco1-except-check
 	$(MAKE) --no-print-directory eco1-timing || $(MAKE) --no-print-directory eco1-repair
 
 eco1-signoff:
@@ -111,3 +109,8 @@ eco1-all:
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	echo "make eco1-all: ECO layout, sign-off and checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# The cells that the patch removed must be those that signoff/hiu_eco1_removed.toml excepts from the frozen check
+eco1-except-check:
+	diff -q $(ECO1_BUILD)/removed.toml signoff/hiu_eco1_removed.toml || \
+	  { echo "FAIL: the patch removed other cells than signoff/hiu_eco1_removed.toml lists"; exit 1; }

@@ -204,7 +204,9 @@ class Matcher:
             self.terms[key] = sop_terms(self.functions[key[0]][pin])
         return self.terms[key]
 
-    def equal(self, frozen_net, patched_net, cut=True, cone_limit=None):
+    def equal(self, frozen_net, patched_net, cut=True, cone_limit=None, second=None):
+        """Proves a net of the frozen netlist equal to one of the patched netlist, or of the design in second, a
+        (design, identities) pair whose nets are never cut."""
         limit = cone_limit or self.cone_limit
         variables = {}
         clauses = []
@@ -224,14 +226,15 @@ class Matcher:
                 if current in seen:
                     continue
                 seen.add(current)
-                identity = ids.get(current) if current != net else self.structure(design, current, ids)
-                stop = design.boundary_key(current) is not None or (cut and current != net and identity in self.shared)
-                if stop:
-                    literal = variable(("ID", identity))
-                    if identity[:2] == ("B", "CONST") if isinstance(identity, tuple) else False:
-                        clauses.append([literal if identity[2] == "1'b1" else -literal])
+                key = design.boundary_key(current)
+                if key is not None:
+                    literal = variable(("ID", ("B",) + key))
+                    if key[0] == "CONST":
+                        clauses.append([literal if key[1] == "1'b1" else -literal])
                     if current == net:
                         top = literal
+                    continue
+                if cut and current != net and ids.get(current) in self.shared:
                     continue
                 gates += 1
                 if gates > limit:
@@ -251,9 +254,13 @@ class Matcher:
                     for name, positive in term:
                         input_net = pins[name]
                         stack.append(input_net)
-                        input_identity = ids[input_net]
-                        input_cut = design.boundary_key(input_net) is not None or (cut and input_identity in self.shared)
-                        base = variable(("ID", input_identity)) if input_cut else variable((tag, input_net))
+                        input_key = design.boundary_key(input_net)
+                        if input_key is not None:
+                            base = variable(("ID", ("B",) + input_key))
+                        elif cut and ids.get(input_net) in self.shared:
+                            base = variable(("ID", ids[input_net]))
+                        else:
+                            base = variable((tag, input_net))
                         literals.append(base if positive else -base)
                     if len(literals) == 1:
                         term_literals.append(literals[0])
@@ -271,7 +278,8 @@ class Matcher:
         left = encode(self.frozen, self.frozen_id, frozen_net, "f")
         if left is None:
             return False
-        right = encode(self.patched, self.patched_id, patched_net, "p")
+        other, other_ids = second if second else (self.patched, self.patched_id)
+        right = encode(other, other_ids, patched_net, "p")
         if right is None:
             return False
         clauses.append([left, right])

@@ -176,7 +176,9 @@ def main():
             reference = ("PIN", layout.registers[register_name(cell)], pin)
         else:
             continue
-        available.setdefault(matcher.frozen_id[net], reference)
+        candidates = available.setdefault(matcher.frozen_id[net], [])
+        if len(candidates) < 3:
+            candidates.append((reference, net))
 
     # Compare the endpoints, by a proof of their whole cones where the matched nets fall short
     # A proof that runs out of gates or time counts the endpoint as changed, which costs cells but never logic.
@@ -223,6 +225,23 @@ def main():
     work = [patched_points[key] for key in changed]
     reused = 0
 
+    # The layout's repair moved inverters and rebuilt logic under the synthesized names, so a gate of the layout
+    # is reused only where a proof shows that its output still carries the frozen netlist's function.
+    carried = {}
+
+    def layout_carries(candidate, frozen_net):
+        nonlocal refused
+        if candidate[0] != "PIN" or SEQUENTIAL.match(layout.netlist.cells[candidate[1]][0]):
+            return True
+        if candidate not in carried:
+            layout_net = layout.netlist.cells[candidate[1]][1][candidate[2]]
+            carried[candidate] = matcher.equal(frozen_net, layout_net, cut=False, cone_limit=4000,
+                                               second=(layout, {}))
+            refused += not carried[candidate]
+        return carried[candidate]
+
+    refused = 0
+
     def reference(net):
         nonlocal reused
         if net in built:
@@ -230,10 +249,11 @@ def main():
         if net.startswith("1'b"):
             raise SystemExit(f"netlist_diff: FAIL constant {net} on a changed cone")
         identity = matcher.patched_id[net]
-        if identity in available:
-            reused += 1
-            built[net] = available[identity]
-            return built[net]
+        for candidate, frozen_net in available.get(identity, []):
+            if layout_carries(candidate, frozen_net):
+                reused += 1
+                built[net] = candidate
+                return built[net]
         cell, pin = patched.driver[net]
         if cell == "PORT":
             raise SystemExit(f"netlist_diff: FAIL input port {net} not found in the layout")
@@ -261,7 +281,10 @@ def main():
         reference(work.pop())
     connections = [(cell, pin, reference(target[1]) if target[0] == "LATER" else target)
                    for cell, pin, target in connections]
-    print(f"netlist_diff: {reused} nets of the layout reused")
+    print(f"netlist_diff: {reused} nets of the layout reused, {len(carried)} proved against the layout, "
+          f"{refused} of them refused")
+    if matcher.timeouts:
+        raise SystemExit(f"netlist_diff: FAIL {matcher.timeouts} proofs ran out of time")
 
     # Write the patch
     def tcl(item):
