@@ -13,7 +13,7 @@ REPAIR_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(REPAIR_VARIANT)
 ECO1_LEFS := $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_[LRS]*_1x_220121a.lef $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef
 ECO1_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*
 
-.PHONY: eco1-start eco1-diff eco1-patch eco1-timing eco1-repair eco1-publish eco1-layout eco1-signoff eco1-checks eco1-views eco1-all eco1-except-check
+.PHONY: eco1-start eco1-diff eco1-patch eco1-timing eco1-repair eco1-publish eco1-layout eco1-signoff eco1-checks eco1-views eco1-all eco1-except-check eco1-image
 
 # Keep the signed-off layout of 1.0.1 as the ECO's start
 eco1-start:
@@ -114,3 +114,8 @@ eco1-all:
 eco1-except-check:
 	diff -q $(ECO1_BUILD)/removed.toml signoff/hiu_eco1_removed.toml || \
 	  { echo "FAIL: the patch removed other cells than signoff/hiu_eco1_removed.toml lists"; exit 1; }
+
+# Picture of the ECO's layout, with the patch's cells marked
+eco1-image:
+	@test -s $(ECO1_FINAL)/hiu.def || { echo "No ECO layout at $(ECO1_FINAL)"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO1_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_eco1_layout.png eco1_

@@ -33,6 +33,7 @@ NEUTRAL = {
     "hold": ("hold buffers", 0x7a7a7a),
     "glue": ("top level", 0xbcbcbc),
     "fill": ("fill and taps", 0xe4e4e4),
+    "changed": ("ECO cells", 0xff00ff),
 }
 
 CLOCK_NAME = re.compile(r"clkbuf|clkload|root_delay_buf|clock_mux")
@@ -173,7 +174,7 @@ def tint(color, amount):
     return (channels[0] << 16) | (channels[1] << 8) | channels[2]
 
 
-def draw(layout, top, die_box, cells, owner, pins):
+def draw(layout, top, die_box, cells, owner, pins, highlight=None):
     x0, y0, x1, y1 = die_box
     styles = []
 
@@ -185,7 +186,7 @@ def draw(layout, top, die_box, cells, owner, pins):
     layers = {"fill": add_layer(NEUTRAL["fill"][1])}
     for unit, (_, color) in UNITS.items():
         layers[unit] = add_layer(color)
-    for kind in ("glue", "hold", "clock"):
+    for kind in ("glue", "hold", "clock", "changed"):
         layers[kind] = add_layer(NEUTRAL[kind][1])
     macro_layers = {unit: add_layer(tint(color, 0.55), 0, color, 2) for unit, (_, color) in UNITS.items()}
     macro_layers[None] = add_layer(tint(NEUTRAL["glue"][1], 0.5), 0, 0x606060, 2)
@@ -207,6 +208,8 @@ def draw(layout, top, die_box, cells, owner, pins):
             counts["macros"] += 1
             continue
         kind = owner.get(name, kind) or "glue"
+        if highlight and name.startswith(highlight):
+            kind = "changed"
         layers[kind].insert(box)
         counts[kind] += 1
     for kind in list(UNITS) + list(NEUTRAL) + ["macros"]:
@@ -233,6 +236,8 @@ def draw(layout, top, die_box, cells, owner, pins):
     # Fit the die and the legend rows below it to the picture
     entries = [(layers[unit], label) for unit, (label, _) in UNITS.items()]
     entries += [(layers[kind], NEUTRAL[kind][0]) for kind in ("clock", "hold", "glue", "fill")]
+    if highlight:
+        entries += [(layers["changed"], NEUTRAL["changed"][0])]
     entries += [(keepout_layer, "keep-out")]
     rows = -(-len(entries) // LEGEND_COLUMNS)
     frame = kdb.DBox(x0 - 2 * PIN_UM, y0 - 4 * PIN_UM - rows * LEGEND_ROW_UM, x1 + 2 * PIN_UM, y1 + 2 * PIN_UM)
@@ -254,7 +259,7 @@ def draw(layout, top, die_box, cells, owner, pins):
     return styles, frame
 
 
-def main(def_path, lef_dir, image_path):
+def main(def_path, lef_dir, image_path, highlight=None):
     sizes, blocks = read_lef_sizes(lef_dir)
     die_box, cells, pins, nets = read_def(def_path, sizes, blocks)
     x0, y0, x1, y1 = die_box
@@ -272,7 +277,7 @@ def main(def_path, lef_dir, image_path):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("hiu")
-    styles, frame = draw(layout, top, die_box, cells, owner, pins)
+    styles, frame = draw(layout, top, die_box, cells, owner, pins, highlight)
 
     # Render it
     view = klay.LayoutView()
@@ -295,6 +300,6 @@ def main(def_path, lef_dir, image_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: layout_picture.py FINAL.def LEF_DIR PICTURE.png")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: layout_picture.py FINAL.def LEF_DIR PICTURE.png [HIGHLIGHTED_NAME_PREFIX]")
     main(*sys.argv[1:])
