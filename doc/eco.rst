@@ -82,6 +82,11 @@ locked while the new cells are legalized, and held as they are while the new log
 setup is repaired, so that no start cell moves or changes. The logic that no longer drives anything is removed, and
 only nets whose pins changed are routed again.
 
+.. figure:: img/hiu_eco1_layout.png
+
+   The layout of release 1.1 (``make eco1-image``). The cells of the patch, in magenta, stand in the north of the
+   middle third, beside the error log's entries, which are 1,104 of the 1,180 changed registers.
+
 Rebuilding release 1.0.1
 ------------------------
 

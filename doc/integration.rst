@@ -361,7 +361,34 @@ changes at the boundary: the ports, pins, pin order, outline, keep-out, clock tr
 and port budgets are those of 1.0.1, and the sign-off's frozen check holds the ports, pins, outline, placement of
 every remaining cell and the clock tree. The figures that move are these (eco-1, ``runs/eco1.rst``):
 
-ECO_FIGURES
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (so-4)
+     - 1.1 (eco-1)
+   * - Worst setup at SS, worst hold (shift, FF)
+     - +43.7 ps, +7.2 ps
+     - +44.0 ps, +7.3 ps
+   * - ``clk_core`` insertion and skew at SS, TT, FF
+     - 319.6 / 48.4, 239.2 / 42.0, 195.3 / 39.9 ps
+     - 320.9 / 49.7, 240.2 / 42.9, 196.0 / 40.6 ps
+   * - ``clk_mem`` insertion and skew at SS, TT, FF
+     - 301.1 / 58.0, 227.3 / 50.9, 186.3 / 46.2 ps
+     - 302.7 / 59.3, 228.6 / 52.1, 187.5 / 47.3 ps
+   * - Power at the workload, SS
+     - 83.1 mW
+     - 83.2 mW
+   * - IR drop on ``VDD``, ``VSS``
+     - 1.21%, 0.90%
+     - 1.38%, 0.90%
+   * - Liberty views against the block's port slack
+     - up to 59 ps more (so-3)
+     - up to 60.5 ps more (slow input hold), 34 checks pass (``make eco1-views``)
+
+Balance your trees to the insertion of 1.1 if you take its views, and leave yourself 1.6% of the supply for the
+drop from the bumps to the crossings. The views of 1.1 are written by ``make eco1-views`` into
+``build/views-eco1``.
 
 Figures that rest on the register files' typical view
 -----------------------------------------------------

@@ -94,7 +94,10 @@ The walk of a register isolation with 64 open writes took 32 cycles from the end
 (``FIGURE uncontended_walk_cycles_register 32``, ``make eco1-bench``). The new phases fail on the frozen RTL (the
 walk gives no poisoned NDR, and ``HOST_STATE`` reads 0 where 0x61 is due), as a build of the patched bench against
 the frozen RTL showed while they still ran as runs of their own. The bench passes all 12 runs on the patched RTL in
-``make eco1-bench``. MUTANTS_ECO
+``make eco1-bench``. The mutation check of the ECO's sign-off drew its own mutants from the patched RTL and caught
+30 of 30 over all modules and 19 of 20 in control logic (eco-1). An earlier draw on the same RTL had left a mutant
+alive that puts the third log entry of one cycle into the first one's slot. The sweep of three log events in one
+core cycle now catches it. The survivor in control logic is mutant 94 again, which the interface leaves open.
 
 Protocol models
 ---------------
@@ -126,6 +129,10 @@ Netlist checks
    * - Sign-off of the final layout
      - ``make signoff``
      - equivalence, RTL match, gate simulation, crossings, timing, layout, DRC, LVS, power and IR drop
+   * - Release 1.1: the same checks and the frozen check on the ECO's layout
+     - ``make eco1-signoff``, ``make eco1-checks`` (both in ``make signoff``)
+     - the patched RTL and bench, equivalence with the resynthesized patched netlist, and the scan shift and reset
+       simulations of the ECO's routed netlist
 
 Each own check is shown to fail on a bad input by its ``*-selftest`` target, which CI runs.
 
@@ -140,3 +147,8 @@ The scan shift and reset simulations run without delays, on the placed netlist i
 in ``make signoff``, so they show neither hold on the real trees nor the timing of the lockup latches. Scan capture is not simulated, and no ATPG was run. The memories
 are simulated with the project's own two-clock model, and their timing rests on a typical view only, so every
 figure at the slow and fast corners that involves them is an estimate.
+
+For release 1.1, no release run (``--release``) was made, and only seed 1 of the added phases was run outside the
+sign-off. The sweep of three log events in one core cycle hits the coincidence at one offset of one clock phase, so
+a change of the memory error's crossing delay by more than about seven core cycles makes the phase fail rather than
+pass silently. A fourth event in the same cycle (cause 6) is not made, because its error edge lies in a span.

@@ -24,3 +24,7 @@ so-3,8729634,signoff,43.7,,0,7.2,,0,9186.5,62878,layout of record; layout stages
 release-1.0,6faefe7,release,43.7,,0,7.2,,0,9186.5,62878,signoff run --release on the layout of so-3; SIGNOFF FAIL on power and ir only (the command refuses the locked macro power of 0); record check passes
 so-4,bc313cf,signoff,43.7,,0,7.2,,0,9186.5,62878,layout of record of 1.0.1; layout stages at fd7bfa7 and make signoff with --record at bc313cf (inputs of the layout unchanged); SIGNOFF PASS with 27 checks; power 83.1 mW and IR drop 1.21 % and 0.90 % in the sign-off itself; mutants 30/30 and 19/20
 release-1.0.1,bd39cdc,release,43.7,,0,7.2,,0,9186.5,62878,signoff run --release on the layout of so-4; SIGNOFF PASS with 28 checks including record
+eco1-a,uncommitted,eco patch,,,,,21980,,,,functional ECO: new cells at the mean of all their nets' pins; incremental global route overflow 21980 (up to 560 % near 85.5 96.9 um); stopped before detailed route
+eco1-b,uncommitted,eco patch,-312.4,,-147300,6.8,397,0,,,new cells at the mean of their loads (nets over 12 pins left out); routed clean; unbuffered new logic: 1102 setup misses and 1970 slew misses at SS
+eco1-c,5c67afa,signoff,44.0,,0,6.8,,0,,,patch buffered and repaired before the route with start cells held; whole ECO sign-off FAIL on design (14 bench runs; at most 12) and on equiv and gatesim (u_ingress.c2_squash built from a layout gate whose polarity the repair of 1.0.1 had changed)
+eco-1,9da4653,signoff,44.0,,0,7.3,,0,9194.2,63034,release 1.1: functional ECO on the layout of so-4 from a clean clone; 2966 cells added 2810 removed 0 moved; 7473 nets rerouted; repair stage not needed; SIGNOFF PASS hiu_eco1 with 28 checks incl. frozen; power 83.2 mW; IR drop 1.38 % and 0.90 %; hold cells 4.58 %

@@ -15,3 +15,20 @@ hiu,setup_slack_ns,0.043723
 hiu,synth_cells,52546
 hiu,timed_endpoints,51358
 hiu,wire_length_um,464075
+hiu_eco1,bench_mem_requests_per_kcycle,1000
+hiu_eco1,bench_mem_write_lines_per_kcycle,1000
+hiu_eco1,bench_uncontended_walk_cycles,70
+hiu_eco1,bench_uncontended_walk_cycles_register,32
+hiu_eco1,cell_area_um2,9194.19
+hiu_eco1,core_area_um2,22309.5
+hiu_eco1,die_area_um2,23624.3
+hiu_eco1,excepted_endpoints,4764
+hiu_eco1,exceptions,21
+hiu_eco1,hold_slack_ns,0.007329
+hiu_eco1,max_delays_ns,12.25
+hiu_eco1,period_ns,1
+hiu_eco1,power_mw,83.1517
+hiu_eco1,setup_slack_ns,0.043972
+hiu_eco1,synth_cells,52273
+hiu_eco1,timed_endpoints,51358
+hiu_eco1,wire_length_um,474550

@@ -20,11 +20,26 @@ included. Release 1.0 (commit 6faefe7) was not signed
 off, because the locked limits of that time gave the register files a macro power of 0, which the command refuses
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
+**Release 1.1 (functional ECO), signed off.** Release 1.1 adds isolation of a host by a `HOST_STATE` write
+(bit 30, cause 6), made as a functional ECO on the routed layout of release 1.0.1 ([doc/eco.rst](doc/eco.rst)). The
+RTL and bench changes are patches in `eco/`, the frozen sources and layout scripts of 1.0.1 are unchanged, and
+`make signoff` rebuilds and signs off 1.0.1 first and then the ECO (`signoff/hiu_eco1.toml`); the stages of 1.0.1
+read nothing in `eco/`, so `make place`, `make cts route layout` and `make eco` still rebuild release 1.0.1 alone.
+The ECO of record, eco-1, ran from the signed-off layout of so-4 in its clean clone at commit 9da4653
+([runs/eco1.rst](runs/eco1.rst)): 2,966 cells added, 2,810 removed, none moved, 7,473 nets routed again, setup
++44.0 ps and hold +7.3 ps in both modes at SS, TT and FF, hold cells 4.58% of cell area, 83.2 mW and 1.38% and 0.90%
+of IR drop. Its whole sign-off gave `SIGNOFF PASS hiu_eco1: 28 passed`, the frozen check included (ports, pins, pin
+order, outline, placement and clock tree unchanged but for the 2,810 removed cells that it lists), and the scan
+shift, reset and own measurements passed on its routed netlist. No release run (`--release`) of 1.1 was made.
+
+![Layout of release 1.1 with the ECO's cells in magenta, in the north of the middle third beside the error log](doc/img/hiu_eco1_layout.png)
+
 Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees within
 their insertion limit, routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, power and
-IR drop under the supply contract, the hand-off views and their check, and the sign-off of release 1.0.1. Open: one
-surviving mutant (mutant 94, the order of a host's two ready bits, which the interface leaves free), the clk_core
-insertion's design target (319.6 ps against 300 ps), and the weaknesses listed in
+IR drop under the supply contract, the hand-off views and their check, the sign-off of release 1.0.1, and the
+functional ECO of release 1.1 with its sign-off and views. Open: one surviving mutant in each release (mutant 94, the
+order of a host's two ready bits, which the interface leaves free), the clk_core insertion's design target (319.6 ps
+in 1.0.1 and 320.9 ps in 1.1, against 300 ps), and the weaknesses listed in
 [doc/verification.rst](doc/verification.rst).
 
 ## Targets and results
