@@ -17,3 +17,4 @@ include tools/tools.mk
 -include scripts/views_check.mk
 include eco/eco.mk
 -include eco/eco_layout.mk
+-include grade/grade_layout.mk

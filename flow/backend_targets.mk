@@ -95,6 +95,7 @@ publish:
 	@echo "Final layout from $(PUBLISH_FROM) in $(FINAL_DIR)"
 
 # Write the hand-off views, one session a corner
+# VIEWS_FLOW_ARGS passes settings of a grade to the flow, such as its constraints.
 views: flow/views.tcl
 	@test -s $(FINAL_DIR)/hiu.odb || { echo "No final layout in $(FINAL_DIR)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
@@ -103,7 +104,7 @@ views: flow/views.tcl
 	for corner in slow typ fast; do \
 	  echo "Views at the $$corner corner"; \
 	  $(ORFS) FLOW_VARIANT=$(BE_VARIANT) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    VIEW_ODB=$(abspath $(FINAL_DIR)/hiu.odb) \
+	    VIEW_ODB=$(abspath $(FINAL_DIR)/hiu.odb) $(VIEWS_FLOW_ARGS) \
 	    RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner run > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
@@ -120,7 +121,7 @@ signoff-timing:
 
 # Rebuild every stage from the netlist, ECO included, and sign off
 # The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, then the
-# same for the functional ECO of release 1.1, and the target fails if any of them failed.
+# same for the functional ECO of release 1.1 and for the 1.1 GHz grade, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route layout
@@ -131,7 +132,8 @@ signoff:
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory final-netlist-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-all || status=1; \
-	echo "make signoff: sign-off runs of 1.0.1 and of the ECO, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory grade-all || status=1; \
+	echo "make signoff: sign-off runs of 1.0.1, of the ECO of 1.1 and of the 1.1 GHz grade, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO

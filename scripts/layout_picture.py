@@ -208,7 +208,7 @@ def draw(layout, top, die_box, cells, owner, pins, highlight=None):
             counts["macros"] += 1
             continue
         kind = owner.get(name, kind) or "glue"
-        if highlight and name.startswith(highlight):
+        if highlight and (name in highlight if isinstance(highlight, set) else name.startswith(highlight)):
             kind = "changed"
         layers[kind].insert(box)
         counts[kind] += 1
@@ -260,6 +260,12 @@ def draw(layout, top, die_box, cells, owner, pins, highlight=None):
 
 
 def main(def_path, lef_dir, image_path, highlight=None):
+    # Read a list of cell names to mark from a file given as @FILE
+    if highlight and highlight.startswith("@"):
+        with open(highlight[1:]) as names:
+            highlight = {line.split()[0] for line in names if line.strip()}
+        if not highlight:
+            fail(f"no cell names to mark in {highlight}")
     sizes, blocks = read_lef_sizes(lef_dir)
     die_box, cells, pins, nets = read_def(def_path, sizes, blocks)
     x0, y0, x1, y1 = die_box
@@ -301,5 +307,5 @@ def main(def_path, lef_dir, image_path, highlight=None):
 
 if __name__ == "__main__":
     if len(sys.argv) not in (4, 5):
-        sys.exit("usage: layout_picture.py FINAL.def LEF_DIR PICTURE.png [HIGHLIGHTED_NAME_PREFIX]")
+        sys.exit("usage: layout_picture.py FINAL.def LEF_DIR PICTURE.png [NAME_PREFIX | @NAME_LIST]")
     main(*sys.argv[1:])

@@ -1,0 +1,113 @@
+# Release 1.2: the 1.1 GHz grade as a timing ECO on the routed layout of release 1.1
+
+GRADE_BUILD := $(BUILD)/grade
+GRADE_START := $(GRADE_BUILD)/start
+GRADE_FINAL := $(GRADE_BUILD)/final
+GRADE_SIGNOFF := $(BUILD)/signoff/hiu_1100mhz
+GRADE_FUNC_SDC := constraints/hiu_1100mhz_func.sdc
+GRADE_VARIANT := grade_swap
+GRADE_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(GRADE_VARIANT)
+GRADE_MODES := func shift
+GRADE_CORNERS := SS TT FF
+
+# Threshold swaps
+# Each failing path gets swaps until their expected gain, a fifth of each swapped cell's delay, covers its miss and
+# a 10 ps margin. The margin covers the few ps by which sign-off's timer and the layout's may differ.
+GRADE_SETUP_MARGIN_PS := 10
+GRADE_SWAP_SPEEDUP := 0.2
+GRADE_SWAP_ROUNDS := 20
+
+.PHONY: grade-start grade-budget grade-swap grade-hold grade-publish grade-layout grade-signoff grade-checks \
+        grade-views grade-all grade-image
+
+# Keep the signed-off layout of 1.1 and the parasitics that its sign-off extracted
+grade-start:
+	@test -s $(ECO1_FINAL)/hiu.odb || { echo "FAIL: no layout of 1.1 in $(ECO1_FINAL)"; exit 1; }
+	@test -s $(ECO1_SIGNOFF)/parasitics/SS.spef || { echo "FAIL: no sign-off parasitics of 1.1 in $(ECO1_SIGNOFF)"; exit 1; }
+	mkdir -p $(GRADE_START)
+	cp $(ECO1_FINAL)/hiu.odb $(ECO1_FINAL)/hiu.def $(ECO1_FINAL)/hiu.v $(ECO1_FINAL)/hiu.sdc $(GRADE_START)/
+	cp $(addprefix $(ECO1_SIGNOFF)/parasitics/,$(addsuffix .spef,$(GRADE_CORNERS))) $(GRADE_START)/
+
+# Sort the failing setup endpoints of the 1.1 layout at the grade's period by cause
+grade-budget:
+	@test -s $(GRADE_START)/hiu.def || { echo "FAIL: no start layout: run make grade-start"; exit 1; }
+	CORNER=SS PATH_LIMIT=100000 DEF=$(GRADE_START)/hiu.def SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
+	  OUT=$(GRADE_BUILD)/budget_paths.rpt $(PNR_RUN) grade/failing_paths.tcl > $(GRADE_BUILD)/budget.log 2>&1 \
+	  || { tail -20 $(GRADE_BUILD)/budget.log; exit 1; }
+	python3 grade/classify_paths.py $(GRADE_BUILD)/budget_paths.rpt 20 | tee $(GRADE_BUILD)/budget.txt
+
+# Swap thresholds on the failing paths; no cell moves and no wire changes
+grade-swap:
+	@test -s $(GRADE_START)/hiu.odb || { echo "FAIL: no start layout: run make grade-start"; exit 1; }
+	mkdir -p $(GRADE_RESULTS)
+	rm -f $(GRADE_RESULTS)/*
+	SETUP_MARGIN_PS=$(GRADE_SETUP_MARGIN_PS) SWAP_SPEEDUP=$(GRADE_SWAP_SPEEDUP) SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) \
+	  START_ODB=$(GRADE_START)/hiu.odb SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
+	  SWAP_LIST=$(GRADE_BUILD)/swaps.txt OUT_ODB=$(GRADE_RESULTS)/6_1_fill.odb OUT_SDC=$(GRADE_RESULTS)/6_1_fill.sdc \
+	  $(PNR_RUN) grade/vt_swap.tcl > $(GRADE_BUILD)/swap.log 2>&1 || { tail -20 $(GRADE_BUILD)/swap.log; exit 1; }
+	grep -E "^(round|FIGURE|PASS|FAIL)" $(GRADE_BUILD)/swap.log
+	cp $(GRADE_RESULTS)/6_1_fill.sdc $(GRADE_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(GRADE_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)' do-6_report do-gds
+	$(MAKE) --no-print-directory grade-publish
+
+# Time setup and hold again at every corner in both modes, since a swap also shortens hold paths
+# The swaps change no wire, so the parasitics of the start still hold.
+grade-hold:
+	@test -s $(GRADE_FINAL)/hiu.odb || { echo "FAIL: no grade layout: run make grade-swap"; exit 1; }
+	@status=0; for corner in $(GRADE_CORNERS); do for mode in $(GRADE_MODES); do \
+	  sdc=$(GRADE_FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  CORNER=$$corner MODE=$$mode ODB=$(GRADE_FINAL)/hiu.odb SDC=$$sdc SPEF=$(GRADE_START)/$$corner.spef \
+	    $(PNR_RUN) grade/check_timing.tcl > $(GRADE_BUILD)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FIGURE|PASS|FAIL)" $(GRADE_BUILD)/timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Copy the grade's layout to where its sign-off reads it
+grade-publish:
+	@test -s $(GRADE_RESULTS)/6_final.gds
+	mkdir -p $(GRADE_FINAL)
+	cp $(GRADE_RESULTS)/6_final.def $(GRADE_FINAL)/hiu.def
+	cp $(GRADE_RESULTS)/6_final.gds $(GRADE_FINAL)/hiu.gds
+	cp $(GRADE_RESULTS)/6_final.v $(GRADE_FINAL)/hiu.v
+	cp $(GRADE_RESULTS)/6_final.odb $(GRADE_FINAL)/hiu.odb
+	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_FINAL)/hiu.sdc
+	@echo "Grade layout from $(GRADE_RESULTS) in $(GRADE_FINAL)"
+
+# Every stage of the grade from the layout of 1.1
+grade-layout:
+	$(MAKE) --no-print-directory grade-start
+	$(MAKE) --no-print-directory grade-budget
+	$(MAKE) --no-print-directory grade-swap
+	$(MAKE) --no-print-directory grade-hold
+
+grade-signoff:
+	signoff run signoff/hiu_1100mhz.toml --out $(GRADE_SIGNOFF) $(GRADE_SIGNOFF_ARGS)
+
+# Own measurements and netlist checks on the grade's final layout
+grade-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory measure FINAL_DEF=$(GRADE_FINAL)/hiu.def FINAL_GDS=$(GRADE_FINAL)/hiu.gds \
+	  FINAL_SDC=$(GRADE_FUNC_SDC) SPEF_DIR=$(GRADE_SIGNOFF)/parasitics MEASURE_DIR=$(BUILD)/measure-grade || status=1; \
+	$(MAKE) --no-print-directory dft-checks SCAN_NETLIST=$(GRADE_FINAL)/hiu.v XCHECK_NETLIST=$(GRADE_FINAL)/hiu.v \
+	  XCHECK_RTL="$(ECO1_XCHECK_RTL)" DFT_BUILD=$(BUILD)/dft-grade || status=1; \
+	echo "make grade-checks: measurements and final-netlist checks of the grade $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Hand-off views of the grade, with the grade's constraints
+grade-views:
+	$(MAKE) --no-print-directory views FINAL_DIR=$(GRADE_FINAL) FINAL_DEF=$(GRADE_FINAL)/hiu.def \
+	  FINAL_GDS=$(GRADE_FINAL)/hiu.gds VIEWS_DIR=$(BUILD)/views-grade FUNC_SDC=$(GRADE_FUNC_SDC) \
+	  VIEWS_FLOW_ARGS="SDC_FILE=$(abspath $(GRADE_FUNC_SDC))"
+
+# The grade from the signed-off layout of 1.1 to its own sign-off, as make signoff runs it
+grade-all:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-layout || status=1; \
+	$(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	echo "make grade-all: grade layout, sign-off and checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Picture of the grade's layout, with the swapped cells marked
+grade-image:
+	@test -s $(GRADE_FINAL)/hiu.def || { echo "No grade layout at $(GRADE_FINAL)"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_1100mhz_layout.png @$(GRADE_BUILD)/swaps.txt
