@@ -26,18 +26,18 @@ eco1-src:
 	rm -f $(ECO1_STAMP)
 	$(MAKE) --no-print-directory $(ECO1_STAMP)
 
-# Patch refuses any hunk that does not fit exactly, so that a stale patch stops the build.
-# The change's design description becomes the copy's design.json, with its paths into the copy
-# made relative to the copy, and every file that it lists must exist there.
-$(ECO1_STAMP): $(ECO1_PATCHES) $(ECO1_JSON) design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh models/*.sv)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb models design.json $(ECO1_SRC)/
-	for patch_file in $(ECO1_PATCHES); do \
+# Copy the frozen sources to $(1) and apply the patches $(2) in order. Patch refuses any hunk that does not fit
+# exactly, so that a stale patch stops the build. The design description $(3) becomes the copy's design.json, with
+# its paths into the copy made relative to the copy, and every file that it lists must exist there.
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb models design.json $(1)/
+	for patch_file in $(2); do \
 	  echo "Applying $$patch_file"; \
-	  patch -d $(ECO1_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch_file || exit 1; \
+	  patch -d $(1) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch_file || exit 1; \
 	done
-	@! find $(ECO1_SRC) -name '*.rej' | grep .
+	@! find $(1) -name '*.rej' | grep .
 	python3 -c 'import json, os, sys; \
 	  prefix = sys.argv[2] + "/"; \
 	  local = lambda v: {k: local(x) for k, x in v.items()} if isinstance(v, dict) else \
@@ -46,8 +46,12 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(ECO1_JSON) design.json $(wildcard rtl/*.sv tb/*
 	  design = local(json.load(open(sys.argv[1]))); \
 	  json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2); \
 	  missing = [f for f in design["files"] + design["bench"]["files"] if not os.path.isfile(sys.argv[2] + "/" + f)]; \
-	  sys.exit("Missing from the copy: " + " ".join(missing) if missing else 0)' $(ECO1_JSON) $(ECO1_SRC)
-	@echo "Sources of $(ECO1_JSON) with $(words $(ECO1_PATCHES)) patches in $(ECO1_SRC)"
+	  sys.exit("Missing from the copy: " + " ".join(missing) if missing else 0)' $(3) $(1)
+	@echo "Sources of $(3) with $(words $(2)) patches in $(1)"
+endef
+
+$(ECO1_STAMP): $(ECO1_PATCHES) $(ECO1_JSON) design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh models/*.sv)
+	$(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES),$(ECO1_JSON))
 	echo "$(strip $(ECO1_INPUTS))" > $@
 
 # Build and run the bench in the copy with the recipe of tb/tb.mk
