@@ -16,4 +16,5 @@ include tools/tools.mk
 -include scripts/dft_checks.mk
 -include scripts/views_check.mk
 include eco/eco.mk
+-include grade/grade.mk
 -include eco/eco_layout.mk
