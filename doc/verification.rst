@@ -99,6 +99,104 @@ the frozen RTL showed while they still ran as runs of their own. The bench passe
 alive that puts the third log entry of one cycle into the first one's slot. The sweep of three log events in one
 core cycle now catches it. The survivor in control logic is mutant 94 again, which the interface leaves open.
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 runs the RTL of release 1.1 with ``clk_core`` at 0.909 ns. Its bench is the bench of 1.1 with
+``grade/tb.patch`` applied on top. ``make grade-src`` builds that copy in ``build/grade/src``, and ``make grade-bench``
+runs the twelve runs of ``grade/design_1100mhz.json`` with ``+period_ns=0.909``, as sign-off does. Set
+``TB_PERIOD_NS`` on the command line to run them at another period. The patch changes two things, for findings G4
+and G5, and leaves every other check and bound as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Bench of 1.1
+     - Bench of 1.2
+   * - G4, register walk
+     - ``uncontended_walk_cycles_register`` is counted from the end of the ``HOST_STATE`` write's span, the latest
+       core edge that can be the error edge. The span lasts about 44 core cycles at 0.909 ns, so a walk of 170
+       cycles from the real edge would report about 130 and pass.
+     - The figure and its bound of 135 cycles are counted from the start of the span. The log line still gives
+       both counts.
+   * - G5, reset pulses
+     - Resets in mid-run are held for a fixed number of core edges or a fixed delay. At 0.909 ns one core reset
+       of ``test=reset_core`` lasts 11.65 ns, under the 12 ns minimum.
+     - Each of the 24 places that release ``rst_core_n``, ``rst_mem_n`` or ``apb_presetn`` (start of run, mid-run,
+       test mode) waits until the pulse has lasted four cycles of its clock and 12 ns at the run's periods. A
+       monitor fails the run with ``$error`` on any shorter pulse that the bench drives.
+
+A phase's own hold is kept where it is longer. Otherwise the release waits for further core edges (``scan_clk``
+edges in test mode), so that it still comes just after an edge. In test mode the minimum is taken from ``scan_clk``,
+which then clocks every flop.
+
+The pulse check was seen to fail on a bad input. In a scratch copy of the grade's bench, not committed,
+``pulse_core_reset`` held ``rst_core_n`` for 13 core cycles without the wait. At 0.909 ns ``test=reset_core``
+stopped at the first such pulse::
+
+   ERROR at 37736.386 ns: rst_core_n low for 11.400 ns, under the 12.000 ns of four 0.909 ns cycles and 12 ns
+   %Error: hiu_tb.sv:499: Assertion failed in hiu_tb.check_reset_pulse: rst_core_n pulse too short
+
+The same copy passes at 1.0 ns, where that pulse lasts 12.57 ns.
+
+The figures below come from ``make grade-bench`` at commit 5180c0d (0.909 ns) and from ``make grade-bench
+TB_PERIOD_NS=1.0`` on the same copy. A run prints its ``FIGURE`` lines only when it ends, so for the failed
+``test=isolate_viral`` run at 0.909 ns the table gives the walks from its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - 0.909 ns
+     - 1.0 ns
+   * - ``uncontended_walk_cycles``
+     - ``test=isolate_viral``
+     - 71 (log, run failed)
+     - 70
+   * - ``uncontended_walk_cycles``
+     - ``test=isolate_poison``
+     - 59
+     - 60
+   * - ``uncontended_walk_cycles``
+     - ``test=isolate_memory``
+     - 66
+     - 65
+   * - ``uncontended_walk_cycles_register``, from the start of the span
+     - ``test=isolate_viral``
+     - 71 (log, run failed), 27 from the end
+     - 72, 32 from the end
+   * - ``mem_requests_per_kcycle``
+     - ``test=workload``
+     - 1000
+     - 1000
+   * - ``mem_write_lines_per_kcycle``
+     - ``test=workload``
+     - 1000
+     - 1000
+
+At 1.0 ns all twelve runs pass. At 0.909 ns ten pass, and ``test=backpressure`` and ``test=isolate_viral`` fail,
+so the grade's bench does not pass yet. Both fail in the same way with the bench of 1.1 alone at 0.909 ns (the
+binary of ``make eco1-bench`` with ``+period_ns=0.909``), so the patch does not cause them. Both pass at 0.95 ns
+and above, and ``test=backpressure`` also fails at 0.93 ns. Neither is changed here, because the grade's patch is
+kept to G4 and G5.
+
+* ``test=backpressure`` reports ``host 2 flooding: other hosts kept 32 open requests`` twice. After each stall of
+  the rejection credit phase, the bench waits at most 1000 core cycles for every other host to hold fewer than 32
+  open requests, while those hosts keep sending at full rate. Memory still takes one request per ``clk_mem``
+  cycle, so at a shorter core period the same offered load per core cycle leaves a longer backlog.
+  A print of the open requests at the end of each wait, in a scratch copy that was not committed, showed host 2's
+  three rounds ending with 176 to 189 open requests on the other seven hosts at 1.0 ns (at most 31 on one host)
+  and 193 to 214 at 0.909 ns (up to 39), nearly all of them at memory. The level of 32 thus lies just above the
+  backlog that this traffic leaves at 1.0 ns.
+* ``test=isolate_viral`` fails its last phase, the sweep of two range misses, a viral report and a memory error,
+  with ``no try put the three events in one core cycle``. The memory entry moves from after the second miss
+  (offset 19) to before the first (offset 20). Each try starts at a core cycle that is a multiple of five, which
+  fixes the phase of ``clk_mem`` only while five core cycles last as long as four memory cycles, as at 1.0 ns.
+  At 0.909 ns the crossing of the memory error can land one core cycle earlier or later from one try to the next,
+  and the one offset at which it shares the cycle of the first miss is skipped.
+
 Protocol models
 ---------------
 
@@ -149,6 +247,13 @@ are simulated with the project's own two-clock model, and their timing rests on 
 figure at the slow and fast corners that involves them is an estimate.
 
 For release 1.1, no release run (``--release``) was made, and only seed 1 of the added phases was run outside the
-sign-off. The sweep of three log events in one core cycle hits the coincidence at one offset of one clock phase, so
+sign-off. The bench of 1.1 counts the register isolation walk from the end of the write's span, so its figure
+leaves out the span itself. The 1.1 sign-off bench log (eco-1) gives "walk of host 5 after isolating write: 32 core
+cycles from the end of the span, 72 from its start", so counted from the start of the span the walk of 1.1 took 72
+cycles, inside 135. The sweep of three log events in one core cycle hits the coincidence at one offset of one clock phase, so
 a change of the memory error's crossing delay by more than about seven core cycles makes the phase fail rather than
 pass silently. A fourth event in the same cycle (cause 6) is not made, because its error edge lies in a span.
+
+For release 1.2, only ``make grade-bench`` at 0.909 ns and 1.0 ns was run, with seed 1 and the default simulator of
+``tb/tb.mk``. The sign-off of the grade, the project's simulator, gate-level simulation and the grade's constraints
+(``constraints/hiu_1100mhz_func.sdc``) were not run or checked here.
