@@ -16,5 +16,6 @@ include tools/tools.mk
 -include scripts/dft_checks.mk
 -include scripts/views_check.mk
 include eco/eco.mk
+-include grade/grade.mk
 -include eco/eco_layout.mk
 -include grade/grade_layout.mk
