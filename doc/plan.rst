@@ -632,3 +632,61 @@ In ``shift`` the functional D inputs of the scan flops are not sampled, because 
 The shift constraints hold ``scan_en`` at 1 by case analysis and write no exception on the D inputs. The scan shift
 simulation (``make scan-shift``) shifts patterns through every chain while the functional inputs toggle at random,
 and shows that no functional path disturbs a shift.
+
+1.1 GHz grade
+-------------
+
+Release 1.2 runs ``clk_core`` at 1.1 GHz (0.909 ns) with the function of release 1.1, as a drop-in for the top
+level. Its constraints are ``constraints/hiu_1100mhz_func.sdc``, which differs from the base grade's functional
+SDC only in the core period and in the crossings' and the core reset's maximum delay, both 909 ps. The CXL port
+budget stays at 400 ps, because the controller's own delay sets it and does not shrink with the period. The scan
+shift mode is unchanged and keeps ``constraints/hiu_shift.sdc``. The port-register skew allowance falls to 5% of
+the period, 45 ps, against the 37.3 ps that the sign-off of release 1.1 measured on the frozen tree.
+
+Budget
+~~~~~~
+
+The routed database of release 1.1 (eco-1) was timed at 0.909 ns with sign-off's extraction of that layout
+(``make grade-budget``). Setup at SS misses at 69 endpoints, by 47.6 ps at worst and 976.9 ps in total. Setup at TT
+and FF and the shift mode pass, and hold does not depend on the period. Each endpoint's worst path was sorted by
+cause. A path is a wire path when its wire delay alone is at least its miss and at least 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Endpoints
+     - Worst slack
+     - Where
+     - Fix
+   * - Gate depth
+     - 54
+     - -47.6 ps
+     - merger DRS and NDR heads (37), ingress write-line counts and ``c2_slot`` (13), write-buffer allocation
+     - SLVT on the slowest cells of each path
+   * - Wire
+     - 14
+     - -13.2 ps
+     - tracker entry-state updates from ``lookup_index`` and ``decide_row`` (wires of 22 to 40 ps)
+     - SLVT on the drivers along the wires
+   * - Crossing maximum delay
+     - 1
+     - -14.5 ps
+     - APB bridge address to ``u_regs.response_data``, 27 cells
+     - SLVT on the path
+   * - Macro access, port budget
+     - 0
+     -
+     -
+     -
+
+The worst path is not in the tracker. It runs 30 cells from ``u_ingress.writes_in_flight[1][0]`` to
+``u_ingress.shared_lines[6]`` and loses 18 ps to clock skew on the way. The tracker's free-entry search into
+``c2_slot`` misses by 29.2 ps and its lookup updates by 11.6 ps, a little less than the review expected.
+
+Every failing path is a chain of 15 to 30 LVT logic cells, and in the kit's SS tables an SLVT cell is 15 to 22%
+faster than its LVT twin. Swapping the slowest cells of each path therefore covers the worst miss several times over, and the
+LVT and SLVT views of a cell differ only in the threshold layer, so a swap moves no cell and changes no wire. The
+grade is made as a timing ECO on the routed database of release 1.1: threshold swaps only, with ports, pins, pin
+order, outline, placement, clock tree and every routing layer frozen. Sizing, buffering, a new implementation and
+a register stage in the tracker were not needed. :doc:`grade` describes the ECO and its result.

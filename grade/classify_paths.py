@@ -6,7 +6,7 @@ from collections import defaultdict
 
 PATH_LINE = re.compile(r"^\s*(?:(\d+)\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
 CLOCKED = re.compile(r"clocked by (\S+)\)")
-WIRE_SHARE = 0.25
+WIRE_FLOOR_PS = 20.0
 MACRO = "fakeregfile"
 
 
@@ -64,7 +64,8 @@ def cause(path):
         return "crossing maximum delay"
     if path["macro"]:
         return "macro access"
-    if path["wire"] > WIRE_SHARE * (path["wire"] + path["cell"]):
+    # A path whose wires alone take more than its miss is a wire path
+    if path["wire"] >= max(WIRE_FLOOR_PS, -path["slack"]):
         return "wire"
     return "gate depth"
 

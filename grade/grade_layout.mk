@@ -1,8 +1,7 @@
 # Release 1.2: the 1.1 GHz grade as a timing ECO on the routed layout of release 1.1
 
-GRADE_BUILD := $(BUILD)/grade
-GRADE_START := $(GRADE_BUILD)/start
-GRADE_FINAL := $(GRADE_BUILD)/final
+GRADE_START := $(GRADE_DIR)/start
+GRADE_FINAL := $(GRADE_DIR)/final
 GRADE_SIGNOFF := $(BUILD)/signoff/hiu_1100mhz
 GRADE_FUNC_SDC := constraints/hiu_1100mhz_func.sdc
 GRADE_VARIANT := grade_swap
@@ -32,9 +31,9 @@ grade-start:
 grade-budget:
 	@test -s $(GRADE_START)/hiu.def || { echo "FAIL: no start layout: run make grade-start"; exit 1; }
 	CORNER=SS PATH_LIMIT=100000 DEF=$(GRADE_START)/hiu.def SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
-	  OUT=$(GRADE_BUILD)/budget_paths.rpt $(PNR_RUN) grade/failing_paths.tcl > $(GRADE_BUILD)/budget.log 2>&1 \
-	  || { tail -20 $(GRADE_BUILD)/budget.log; exit 1; }
-	python3 grade/classify_paths.py $(GRADE_BUILD)/budget_paths.rpt 20 | tee $(GRADE_BUILD)/budget.txt
+	  OUT=$(GRADE_DIR)/budget_paths.rpt $(PNR_RUN) grade/failing_paths.tcl > $(GRADE_DIR)/budget.log 2>&1 \
+	  || { tail -20 $(GRADE_DIR)/budget.log; exit 1; }
+	python3 grade/classify_paths.py $(GRADE_DIR)/budget_paths.rpt 20 | tee $(GRADE_DIR)/budget.txt
 
 # Swap thresholds on the failing paths; no cell moves and no wire changes
 grade-swap:
@@ -43,9 +42,9 @@ grade-swap:
 	rm -f $(GRADE_RESULTS)/*
 	SETUP_MARGIN_PS=$(GRADE_SETUP_MARGIN_PS) SWAP_SPEEDUP=$(GRADE_SWAP_SPEEDUP) SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) \
 	  START_ODB=$(GRADE_START)/hiu.odb SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
-	  SWAP_LIST=$(GRADE_BUILD)/swaps.txt OUT_ODB=$(GRADE_RESULTS)/6_1_fill.odb OUT_SDC=$(GRADE_RESULTS)/6_1_fill.sdc \
-	  $(PNR_RUN) grade/vt_swap.tcl > $(GRADE_BUILD)/swap.log 2>&1 || { tail -20 $(GRADE_BUILD)/swap.log; exit 1; }
-	grep -E "^(round|FIGURE|PASS|FAIL)" $(GRADE_BUILD)/swap.log
+	  SWAP_LIST=$(GRADE_DIR)/swaps.txt OUT_ODB=$(GRADE_RESULTS)/6_1_fill.odb OUT_SDC=$(GRADE_RESULTS)/6_1_fill.sdc \
+	  $(PNR_RUN) grade/vt_swap.tcl > $(GRADE_DIR)/swap.log 2>&1 || { tail -20 $(GRADE_DIR)/swap.log; exit 1; }
+	grep -E "^(round|FIGURE|PASS|FAIL)" $(GRADE_DIR)/swap.log
 	cp $(GRADE_RESULTS)/6_1_fill.sdc $(GRADE_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(GRADE_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)' do-6_report do-gds
 	$(MAKE) --no-print-directory grade-publish
@@ -57,8 +56,8 @@ grade-hold:
 	@status=0; for corner in $(GRADE_CORNERS); do for mode in $(GRADE_MODES); do \
 	  sdc=$(GRADE_FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 	  CORNER=$$corner MODE=$$mode ODB=$(GRADE_FINAL)/hiu.odb SDC=$$sdc SPEF=$(GRADE_START)/$$corner.spef \
-	    $(PNR_RUN) grade/check_timing.tcl > $(GRADE_BUILD)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(FIGURE|PASS|FAIL)" $(GRADE_BUILD)/timing_$${mode}_$$corner.log || status=1; \
+	    $(PNR_RUN) grade/check_timing.tcl > $(GRADE_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FIGURE|PASS|FAIL)" $(GRADE_DIR)/timing_$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
 # Copy the grade's layout to where its sign-off reads it
@@ -110,4 +109,4 @@ grade-all:
 # Picture of the grade's layout, with the swapped cells marked
 grade-image:
 	@test -s $(GRADE_FINAL)/hiu.def || { echo "No grade layout at $(GRADE_FINAL)"; exit 1; }
-	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_1100mhz_layout.png @$(GRADE_BUILD)/swaps.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_1100mhz_layout.png @$(GRADE_DIR)/swaps.txt
