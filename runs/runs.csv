@@ -28,3 +28,5 @@ eco1-a,uncommitted,eco patch,,,,,21980,,,,functional ECO: new cells at the mean 
 eco1-b,uncommitted,eco patch,-312.4,,-147300,6.8,397,0,,,new cells at the mean of their loads (nets over 12 pins left out); routed clean; unbuffered new logic: 1102 setup misses and 1970 slew misses at SS
 eco1-c,5c67afa,signoff,44.0,,0,6.8,,0,,,patch buffered and repaired before the route with start cells held; whole ECO sign-off FAIL on design (14 bench runs; at most 12) and on equiv and gatesim (u_ingress.c2_squash built from a layout gate whose polarity the repair of 1.0.1 had changed)
 eco-1,9da4653,signoff,44.0,,0,7.3,,0,9194.2,63034,release 1.1: functional ECO on the layout of so-4 from a clean clone; 2966 cells added 2810 removed 0 moved; 7473 nets rerouted; repair stage not needed; SIGNOFF PASS hiu_eco1 with 28 checks incl. frozen; power 83.2 mW; IR drop 1.38 % and 0.90 %; hold cells 4.58 %
+release-1.1,28a2b2f,release,44.0,,0,7.3,,0,9194.2,63034,signoff run --release on the layout of eco-1; SIGNOFF PASS hiu_eco1 with 29 checks including frozen and record
+grade-budget,62a6832,timing,-47.6,,-976.9,7.3,,,9194.2,63034,layout of eco-1 timed at clk_core 0.909 ns with its sign-off parasitics: 69 setup misses at SS (54 gate depth; 14 wire; 1 crossing); TT and FF and shift pass; hold unchanged
