@@ -206,3 +206,55 @@ The change was reviewed before it was made, and the findings below were folded i
      - A blind write of all ones released the host in 1.0.1 and would isolate it in 1.1.
      - Bits 31 and 30 together have no effect and end with ``apb_pslverr``.
      - patched bench ``test=isolate_viral`` (phase HOST_STATE writes with bits 31 and 30 both set)
+
+Findings on the 1.1 GHz grade of release 1.2
+--------------------------------------------
+
+The grade's plan and its limits were reviewed before the work started, and the findings below were folded into the
+plan and the limits. The grade is described in :doc:`grade`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A CXL port budget scaled with the period (364 ps) would pass a west-port path that needs 480 to 515 ps inside
+       the block, which then misses at the top by up to 36 ps.
+     - The grade keeps 400 ps on the CXL ports.
+     - sdc, constrained and slack checks of ``signoff/hiu_1100mhz.toml``
+   * - G2
+     - serious
+     - The tracker's free-entry search into ``c2_slot`` and its lookup and walk updates lose about 91 ps at
+       0.909 ns, and the block's worst path falls to about -47 ps. A region cannot shorten paths inside the
+       entry-state group.
+     - These endpoints are worked first, by threshold swaps in place. A register stage at the entry states is the
+       last lever and needs a timing report as its reason.
+     - ``make grade-budget`` and ``make grade-swap``, tracker paths before and after in ``runs/grade-1.rst``; slack
+       check of the grade's sign-off
+   * - G3
+     - moderate
+     - At 1.1 GHz the register files' 17 ``clk_core`` clock pins and the cells add about 6 mW, and a drop near 1.5%
+       plus the 1.6% that the notes of 1.1 leave to the top passes 3%.
+     - The grade's drop stays within the 2% design target, and :doc:`integration` restates the top level's share
+       for the grade.
+     - power and ir checks of the grade's sign-off; the integration notes' figures of the same run
+   * - G4
+     - moderate
+     - The locked bench counts the register-isolation walk from the end of the write's span. At 0.909 ns the span
+       is 44 core cycles, so a walk of about 170 cycles from the real edge would report about 130 and pass.
+     - The grade's bench patch counts ``uncontended_walk_cycles_register`` from the start of the span and holds it
+       to 135. The weakness of the 1.1 bench is listed in :doc:`verification`.
+     - goal ``bench_max_uncontended_walk_cycles_register`` of the grade's sign-off (``grade/tb.patch``)
+   * - G5
+     - minor
+     - A core reset held for 13 core edges, falling 0.22 ns after an edge, lasts about 11.65 ns at 0.909 ns, under
+       the minimum of 12 ns.
+     - The grade's bench holds every reset pulse for the longer of its minimum cycles and 12 ns, and fails any
+       shorter pulse that it drives.
+     - bench and gate simulation of the grade's sign-off (``test=reset_core`` and every run's reset)
