@@ -78,7 +78,7 @@ grade-layout:
 	$(MAKE) --no-print-directory grade-swap
 	$(MAKE) --no-print-directory grade-hold
 
-grade-signoff:
+grade-signoff: $(GRADE_STAMP)
 	signoff run signoff/hiu_1100mhz.toml --out $(GRADE_SIGNOFF) $(GRADE_SIGNOFF_ARGS)
 
 # Own measurements and netlist checks on the grade's final layout
