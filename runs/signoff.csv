@@ -15,6 +15,22 @@ hiu,setup_slack_ns,0.043723
 hiu,synth_cells,52546
 hiu,timed_endpoints,51358
 hiu,wire_length_um,464075
+hiu_1100mhz,bench_mem_requests_per_kcycle,1000
+hiu_1100mhz,bench_mem_write_lines_per_kcycle,1000
+hiu_1100mhz,bench_uncontended_walk_cycles,59
+hiu_1100mhz,cell_area_um2,9194.19
+hiu_1100mhz,core_area_um2,22309.5
+hiu_1100mhz,die_area_um2,23624.3
+hiu_1100mhz,excepted_endpoints,4764
+hiu_1100mhz,exceptions,21
+hiu_1100mhz,hold_slack_ns,0.005449
+hiu_1100mhz,max_delays_ns,12.159
+hiu_1100mhz,period_ns,0.909
+hiu_1100mhz,power_mw,88.933
+hiu_1100mhz,setup_slack_ns,0.005385
+hiu_1100mhz,synth_cells,52273
+hiu_1100mhz,timed_endpoints,51358
+hiu_1100mhz,wire_length_um,474550
 hiu_eco1,bench_mem_requests_per_kcycle,1000
 hiu_eco1,bench_mem_write_lines_per_kcycle,1000
 hiu_eco1,bench_uncontended_walk_cycles,70
