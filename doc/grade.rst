@@ -72,5 +72,19 @@ than its LVT twin, so a few paths get worse after a round, and the next round ta
 of a cell differ only in the threshold layer, so the routed wires stay valid and the parasitics of the start serve
 every later stage.
 
-The swaps do not move the clock tree, so the hold paths change only where a swapped cell lies on them. The grade
-needs no hold repair stage, because ``make grade-hold`` finds hold unchanged at every corner in both modes.
+The swaps do not move the clock tree, so the hold paths change only where a swapped cell lies on them. ``make
+grade-hold`` reads the SDC of each mode and found hold unchanged at every corner. The sign-off also holds the scan
+ports to their budget in shift mode, and there one swapped inverter on the path from ``rst_core_n`` to its
+synchronizer took hold from +7.3 to +5.4 ps. No hold repair stage was needed.
+
+Result
+------
+
+.. image:: img/hiu_1100mhz_layout.png
+   :alt: Layout of the grade with the 369 swapped cells in magenta, most of them in the merger and the ingress
+
+grade-1 swapped 369 cells and changed nothing else: the frozen check of the sign-off found no cell added, removed
+or moved and no net rerouted. Setup is met at +5.4 ps and hold at +5.4 ps in both modes at SS, TT and FF, with
+SLVT on 1.52% of the instances, 88.9 mW at the workload and 1.46% of drop. Two runs of the locked bench fail at
+0.909 ns for reasons of the bench, so the grade's coverage, mutants and register walk goal are not measured and
+release 1.2 is not signed off. ``runs/grade-1.rst`` gives the run, and :doc:`verification` the two runs.

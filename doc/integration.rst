@@ -390,6 +390,45 @@ Balance your trees to the insertion of 1.1 if you take its views, and leave your
 drop from the bumps to the crossings. The views of 1.1 are written by ``make eco1-views`` into
 ``build/views-eco1``.
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 runs ``clk_core`` at 1.1 GHz with the function of 1.1 (:doc:`grade`). It drops in where 1.1 stands:
+the ports, pins, pin order, outline, keep-out, clock trees, scan chains, supply contract and every wire are those of
+1.1, and only the threshold of 369 logic cells differs. Constrain the block with
+``constraints/hiu_1100mhz_func.sdc`` and ``constraints/hiu_shift.sdc``. The CXL ports keep their 400 ps budget, so
+your side of the west edge keeps the timing of the base grade. The crossings' maximum delay is 909 ps. The
+figures that move are these (grade-1, ``runs/grade-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (eco-1)
+     - 1.2 (grade-1)
+   * - ``clk_core`` period
+     - 1.0 ns
+     - 0.909 ns
+   * - Worst setup at SS, worst hold (shift, FF)
+     - +44.0 ps, +7.3 ps
+     - +5.4 ps, +5.4 ps
+   * - Port-register skew of ``clk_core`` at SS
+     - 37.0 ps of 50 ps
+     - 37.0 ps of 45.5 ps
+   * - Power at the workload, SS
+     - 83.2 mW
+     - 88.9 mW
+   * - IR drop on ``VDD``, ``VSS``
+     - 1.38%, 0.90%
+     - 1.46%, 0.99%
+   * - SLVT share of the instances
+     - 0.93%
+     - 1.52%
+
+The clock trees are those of 1.1, so balance your trees to the insertion of 1.1 (320.9 ps for ``clk_core`` at SS).
+The grade's drop of 1.46% leaves you 1.5% of the supply for the drop from the bumps to the crossings, less than
+the 1.6% of release 1.1. The views of the grade are written by ``make grade-views`` into ``build/views-grade``.
+
 Figures that rest on the register files' typical view
 -----------------------------------------------------
 

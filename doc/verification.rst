@@ -177,7 +177,8 @@ TB_PERIOD_NS=1.0`` on the same copy. A run prints its ``FIGURE`` lines only when
      - 1000
 
 At 1.0 ns all twelve runs pass. At 0.909 ns ten pass, and ``test=backpressure`` and ``test=isolate_viral`` fail,
-so the grade's bench does not pass yet. Both fail in the same way with the bench of 1.1 alone at 0.909 ns (the
+so the grade's bench does not pass. The grade's sign-off (grade-1, ``runs/grade-1.rst``) found the same two
+runs failing on the RTL and on the synthesized and final netlists, and they stand in ``signoff/pending``. Both fail in the same way with the bench of 1.1 alone at 0.909 ns (the
 binary of ``make eco1-bench`` with ``+period_ns=0.909``), so the patch does not cause them. Both pass at 0.95 ns
 and above, and ``test=backpressure`` also fails at 0.93 ns. Neither is changed here, because the grade's patch is
 kept to G4 and G5.
@@ -231,6 +232,10 @@ Netlist checks
      - ``make eco1-signoff``, ``make eco1-checks`` (both in ``make signoff``)
      - the patched RTL and bench, equivalence with the resynthesized patched netlist, and the scan shift and reset
        simulations of the ECO's routed netlist
+   * - Release 1.2: the same checks and the frozen check on the grade's layout
+     - ``make grade-signoff``, ``make grade-checks`` (both in ``make signoff``)
+     - the grade's bench at 0.909 ns, equivalence with the synthesized netlist of 1.1, and the scan shift and reset
+       simulations of the grade's routed netlist
 
 Each own check is shown to fail on a bad input by its ``*-selftest`` target, which CI runs.
 
@@ -246,14 +251,14 @@ in ``make signoff``, so they show neither hold on the real trees nor the timing 
 are simulated with the project's own two-clock model, and their timing rests on a typical view only, so every
 figure at the slow and fast corners that involves them is an estimate.
 
-For release 1.1, no release run (``--release``) was made, and only seed 1 of the added phases was run outside the
-sign-off. The bench of 1.1 counts the register isolation walk from the end of the write's span, so its figure
+For release 1.1, only seed 1 of the added phases was run outside the sign-off. The bench of 1.1 counts the register isolation walk from the end of the write's span, so its figure
 leaves out the span itself. The 1.1 sign-off bench log (eco-1) gives "walk of host 5 after isolating write: 32 core
 cycles from the end of the span, 72 from its start", so counted from the start of the span the walk of 1.1 took 72
 cycles, inside 135. The sweep of three log events in one core cycle hits the coincidence at one offset of one clock phase, so
 a change of the memory error's crossing delay by more than about seven core cycles makes the phase fail rather than
 pass silently. A fourth event in the same cycle (cause 6) is not made, because its error edge lies in a span.
 
-For release 1.2, only ``make grade-bench`` at 0.909 ns and 1.0 ns was run, with seed 1 and the default simulator of
-``tb/tb.mk``. The sign-off of the grade, the project's simulator, gate-level simulation and the grade's constraints
-(``constraints/hiu_1100mhz_func.sdc``) were not run or checked here.
+For release 1.2, the bench ran at 0.909 ns in the grade's sign-off and by ``make grade-bench``, and at 1.0 ns by
+``make grade-bench``, all with seed 1. Coverage and mutants of the grade were not measured, because two runs fail
+at 0.909 ns, and the register walk goal rests on the log of a failing run (71 cycles from the start of the span).
+The grade's RTL is that of 1.1, whose coverage and mutants were measured at 1.0 ns.

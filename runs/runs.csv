@@ -15,7 +15,7 @@ be-r7,4ebefcd,final,41.0,68.9,0,10.0,2,0,9067.8,66448,placement at fb29669 (one 
 be-r7-eco1,d2f62c2,eco,,,0,,,0,9146.9,,setup and hold met at every corner in sign-off; 14 port buffers and 1331 hold cells; hold cells 4.12 % of area; whole sign-off killed for memory in the RTL proof; IR 7.36 % and 7.76 %
 be-r7-eco2,0aab312,eco,46.0,,0,10.3,,0,9146.9,,sign-off slack and electrical pass; worst setup of all clocks at SS func and worst hold at FF shift; one hold cell resized for slew; final layout
 so-1,4676658,signoff,37.6,,0,11.2,,0,9157.8,62595,make signoff from a clean clone; SIGNOFF FAIL on crossings (entry added in 33247fb) and ir 10.11 % and 11.38 % (one feed point a bump) and record; own measurements pass; hold cells 4.39 %
-ir-1,f011d4e,ir,,,,,,,,,denser macro M5 and M8 straps; signoff --only power,ir gives 5.69 % and 6.23 % with five feed points a bump
+ir-1,f011d4e,ir,,,,,,,,denser macro M5 and M8 straps; signoff --only power,ir gives 5.69 % and 6.23 % with five feed points a bump
 so-2,f011d4e,signoff,20.7,,0,11.0,,0,9191.4,62783,layout of record; whole sign-off with --record; everything passes but ir 5.69 % and 6.23 % and the stale crossing rows (crossings alone then pass); hold cells 4.53 %; clk_core insertion 353.1 ps at SS
 ir-2,e97b1da,ir,,,,,,,,,so-2 layout rebuilt at eight threads; make ir-standin (macros at their own Liberty power plus 0.001 mW) with the bumps of so-2 gives 3.05 % and 3.52 %; power 83.2 mW of which macros 66.9 mW
 ir-3,e97b1da,ir,,,,,,,,,same layout; make ir-standin with the M9 supply contract (104 crossings a net) gives 1.22 % and 0.90 %
@@ -30,3 +30,4 @@ eco1-c,5c67afa,signoff,44.0,,0,6.8,,0,,,patch buffered and repaired before the r
 eco-1,9da4653,signoff,44.0,,0,7.3,,0,9194.2,63034,release 1.1: functional ECO on the layout of so-4 from a clean clone; 2966 cells added 2810 removed 0 moved; 7473 nets rerouted; repair stage not needed; SIGNOFF PASS hiu_eco1 with 28 checks incl. frozen; power 83.2 mW; IR drop 1.38 % and 0.90 %; hold cells 4.58 %
 release-1.1,28a2b2f,release,44.0,,0,7.3,,0,9194.2,63034,signoff run --release on the layout of eco-1; SIGNOFF PASS hiu_eco1 with 29 checks including frozen and record
 grade-budget,62a6832,timing,-47.6,,-976.9,7.3,,,9194.2,63034,layout of eco-1 timed at clk_core 0.909 ns with its sign-off parasitics: 69 setup misses at SS (54 gate depth; 14 wire; 1 crossing); TT and FF and shift pass; hold unchanged
+grade-1,93fc8b1,signoff,5.4,,0,5.4,,0,9194.2,63034,release 1.2 at clk_core 0.909 ns: 369 LVT logic cells swapped to SLVT on the layout of eco-1 (layout stages at 62a6832); none added removed or moved; no net rerouted; SIGNOFF FAIL hiu_1100mhz only on bench test=backpressure and test=isolate_viral of the locked bench and the coverage mutants gatesim and goal items that follow; power 88.9 mW; IR drop 1.46 % and 0.99 %; SLVT 1.52 %; hold cells 4.58 %
