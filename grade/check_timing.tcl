@@ -1,29 +1,9 @@
 # Setup and hold of a routed layout at one corner and mode
 
-set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-# Read one corner, the layout, one mode's constraints and sign-off's parasitics
-foreach vt {LVT SLVT RVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
-        read_liberty $lib
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-foreach var {ODB SDC SPEF} {
-    if {![file exists $::env($var)]} {
-        puts "FAIL: $var file $::env($var) is missing"
-        exit 1
-    }
-}
-read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Summarize both checks and list the failing endpoints
-set label "$::env(MODE) $corner"
+set label "$::env(MODE) $::env(CORNER)"
 set failed 0
 foreach {check side} {setup max hold min} {
     set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]

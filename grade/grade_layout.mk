@@ -29,8 +29,8 @@ grade-start:
 
 # Sort the failing setup endpoints of the 1.1 layout at the grade's period by cause
 grade-budget:
-	@test -s $(GRADE_START)/hiu.def || { echo "FAIL: no start layout: run make grade-start"; exit 1; }
-	CORNER=SS PATH_LIMIT=100000 DEF=$(GRADE_START)/hiu.def SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
+	@test -s $(GRADE_START)/hiu.odb || { echo "FAIL: no start layout: run make grade-start"; exit 1; }
+	CORNER=SS PATH_LIMIT=100000 LAYOUT=$(GRADE_START)/hiu.odb SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
 	  OUT=$(GRADE_DIR)/budget_paths.rpt $(PNR_RUN) grade/failing_paths.tcl > $(GRADE_DIR)/budget.log 2>&1 \
 	  || { tail -20 $(GRADE_DIR)/budget.log; exit 1; }
 	python3 grade/classify_paths.py $(GRADE_DIR)/budget_paths.rpt 20 | tee $(GRADE_DIR)/budget.txt
@@ -41,7 +41,7 @@ grade-swap:
 	mkdir -p $(GRADE_RESULTS)
 	rm -f $(GRADE_RESULTS)/*
 	SETUP_MARGIN_PS=$(GRADE_SETUP_MARGIN_PS) SWAP_SPEEDUP=$(GRADE_SWAP_SPEEDUP) SWAP_ROUNDS=$(GRADE_SWAP_ROUNDS) \
-	  START_ODB=$(GRADE_START)/hiu.odb SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
+	  CORNER=SS LAYOUT=$(GRADE_START)/hiu.odb SDC=$(GRADE_FUNC_SDC) SPEF=$(GRADE_START)/SS.spef \
 	  SWAP_LIST=$(GRADE_DIR)/swaps.txt OUT_ODB=$(GRADE_RESULTS)/6_1_fill.odb OUT_SDC=$(GRADE_RESULTS)/6_1_fill.sdc \
 	  $(PNR_RUN) grade/vt_swap.tcl > $(GRADE_DIR)/swap.log 2>&1 || { tail -20 $(GRADE_DIR)/swap.log; exit 1; }
 	grep -E "^(round|FIGURE|PASS|FAIL)" $(GRADE_DIR)/swap.log
@@ -55,21 +55,14 @@ grade-hold:
 	@test -s $(GRADE_FINAL)/hiu.odb || { echo "FAIL: no grade layout: run make grade-swap"; exit 1; }
 	@status=0; for corner in $(GRADE_CORNERS); do for mode in $(GRADE_MODES); do \
 	  sdc=$(GRADE_FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
-	  CORNER=$$corner MODE=$$mode ODB=$(GRADE_FINAL)/hiu.odb SDC=$$sdc SPEF=$(GRADE_START)/$$corner.spef \
+	  CORNER=$$corner MODE=$$mode LAYOUT=$(GRADE_FINAL)/hiu.odb SDC=$$sdc SPEF=$(GRADE_START)/$$corner.spef \
 	    $(PNR_RUN) grade/check_timing.tcl > $(GRADE_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(FIGURE|PASS|FAIL)" $(GRADE_DIR)/timing_$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
 # Copy the grade's layout to where its sign-off reads it
 grade-publish:
-	@test -s $(GRADE_RESULTS)/6_final.gds
-	mkdir -p $(GRADE_FINAL)
-	cp $(GRADE_RESULTS)/6_final.def $(GRADE_FINAL)/hiu.def
-	cp $(GRADE_RESULTS)/6_final.gds $(GRADE_FINAL)/hiu.gds
-	cp $(GRADE_RESULTS)/6_final.v $(GRADE_FINAL)/hiu.v
-	cp $(GRADE_RESULTS)/6_final.odb $(GRADE_FINAL)/hiu.odb
-	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_FINAL)/hiu.sdc
-	@echo "Grade layout from $(GRADE_RESULTS) in $(GRADE_FINAL)"
+	$(MAKE) --no-print-directory eco1-publish ECO1_FROM=$(GRADE_RESULTS) ECO1_FINAL=$(GRADE_FINAL)
 
 # Every stage of the grade from the layout of 1.1
 grade-layout:

@@ -1,28 +1,9 @@
 # Threshold swaps on the setup paths of a routed layout
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set margin $::env(SETUP_MARGIN_PS)
 set speedup $::env(SWAP_SPEEDUP)
 set rounds $::env(SWAP_ROUNDS)
-
-# Read the slow corner, the layout, the grade's constraints and sign-off's parasitics
-foreach vt {LVT SLVT RVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
-        read_liberty $lib
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-foreach var {START_ODB SDC SPEF} {
-    if {![file exists $::env($var)]} {
-        puts "FAIL: $var file $::env($var) is missing"
-        exit 1
-    }
-}
-read_db $::env(START_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
 report_worst_slack -max
 report_tns
