@@ -424,6 +424,9 @@ figures that move are these (grade-1, ``runs/grade-1.rst``):
    * - SLVT share of the instances
      - 0.93%
      - 1.52%
+   * - Liberty views against the block's port slack
+     - up to 60.5 ps more (slow input hold), 34 checks pass
+     - up to 60.5 ps more (slow input hold), 34 checks pass (``make grade-views``)
 
 The clock trees are those of 1.1, so balance your trees to the insertion of 1.1 (320.9 ps for ``clk_core`` at SS).
 The grade's drop of 1.46% leaves you 1.5% of the supply for the drop from the bumps to the crossings, less than

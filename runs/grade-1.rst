@@ -169,5 +169,9 @@ instances, the keep-out clear, and the scan shift through all eight chains and t
 final netlist (47 checks). The power of 88.9 mW and the drop of 1.46% match the review's estimate of about 89 mW
 and 1.5%, inside the 2% design target.
 
+``make grade-views`` wrote the hand-off views of the grade with its constraints (``clk_core`` at 909 ps in
+``hiu_func.sdc``) and passed its views check with 34 checks. The Liberty views read up to 60.5 ps more port slack
+than the block (slow input hold), as in release 1.1.
+
 Not run: the release run (``--release``) of the grade, since items stand open and the release bars allow none;
 bench seeds other than 1; a hold repair stage, which no check asked for.

@@ -61,7 +61,7 @@ grade-1 ([runs/grade-1.rst](runs/grade-1.rst)), whose sign-off ran at commit 93f
 | Uncontended walk | <= 135 core cycles | 70 (viral) | 66 (memory); 71 from the span's start for the register walk, in the log of a failing run |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.8%; 30 of 30, 19 of 20 | not measured (open) |
 | Scan shift, reset on the final netlist | all chains, no unknown control output | 8 chains, 47 checks pass | 8 chains, 47 checks pass (`make grade-checks`) |
-| Hand-off views | read back as the top level does | 34 checks pass (so-3, `make views`) | VIEWS (`make grade-views`) |
+| Hand-off views | read back as the top level does | 34 checks pass (so-3, `make views`) | 34 checks pass; the Liberty views read up to 60.5 ps more port slack than the block (`make grade-views`) |
 
 The run table is [runs/runs.csv](runs/runs.csv), and each run that decided something has a record beside it.
 
