@@ -80,7 +80,7 @@ SIGNOFF_CI_EARLY := $(BUILD)/signoff-ci-early
 ci:
 	@echo "CI 1/6: sign-off of lock, design, bench, coverage and mutants"
 	signoff run signoff/hiu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_BENCH)
-	@echo "CI 1/6: the patched sources of 1.1 and of the 1.1 GHz grade, and their sign-off configurations"
+	@echo "CI 1/6, continued: the patched sources of 1.1 and of the 1.1 GHz grade, and their sign-off configurations"
 	$(MAKE) --no-print-directory eco1-src grade-src
 	signoff validate signoff/hiu_eco1.toml
 	signoff validate signoff/hiu_1100mhz.toml
