@@ -48,7 +48,8 @@ Making the grade
      - copies the signed-off layout of 1.1 (``build/eco1/final``) and the parasitics that its sign-off extracted
        to ``build/grade/start``
    * - ``make grade-budget``
-     - times the start at 0.909 ns at SS and sorts the failing endpoints by cause into ``build/grade/budget.txt``
+     - times the start at 0.909 ns at SS and sorts the failing endpoints by cause into ``build/grade/budget.txt``,
+       then times it at every corner in both modes (``make grade-timing``)
    * - ``make grade-swap``
      - swaps LVT logic cells on the failing paths to SLVT, writes the list to ``build/grade/swaps.txt``, and
        publishes the layout with its GDS in ``build/grade/final``

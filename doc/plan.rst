@@ -647,8 +647,9 @@ Budget
 ~~~~~~
 
 The routed database of release 1.1 (eco-1) was timed at 0.909 ns with sign-off's extraction of that layout
-(``make grade-budget``). Setup at SS misses at 69 endpoints, by 47.6 ps at worst and 976.9 ps in total. Setup at TT
-and FF and the shift mode pass, and hold does not depend on the period. Each endpoint's worst path was sorted by
+(``make grade-budget``), in both modes at SS, TT and FF. Setup at SS misses at 69 endpoints, by 47.6 ps at worst and
+976.9 ps in total. Setup passes at TT (+115.6 ps) and FF (+232.6 ps) and in the shift mode, and hold, which does not
+depend on the period, stays at +31.5, +17.7 and +7.7 ps at SS, TT and FF. Each endpoint's worst path was sorted by
 cause. A path is a wire path when its wire delay alone is at least its miss and at least 20 ps.
 
 .. list-table::

@@ -16,7 +16,7 @@ GRADE_SETUP_MARGIN_PS := 10
 GRADE_SWAP_SPEEDUP := 0.2
 GRADE_SWAP_ROUNDS := 20
 
-.PHONY: grade-start grade-budget grade-swap grade-hold grade-publish grade-layout grade-signoff grade-checks \
+.PHONY: grade-start grade-budget grade-timing grade-swap grade-hold grade-publish grade-layout grade-signoff grade-checks \
         grade-views grade-all grade-image
 
 # Keep the signed-off layout of 1.1 and the parasitics that its sign-off extracted
@@ -34,6 +34,24 @@ grade-budget:
 	  OUT=$(GRADE_DIR)/budget_paths.rpt $(PNR_RUN) grade/failing_paths.tcl > $(GRADE_DIR)/budget.log 2>&1 \
 	  || { tail -20 $(GRADE_DIR)/budget.log; exit 1; }
 	python3 grade/classify_paths.py $(GRADE_DIR)/budget_paths.rpt 20 | tee $(GRADE_DIR)/budget.txt
+	$(MAKE) --no-print-directory grade-timing GRADE_TIMED=$(GRADE_START)/hiu.odb GRADE_TIMING_TAG=start || true
+	@test "$$(cat $(GRADE_DIR)/timing_start_*.log | grep -c '^FIGURE')" = 12 || \
+	  { echo "FAIL: the start was not timed at every corner in both modes"; exit 1; }
+
+# Time setup and hold at every corner in both modes (GRADE_TIMED, logs tagged GRADE_TIMING_TAG)
+# The swaps change no wire, so the parasitics of the start serve the final layout too.
+GRADE_TIMED ?= $(GRADE_FINAL)/hiu.odb
+GRADE_TIMING_TAG ?= final
+grade-timing:
+	@test -s $(GRADE_TIMED) || { echo "FAIL: no layout $(GRADE_TIMED)"; exit 1; }
+	rm -f $(GRADE_DIR)/timing_$(GRADE_TIMING_TAG)_*.log
+	@status=0; for corner in $(GRADE_CORNERS); do for mode in $(GRADE_MODES); do \
+	  sdc=$(GRADE_FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  log=$(GRADE_DIR)/timing_$(GRADE_TIMING_TAG)_$${mode}_$$corner.log; \
+	  CORNER=$$corner MODE=$$mode LAYOUT=$(GRADE_TIMED) SDC=$$sdc SPEF=$(GRADE_START)/$$corner.spef \
+	    $(PNR_RUN) grade/check_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(FIGURE|PASS|FAIL)" $$log || status=1; \
+	done; done; exit $$status
 
 # Swap thresholds on the failing paths; no cell moves and no wire changes
 grade-swap:
@@ -50,15 +68,8 @@ grade-swap:
 	$(MAKE) --no-print-directory grade-publish
 
 # Time setup and hold again at every corner in both modes, since a swap also shortens hold paths
-# The swaps change no wire, so the parasitics of the start still hold.
 grade-hold:
-	@test -s $(GRADE_FINAL)/hiu.odb || { echo "FAIL: no grade layout: run make grade-swap"; exit 1; }
-	@status=0; for corner in $(GRADE_CORNERS); do for mode in $(GRADE_MODES); do \
-	  sdc=$(GRADE_FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
-	  CORNER=$$corner MODE=$$mode LAYOUT=$(GRADE_FINAL)/hiu.odb SDC=$$sdc SPEF=$(GRADE_START)/$$corner.spef \
-	    $(PNR_RUN) grade/check_timing.tcl > $(GRADE_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(FIGURE|PASS|FAIL)" $(GRADE_DIR)/timing_$${mode}_$$corner.log || status=1; \
-	done; done; exit $$status
+	$(MAKE) --no-print-directory grade-timing
 
 # Copy the grade's layout to where its sign-off reads it
 grade-publish:

@@ -11,8 +11,8 @@ Budget
 ------
 
 ``make grade-budget`` timed the routed layout of 1.1 at 0.909 ns with sign-off's parasitics of that layout. Setup
-at SS missed at 69 endpoints, by 47.6 ps at worst and 976.9 ps in total; TT, FF and the shift mode passed, and hold
-was as in 1.1 (+7.3 ps, shift, FF)::
+at SS missed at 69 endpoints, by 47.6 ps at worst and 976.9 ps in total. Setup passed at TT (+115.6 ps), at FF
+(+232.6 ps) and in the shift mode, and hold was as in 1.1::
 
     69 failing endpoints, worst -47.6 ps, total -976.9 ps
     cause                    count  worst ps    TNS ps  depth  wire %  endpoint units
