@@ -5,7 +5,9 @@ grade-1 is the layout of record of release 1.2. It ran in the clean clone of eco
 signed-off layout of release 1.1 and the parasitics that its sign-off extracted. ``make grade-all THREADS=8`` ran
 the layout stages at commit 62a6832, and the sign-off and the own checks ran at commit 93fc8b1 (``make
 grade-signoff GRADE_SIGNOFF_ARGS=--record`` and ``make grade-checks``), which changes only the order of the
-make targets.
+make targets. The grade's scripts were then reorganized (one file reads the layout, and ``make grade-timing`` times
+every corner and mode). ``make grade-budget grade-swap grade-hold`` at 96c6ff0, run again on the same start in the
+project's own build folder, gave the same budget, the same 369 swaps and the same timing.
 
 Budget
 ------
