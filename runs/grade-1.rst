@@ -27,6 +27,16 @@ at SS missed at 69 endpoints, by 47.6 ps at worst and 976.9 ps in total. Setup p
 The plan's section on the grade takes the decision from this table: every miss is a chain of LVT logic, so the
 grade is made by threshold swaps in place.
 
+Trials of the swap script
+-------------------------
+
+Two trials of the swap script on the same start, before it was committed, were wrong and were thrown away. The
+first read the timer's arrivals, which are in ps, as seconds, so every path took one swap a round and ten rounds
+left -20.3 ps. The second took every cell of the path's pin list, the launch clock's tree included, and swapped
+clock buffers. It reported +10.1 ps, but the layout timed afresh gave +3.5 ps, because the port budgets count from
+the mean clock arrival, which the swapped buffers had moved. The committed script starts at each path's
+startpoint, and a fresh timing of its layout reads the same slack as the script.
+
 Swaps
 -----
 
