@@ -144,6 +144,17 @@ of the span (27 from its end), within 135. The grade's bench may change only rev
 items stand in ``signoff/pending``, and the grade is not signed off. The workload still issues 1000 requests and
 1000 write lines per 1000 memory cycles, and the other walks took 59 to 66 cycles.
 
+With the open items listed under their item keys, a second whole sign-off on the same layout at 99ca04a gave::
+
+    OPEN  bench        16 of 18 items passed, 1862 s
+    OPEN  mutants      0 of 1 items passed, 2532 s
+    OPEN  gatesim      20 of 24 items passed, 2546 s
+    OPEN  goals        7 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN hiu_1100mhz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+
+Every other check passed again, and the record check found the figures of the first run within 2%.
+
 Before and after
 ----------------
 
@@ -186,4 +197,6 @@ and 1.5%, inside the 2% design target.
 than the block (slow input hold), as in release 1.1.
 
 Not run: the release run (``--release``) of the grade, since items stand open and the release bars allow none;
+the whole of ``make signoff`` from a clean checkout in one go (1.0.1, 1.1 and the grade ran in the same clone, each
+from the layout of the one before, at different commits);
 bench seeds other than 1; a hold repair stage, which no check asked for.

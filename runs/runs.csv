@@ -33,3 +33,4 @@ grade-budget,62a6832,timing,-47.6,,-976.9,7.3,,,9194.2,63034,layout of eco-1 tim
 grade-1,93fc8b1,signoff,5.4,,0,5.4,,0,9194.2,63034,release 1.2 at clk_core 0.909 ns: 369 LVT logic cells swapped to SLVT on the layout of eco-1 (layout stages at 62a6832); none added removed or moved; no net rerouted; SIGNOFF FAIL hiu_1100mhz only on bench test=backpressure and test=isolate_viral of the locked bench and the coverage mutants gatesim and goal items that follow; power 88.9 mW; IR drop 1.46 % and 0.99 %; SLVT 1.52 %; hold cells 4.58 %
 grade-t1,uncommitted,swap trial,-20.3,,-23.5,,,,,,swap script reading ps arrivals as seconds: one swap a path a round; 165 swaps in 10 rounds; thrown away
 grade-t2,uncommitted,swap trial,3.5,,0,,,,,,swap script counting the launch clock tree as path cells: clock buffers swapped; +10.1 ps in the script but +3.5 ps timed afresh; thrown away
+grade-1b,99ca04a,signoff,5.4,,0,5.4,,0,9194.2,63034,second whole sign-off of grade-1 with the open items listed: SIGNOFF OPEN hiu_1100mhz with 24 checks passed (record included); open bench coverage mutants gatesim goals
