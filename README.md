@@ -26,12 +26,15 @@ IR drop under the supply contract, the hand-off views and their check, the sign-
 1.1, and the 1.1 GHz grade's layout: setup and hold met in both modes at SS, TT and FF at 0.909 ns with the ports,
 placement, clock tree and every wire of 1.1 frozen.
 
-Open: the grade's bench. `test=backpressure` and `test=isolate_viral` of the locked bench fail at 0.909 ns (a
-pacing level set for 1.0 ns, and a sweep that assumes five core cycles per four memory cycles), so the grade's
-coverage, mutants and register walk goal are not measured and the grade is not signed off; the rows stand in
-[signoff/pending](signoff/pending). Also open: one surviving mutant in 1.0.1 and 1.1 (mutant 94, the order of a
-host's two ready bits, which the interface leaves free), the clk_core insertion's design target (320.9 ps against
-300 ps), and the weaknesses listed in [doc/verification.rst](doc/verification.rst).
+Open: the grade's bench. `test=backpressure` and `test=isolate_viral` of the locked bench fail at 0.909 ns. The
+first waits for a backlog level that was set at 1.0 ns, and the second sweeps a phase that only lines up when five
+core cycles last four memory cycles. The grade's coverage, mutants and register walk goal are therefore not
+measured, the rows stand in [signoff/pending](signoff/pending), and the grade is not signed off. Also open are one
+surviving mutant in 1.0.1 and 1.1 (mutant 94, the order of a host's two ready bits, which the interface leaves
+free), the clk_core insertion's design target (320.9 ps against 300 ps), and the weaknesses listed in
+[doc/verification.rst](doc/verification.rst). `make signoff` rebuilds and signs off 1.0.1, 1.1 and the grade in a
+row, but since the grade was added it has not run from a clean checkout in one go: the three levels of record ran
+in one clone, each from the layout of the one before.
 
 ## Targets and results
 
