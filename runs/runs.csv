@@ -34,3 +34,4 @@ grade-1,93fc8b1,signoff,5.4,,0,5.4,,0,9194.2,63034,release 1.2 at clk_core 0.909
 grade-t1,uncommitted,swap trial,-20.3,,-23.5,,,,,,swap script reading ps arrivals as seconds: one swap a path a round; 165 swaps in 10 rounds; thrown away
 grade-t2,uncommitted,swap trial,3.5,,0,,,,,,swap script counting the launch clock tree as path cells: clock buffers swapped; +10.1 ps in the script but +3.5 ps timed afresh; thrown away
 grade-1b,99ca04a,signoff,5.4,,0,5.4,,0,9194.2,63034,second whole sign-off of grade-1 with the open items listed: SIGNOFF OPEN hiu_1100mhz with 24 checks passed (record included); open bench coverage mutants gatesim goals
+release-1.2,c3df849,release,5.4,,0,5.4,,0,9194.2,63034,signoff run --release on the layout of grade-1; SIGNOFF FAIL hiu_1100mhz with 24 checks passed; failed only the open items bench coverage mutants gatesim goals

@@ -18,7 +18,7 @@ and 63,034 placed standard cells (52,273 from synthesis).
 | 1.0 | 6faefe7 | First full implementation at clk_core 1.0 GHz | not signed off: the locked limits of that time gave the register files a macro power of 0, which the sign-off command refuses | [runs/release-1.0.rst](runs/release-1.0.rst) |
 | 1.0.1 | bd39cdc | Revised locked limits, power and IR drop from the sign-off run | `SIGNOFF PASS hiu: 28 passed` with `--release` | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.1 | 28a2b2f | Isolation of a host by a `HOST_STATE` write (cause 6), as a functional ECO on the layout of 1.0.1 ([doc/eco.rst](doc/eco.rst)) | `SIGNOFF PASS hiu_eco1: 29 passed` with `--release` | [runs/release-1.1.rst](runs/release-1.1.rst) |
-| 1.2 | 99ca04a (sign-off) | clk_core at 1.1 GHz with the function of 1.1, as 369 threshold swaps on the layout of 1.1 ([doc/grade.rst](doc/grade.rst)) | not signed off: `SIGNOFF OPEN hiu_1100mhz: 24 passed`; every layout, timing, power and equivalence check passes, and two runs of the locked bench fail at 0.909 ns for reasons of the bench | [runs/grade-1.rst](runs/grade-1.rst) |
+| 1.2 | 99ca04a (sign-off) | clk_core at 1.1 GHz with the function of 1.1, as 369 threshold swaps on the layout of 1.1 ([doc/grade.rst](doc/grade.rst)) | not signed off: `SIGNOFF OPEN hiu_1100mhz: 24 passed`; every layout, timing, power and equivalence check passes, and two runs of the locked bench fail at 0.909 ns for reasons of the bench; `--release` fails on the same items | [runs/grade-1.rst](runs/grade-1.rst), [runs/release-1.2.rst](runs/release-1.2.rst) |
 
 Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees within
 their insertion limit, routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, power and
