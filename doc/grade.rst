@@ -88,4 +88,5 @@ grade-1 swapped 369 cells and changed nothing else: the frozen check of the sign
 or moved and no net rerouted. Setup is met at +5.4 ps and hold at +5.4 ps in both modes at SS, TT and FF, with
 SLVT on 1.52% of the instances, 88.9 mW at the workload and 1.46% of drop. Two runs of the locked bench fail at
 0.909 ns for reasons of the bench, so the grade's coverage, mutants and register walk goal are not measured and
-release 1.2 is not signed off. ``runs/grade-1.rst`` gives the run, and :doc:`verification` the two runs.
+release 1.2 is not signed off. Its release run fails on those items alone (``runs/release-1.2.rst``).
+``runs/grade-1.rst`` gives the run, and :doc:`verification` the two bench runs.
