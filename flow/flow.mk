@@ -93,5 +93,6 @@ ci:
 	@echo "CI 5/6: floorplan and scan check"
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
 	@echo "CI 6/6: scan shift and reset checks, and each own check on a bad input"
-	$(MAKE) --no-print-directory dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest
+	$(MAKE) --no-print-directory dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest \
+	  grade-kill-sets-selftest
 	@echo "ci: 6 passed, 0 failed"
