@@ -40,6 +40,7 @@ grade-bench: $(GRADE_STAMP)
 # The grade's bench at the clk_core period of 1.1
 # A scratch description and configuration at 1.0 ns run the twelve runs and the mutant check on the grade's sources,
 # and every mutant that the bench of 1.1 caught in its release run must still be caught.
+# SIGNOFF_JOBS limits the cores that the sign-off command takes.
 GRADE_OLD_DIR := $(GRADE_DIR)/old_period
 GRADE_OLD_OUT := $(BUILD)/signoff/hiu_1100mhz_1000ps
 GRADE_KILL_REFERENCE := grade/mutants_release_1.1.csv
@@ -54,7 +55,8 @@ grade-old-period: $(GRADE_STAMP)
 	sed 's|^design = .*|design = "$(GRADE_OLD_DIR)/design.json"|' signoff/hiu_1100mhz.toml \
 	  > $(GRADE_OLD_DIR)/hiu_1100mhz_1000ps.toml
 	grep -q '^design = "$(GRADE_OLD_DIR)/design.json"' $(GRADE_OLD_DIR)/hiu_1100mhz_1000ps.toml
-	signoff run $(GRADE_OLD_DIR)/hiu_1100mhz_1000ps.toml --only bench,mutants --out $(GRADE_OLD_OUT)
+	signoff run $(GRADE_OLD_DIR)/hiu_1100mhz_1000ps.toml --only bench,mutants --out $(GRADE_OLD_OUT) \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	python3 grade/kill_sets.py --compare $(GRADE_KILL_REFERENCE) $(GRADE_OLD_OUT)/mutants/mutants.csv
 
 # Lose one caught mutant of the reference, which the comparison must refuse
