@@ -8,7 +8,10 @@ import re
 import sys
 
 COLUMNS = ["number", "draw", "verdict", "run", "change"]
-VERDICTS = {"caught", "survived", "equivalent", "set aside"}
+VERDICTS = {"caught", "hung", "survived", "equivalent", "set aside"}
+
+# A run that hangs on a mutant catches it, as a failing run does
+CAUGHT = {"caught", "hung"}
 
 
 def fail(message):
@@ -68,11 +71,11 @@ def compare(reference_path, new_path):
         new_verdict = new[key]["verdict"]
         print(f"{key[0]:8s} {key[1]:>4s}  {old_verdict:10s} {reference[key]['run']:22s} "
               f"{new_verdict:10s} {new[key]['run']}")
-        if old_verdict == "caught" and new_verdict != "caught":
+        if old_verdict in CAUGHT and new_verdict not in CAUGHT:
             lost.append(key)
     for draw in ("all", "control"):
-        old_count = sum(1 for key in reference if key[0] == draw and reference[key]["verdict"] == "caught")
-        new_count = sum(1 for key in new if key[0] == draw and new[key]["verdict"] == "caught")
+        old_count = sum(1 for key in reference if key[0] == draw and reference[key]["verdict"] in CAUGHT)
+        new_count = sum(1 for key in new if key[0] == draw and new[key]["verdict"] in CAUGHT)
         print(f"{draw}: {old_count} caught by the reference bench, {new_count} by the new bench")
     if lost:
         fail(f"the new bench lets through mutants that the reference bench caught: {lost}")
