@@ -22,8 +22,10 @@ own, and ``make grade-src`` builds both into ``build/grade/src``.
      - functional mode at 0.909 ns: the core period and the crossings' and core reset's maximum delay of 909 ps;
        everything else as ``constraints/hiu_func.sdc``. The shift mode keeps ``constraints/hiu_shift.sdc``.
    * - ``grade/tb.patch``
-     - the register-isolation walk counted from the start of the write's span (review finding G4), and every reset
-       pulse held for the longer of its minimum cycles and 12 ns, with a check that fails a shorter pulse (G5)
+     - the register-isolation walk counted from the start of the write's span (review finding G4), every reset
+       pulse held for the longer of its minimum cycles and 12 ns, with a check that fails a shorter pulse (G5), and
+       the backlog wait of ``test=backpressure`` and the log sweep of ``test=isolate_viral`` made independent of
+       the ratio of ``clk_core`` to ``clk_mem`` (:doc:`verification`)
    * - ``grade/design_1100mhz.json``
      - file lists of the grade's copy, ``clk_core`` at 0.909 ns and the same twelve runs as release 1.1
    * - ``signoff/hiu_1100mhz.toml``

@@ -105,13 +105,14 @@ Release 1.2, the 1.1 GHz grade
 Release 1.2 runs the RTL of release 1.1 with ``clk_core`` at 0.909 ns. Its bench is the bench of 1.1 with
 ``grade/tb.patch`` applied on top. ``make grade-src`` builds that copy in ``build/grade/src``, and ``make grade-bench``
 runs the twelve runs of ``grade/design_1100mhz.json`` with ``+period_ns=0.909``, as sign-off does. Set
-``TB_PERIOD_NS`` on the command line to run them at another period. The patch changes two things, for findings G4
-and G5, and leaves every other check and bound as it was.
+``TB_PERIOD_NS`` on the command line to run them at another period, and add ``+mem_period_ns`` to a single run to
+change ``clk_mem`` from its 1.25 ns. The patch changes four things and leaves every other check and bound as it
+was.
 
 .. list-table::
    :header-rows: 1
 
-   * - Finding
+   * - Item
      - Bench of 1.1
      - Bench of 1.2
    * - G4, register walk
@@ -126,10 +127,23 @@ and G5, and leaves every other check and bound as it was.
      - Each of the 24 places that release ``rst_core_n``, ``rst_mem_n`` or ``apb_presetn`` (start of run, mid-run,
        test mode) waits until the pulse has lasted four cycles of its clock and 12 ns at the run's periods. A
        monitor fails the run with ``$error`` on any shorter pulse that the bench drives.
+   * - Backlog after a stall (``test=backpressure``)
+     - After each stall of the rejection credit phase, the bench waits at most 1000 core cycles for every other
+       host to hold fewer than 32 open requests.
+     - The bench waits until every other host has had an answer to each request that it held when the stall
+       ended. The wait is bounded by the time memory needs to take all 512 tracker entries once plus the longest
+       memory latency (546 ``clk_mem`` cycles, 751 core cycles at 0.909 ns), and a host left with an unanswered
+       request fails the run.
+   * - Log sweep (``test=isolate_viral``)
+     - Each memory try of the sweep of range misses, viral report and memory error starts on a core cycle that is
+       a multiple of five. The 16 offsets run from 12 to 27 core cycles.
+     - Each memory try first lets the held write's memory latency run out and then starts at one phase of
+       ``clk_core`` against ``clk_mem``, found from the clock edges within the count of core cycles after which a
+       phase recurs. The offsets follow from the periods.
 
-A phase's own hold is kept where it is longer. Otherwise the release waits for further core edges (``scan_clk``
-edges in test mode), so that it still comes just after an edge. In test mode the minimum is taken from ``scan_clk``,
-which then clocks every flop.
+A phase's own reset hold is kept where it is longer. Otherwise the release waits for further core edges
+(``scan_clk`` edges in test mode), so that it still comes just after an edge. In test mode the minimum is taken
+from ``scan_clk``, which then clocks every flop.
 
 The pulse check was seen to fail on a bad input. In a scratch copy of the grade's bench, not committed,
 ``pulse_core_reset`` held ``rst_core_n`` for 13 core cycles without the wait. At 0.909 ns ``test=reset_core``
@@ -140,9 +154,134 @@ stopped at the first such pulse::
 
 The same copy passes at 1.0 ns, where that pulse lasts 12.57 ns.
 
-The figures below come from ``make grade-bench`` at commit 5180c0d (0.909 ns) and from ``make grade-bench
-TB_PERIOD_NS=1.0`` on the same copy. A run prints its ``FIGURE`` lines only when it ends, so for the failed
-``test=isolate_viral`` run at 0.909 ns the table gives the walks from its log.
+Two assumptions about the clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's first sign-off (grade-1, ``runs/grade-1.rst``) found two runs of the bench failing at 0.909 ns, on the
+RTL and on the synthesized and final netlists. Both assumed that five core cycles last four memory cycles, as at
+1.0 ns, and both failed in the same way with the bench of 1.1 alone at 0.909 ns.
+
+* ``test=backpressure`` reported ``host 2 flooding: other hosts kept 32 open requests`` twice. The other hosts keep
+  sending at full rate during the wait, and memory takes one request per ``clk_mem`` cycle, so their backlog
+  settles at a level set by the ratio of the clocks. A print of the open requests at the end of each wait, in a
+  scratch copy, showed at most 31 on one host at 1.0 ns and up to 39 at 0.909 ns. The level of 32 lay just above
+  the backlog at 1.0 ns, and it says nothing about the design. The wait now ends when the requests from before
+  the stall are answered, which holds at any ratio. Since the backlog is no longer drained between stalls, it
+  reaches up to 40 open requests on one host at 1.0 ns and 63 at 0.909 ns, inside the 64 of the resource table.
+  The longest wait was 610 core cycles of the 751 allowed at 0.909 ns, and 330 of 683 at 1.0 ns.
+* ``test=isolate_viral`` failed its last phase with ``no try put the three events in one core cycle``. The memory
+  completion of each try transferred at a phase set by the held write's own issue, because the write's memory
+  latency had not run out when the try started, so the old start on every fifth core cycle never fixed the phase
+  and lined up only by chance at 1.0 ns. Each try now waits out that latency, and the sweep reads both periods
+  from the clock edges in whole picoseconds, because each half period is rounded to the 1 ps time precision
+  (0.909 ns runs as 0.910 ns). A phase then recurs every ``clk_mem`` period over the periods' greatest common
+  divisor, in core cycles (125 at 0.909 ns, 5 at 1.0 ns), and every try starts at the recurring phase nearest the
+  middle of a ``clk_mem`` cycle (620 ps at 0.909 ns). The memory entry was seen to land 18 core cycles and about
+  one ``clk_mem`` cycle after the core edge at which the bench sees the completion, at every pair of periods
+  tried from 0.5 to 2 ns for ``clk_core`` and 0.8 to 5 ns for ``clk_mem``, so the 16 offsets start seven cycles
+  before that. They run from 12 to 27 at both 0.909 and 1.0 ns. The monotonic order, the span across the crossing
+  and the need for at least one try with all three events in one core cycle are unchanged, and the run prints
+  how many tries had them.
+
+The sweep passes at other pairs of periods as well, each a full ``test=isolate_viral`` run of the grade's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` / ``clk_mem``
+     - Phase recurs every
+     - Offsets
+     - Tries with the three events in one cycle
+   * - 0.909 / 1.25 ns
+     - 125 core cycles
+     - 12 to 27
+     - 1 of 16 (offset 19)
+   * - 1.0 / 1.25 ns
+     - 5
+     - 12 to 27
+     - 1 of 16 (offset 19)
+   * - 0.8 / 1.25 ns
+     - 25
+     - 13 to 28
+     - 1 of 16 (offset 19)
+   * - 1.1 / 1.25 ns
+     - 25
+     - 12 to 27
+     - 1 of 16 (offset 19)
+   * - 1.25 / 1.25 ns
+     - 1
+     - 12 to 27
+     - 1 of 16 (offset 19)
+   * - 1.0 / 2.5 ns
+     - 5
+     - 14 to 29
+     - 1 of 16 (offset 21)
+   * - 0.909 / 1.0 ns
+     - 100
+     - 12 to 27
+     - 1 of 16 (offset 19)
+
+Each changed check was seen to fail once on a bad input, in a scratch copy of the grade's bench at 0.909 ns that
+was not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Message
+   * - Host 4's memory completions withheld during the waits of host 2's flooding
+     - ``host 2 flooding: host 4 left 36 requests from before the stall unanswered``
+   * - Odd offsets of the sweep started at 700 ps after a ``clk_mem`` edge instead of 620 ps
+     - ``no try put the three events in one core cycle``
+   * - A start phase of 621 ps, which never occurs since the phases step by 10 ps
+     - ``offset 12: no core edge 621 ps after a clk_mem edge in 125 core cycles``
+   * - Offsets from 20 to 35
+     - ``the sweep does not span the crossing of the memory error``
+
+The old start on every fifth core cycle, with the latency wait kept, did not fail in the one copy that tried it.
+Its start phases were 150, 0, 1100 and 50 ps at offsets 18 to 21, and it met the coincidence by chance, so the
+drifting phase above is the bad input that shows the check.
+
+The bench at the period of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-old-period`` runs the grade's sources against a scratch description with ``clk_core`` at 1.0 ns,
+through the sign-off's bench and mutant checks in their own output folder. It then compares the kill set with
+that of the bench of 1.1 in its release run (``grade/mutants_release_1.1.csv``, extracted from that run's
+``mutants.csv`` by ``grade/kill_sets.py``), and fails if a mutant that the bench of 1.1 caught survives.
+``make grade-kill-sets-selftest``, which CI runs, shows the comparison failing on a reference with one caught
+mutant marked as a survivor.
+
+At commit 7c7650e, in the clean clone of grade-1, ``make grade-old-period SIGNOFF_JOBS=3`` passed::
+
+    PASS  bench        18 of 18 items passed, 1128 s
+    PASS  mutants      2 of 2 items passed, 1582 s
+    figures: bench_mem_requests_per_kcycle=1000 bench_mem_write_lines_per_kcycle=1000 bench_uncontended_walk_cycles=70 bench_uncontended_walk_cycles_register=72
+    all: 30 caught by the reference bench, 30 by the new bench
+    control: 19 caught by the reference bench, 19 by the new bench
+    PASS: the new bench catches every mutant that the reference bench caught
+
+The two kill sets are the same. Five mutants are caught first by another run than before, which the comparison
+allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench of 1.1, release run of 1.1
+     - Bench of 1.2 at 1.0 ns
+   * - all modules
+     - caught 0, 1, 3 to 9, 11 to 31 (30); proved equivalent 2, 10
+     - the same
+   * - control logic
+     - caught 90 to 93, 95, 96, 99 to 103, 105 to 112 (19); survived 94; proved equivalent 97, 98, 104
+     - the same
+
+Figures
+~~~~~~~
+
+The figures below come from the sign-off's bench check at 0.909 ns (in the clean clone of grade-1 at commit
+47973dc, ``--only bench,coverage,mutants,gatesim,goals``) and from ``make grade-old-period`` at 1.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +292,7 @@ TB_PERIOD_NS=1.0`` on the same copy. A run prints its ``FIGURE`` lines only when
      - 1.0 ns
    * - ``uncontended_walk_cycles``
      - ``test=isolate_viral``
-     - 71 (log, run failed)
+     - 71
      - 70
    * - ``uncontended_walk_cycles``
      - ``test=isolate_poison``
@@ -165,8 +304,8 @@ TB_PERIOD_NS=1.0`` on the same copy. A run prints its ``FIGURE`` lines only when
      - 65
    * - ``uncontended_walk_cycles_register``, from the start of the span
      - ``test=isolate_viral``
-     - 71 (log, run failed), 27 from the end
-     - 72, 32 from the end
+     - 71
+     - 72
    * - ``mem_requests_per_kcycle``
      - ``test=workload``
      - 1000
@@ -176,27 +315,28 @@ TB_PERIOD_NS=1.0`` on the same copy. A run prints its ``FIGURE`` lines only when
      - 1000
      - 1000
 
-At 1.0 ns all twelve runs pass. At 0.909 ns ten pass, and ``test=backpressure`` and ``test=isolate_viral`` fail,
-so the grade's bench does not pass. The grade's sign-off (grade-1, ``runs/grade-1.rst``) found the same two
-runs failing on the RTL and on the synthesized and final netlists, and they stand in ``signoff/pending``. Both fail in the same way with the bench of 1.1 alone at 0.909 ns (the
-binary of ``make eco1-bench`` with ``+period_ns=0.909``), so the patch does not cause them. Both pass at 0.95 ns
-and above, and ``test=backpressure`` also fails at 0.93 ns. Neither is changed here, because the grade's patch is
-kept to G4 and G5.
+At 0.909 ns the same partial run of the sign-off passed its bench (18 of 18 items), gate simulation on the
+synthesized and final netlists (24 of 24), coverage (99.70% of lines and 99.55% of branches) and mutants. The
+mutant check caught 30 of 30 over all modules and 19 of 20 in control logic, the same kill set as the bench of 1.1
+(mutant 107 now hangs ``test=reset_apb`` where it failed it before, which counts as caught). The survivor is
+mutant 94 again.
 
-* ``test=backpressure`` reports ``host 2 flooding: other hosts kept 32 open requests`` twice. After each stall of
-  the rejection credit phase, the bench waits at most 1000 core cycles for every other host to hold fewer than 32
-  open requests, while those hosts keep sending at full rate. Memory still takes one request per ``clk_mem``
-  cycle, so at a shorter core period the same offered load per core cycle leaves a longer backlog.
-  A print of the open requests at the end of each wait, in a scratch copy that was not committed, showed host 2's
-  three rounds ending with 176 to 189 open requests on the other seven hosts at 1.0 ns (at most 31 on one host)
-  and 193 to 214 at 0.909 ns (up to 39), nearly all of them at memory. The level of 32 thus lies just above the
-  backlog that this traffic leaves at 1.0 ns.
-* ``test=isolate_viral`` fails its last phase, the sweep of two range misses, a viral report and a memory error,
-  with ``no try put the three events in one core cycle``. The memory entry moves from after the second miss
-  (offset 19) to before the first (offset 20). Each try starts at a core cycle that is a multiple of five, which
-  fixes the phase of ``clk_mem`` only while five core cycles last as long as four memory cycles, as at 1.0 ns.
-  At 0.909 ns the crossing of the memory error can land one core cycle earlier or later from one try to the next,
-  and the one offset at which it shares the cycle of the first miss is skipped.
+Found by probes, outside the specified clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two things showed up while the sweep was tried at other periods. Neither is at a period that the design
+description gives, and neither was investigated further.
+
+* With ``clk_mem`` at 0.8 ns, faster than ``clk_core`` at 1.0 ns, and the sweep's latency wait removed so that the
+  completion's transfer phase varied, a cause-5 log entry was logged about 13 core cycles earlier than usual
+  whenever the completion transferred 730 ps before the core edge at which the bench saw it. Range misses sent 2
+  to 18 cycles later were then logged after it. The poisoned NDR of the same completion came out at its usual
+  time. The interface gives no latency for the logging of a memory error, so this breaks no rule of it, and it
+  was not seen with ``clk_mem`` at 1.25 ns, with the phase free or fixed.
+* With ``clk_core`` at 2.0 ns the reference model orders the memory entry against the core's events with fixed
+  times of 20 ns (``MEMORY_LOG_CROSSING_NS``, ``LOG_REORDER_NS``), while 18 core cycles then last 36 ns, so the
+  model expects the wrong log order. With ``clk_core`` at 0.5 ns and ``clk_mem`` at 4.0 ns, ``test=isolate_viral``
+  stops in an earlier phase with ``completions never backed up``. Both are limits of the bench at those periods.
 
 Protocol models
 ---------------
@@ -258,7 +398,9 @@ cycles, inside 135. The sweep of three log events in one core cycle hits the coi
 a change of the memory error's crossing delay by more than about seven core cycles makes the phase fail rather than
 pass silently. A fourth event in the same cycle (cause 6) is not made, because its error edge lies in a span.
 
-For release 1.2, the bench ran at 0.909 ns in the grade's sign-off and by ``make grade-bench``, and at 1.0 ns by
-``make grade-bench``, all with seed 1. Coverage and mutants of the grade were not measured, because two runs fail
-at 0.909 ns, and the register walk goal rests on the log of a failing run (71 cycles from the start of the span).
-The grade's RTL is that of 1.1, whose coverage and mutants were measured at 1.0 ns.
+For release 1.2, the bench ran with seed 1 only, at 0.909 ns and 1.0 ns, and its sweep at the further pairs of
+periods listed above. The backlog wait no longer bounds the other hosts' open requests, so a design that let them
+grow without limit while still answering old requests would pass it. The resource table's 64 entries a host and
+the flooding check's 20 beats during each stall still bound them. The sweep's crossing of 18 core cycles was found
+by runs at many periods, so a change of the memory error's crossing delay by more than about seven core cycles
+makes the phase fail rather than pass silently.
