@@ -17,7 +17,8 @@ hiu,timed_endpoints,51358
 hiu,wire_length_um,464075
 hiu_1100mhz,bench_mem_requests_per_kcycle,1000
 hiu_1100mhz,bench_mem_write_lines_per_kcycle,1000
-hiu_1100mhz,bench_uncontended_walk_cycles,59
+hiu_1100mhz,bench_uncontended_walk_cycles,71
+hiu_1100mhz,bench_uncontended_walk_cycles_register,71
 hiu_1100mhz,cell_area_um2,9194.19
 hiu_1100mhz,core_area_um2,22309.5
 hiu_1100mhz,die_area_um2,23624.3
