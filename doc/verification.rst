@@ -281,7 +281,7 @@ Figures
 ~~~~~~~
 
 The figures below come from the sign-off's bench check at 0.909 ns (in the clean clone of grade-1 at commit
-47973dc, ``--only bench,coverage,mutants,gatesim,goals``) and from ``make grade-old-period`` at 1.0 ns.
+7c7650e, ``--only bench,coverage,mutants,gatesim,goals``) and from ``make grade-old-period`` at 1.0 ns.
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,7 @@ grade-t1,uncommitted,swap trial,-20.3,,-23.5,,,,,,swap script reading ps arrival
 grade-t2,uncommitted,swap trial,3.5,,0,,,,,,swap script counting the launch clock tree as path cells: clock buffers swapped; +10.1 ps in the script but +3.5 ps timed afresh; thrown away
 grade-1b,99ca04a,signoff,5.4,,0,5.4,,0,9194.2,63034,second whole sign-off of grade-1 with the open items listed: SIGNOFF OPEN hiu_1100mhz with 24 checks passed (record included); open bench coverage mutants gatesim goals
 release-1.2,c3df849,release,5.4,,0,5.4,,0,9194.2,63034,signoff run --release on the layout of grade-1; SIGNOFF FAIL hiu_1100mhz with 24 checks passed; failed only the open items bench coverage mutants gatesim goals
+rebuild-1-base,7250ccf,signoff,43.7,,0,7.2,,0,9186.5,62878,make signoff THREADS=8 from a fresh clone with an empty build folder (all three levels in one go; 13314 s in all); level 1.0.1: SIGNOFF PASS hiu with 28 checks incl. record; the same figures as so-4
+rebuild-1-eco1,7250ccf,signoff,44.0,,0,7.3,,0,9194.2,63034,the same make signoff; level 1.1: SIGNOFF PASS hiu_eco1 with 29 checks incl. frozen and record; 2966 added 2810 removed 7473 nets rerouted; the same figures as eco-1
+rebuild-1-grade,7250ccf,signoff,5.4,,0,5.4,,0,9194.2,63034,the same make signoff; level 1.2: 369 swaps; SIGNOFF OPEN hiu_1100mhz with 24 checks incl. frozen and record; open bench coverage mutants gatesim goals as signoff/pending of 7250ccf listed; the same figures as grade-1
+grade-bench-1,7c7650e,signoff partial,,,,,,,,,grade bench patch without clock-ratio assumptions; signoff --only bench coverage mutants gatesim goals on the layout of grade-1 at 0.909 ns: bench 18/18; gatesim 24/24; coverage 99.70 % and 99.55 %; mutants 30/30 and 19/20; register walk 71; make grade-old-period at 1.0 ns: bench 18/18 and the kill set of the bench of 1.1 (30/30 and 19/20)
