@@ -86,9 +86,13 @@ Result
 .. image:: img/hiu_1100mhz_layout.png
    :alt: Layout of the grade with the 369 swapped cells in magenta, most of them in the merger and the ingress
 
-grade-1 swapped 369 cells and changed nothing else: the frozen check of the sign-off found no cell added, removed
-or moved and no net rerouted. Setup is met at +5.4 ps and hold at +5.4 ps in both modes at SS, TT and FF, with
-SLVT on 1.52% of the instances, 88.9 mW at the workload and 1.46% of drop. Two runs of the locked bench fail at
-0.909 ns for reasons of the bench, so the grade's coverage, mutants and register walk goal are not measured and
-release 1.2 is not signed off. Its release run fails on those items alone (``runs/release-1.2.rst``).
-``runs/grade-1.rst`` gives the run, and :doc:`verification` the two bench runs.
+grade-1 swapped 369 cells and changed nothing else: the frozen check of the sign-off found no cell added, removed or
+moved and no net rerouted. Setup is met at +5.4 ps and hold at +5.4 ps in both modes at SS, TT and FF, with SLVT on
+1.52% of the instances, 88.9 mW at the workload and 1.46% of drop. Its first sign-off found two runs of the bench
+failing at 0.909 ns, because they assumed the clock ratio of 1.0 ns. Once the grade's bench patch had removed both
+assumptions (:doc:`verification`), every run passed on the RTL and on both netlists, coverage reached 99.70% of
+lines and 99.55% of branches, the mutant check caught 30 of 30 and 19 of 20, and the register walk took 71 core
+cycles from the start of the span. The grade's whole sign-off then passed with 28 checks, and its release run, from
+a fresh clone of commit 352e890 with every layout stage rebuilt, passed with 29 (``SIGNOFF PASS hiu_1100mhz``), so
+release 1.2 is signed off. ``runs/grade-1.rst`` gives the swaps, ``runs/rebuild-1.rst`` the clean rebuild and the
+sign-off, and ``runs/release-1.2.rst`` the release run.

@@ -196,8 +196,10 @@ and 1.5%, inside the 2% design target.
 ``hiu_func.sdc``) and passed its views check with 34 checks. The Liberty views read up to 60.5 ps more port slack
 than the block (slow input hold), as in release 1.1.
 
-The release run (``runs/release-1.2.rst``) failed on the same open items, as the release bars allow none.
+The first release run (``runs/release-1.2.rst``) failed on the same open items, as the release bars allow none.
+Once the grade's bench patch had removed the two clock-ratio assumptions, the release run of record at 352e890
+passed (``SIGNOFF PASS hiu_1100mhz: 29 passed``, same file).
 
 Not run: the whole of ``make signoff`` from a clean checkout in one go (1.0.1, 1.1 and the grade ran in the same clone, each
-from the layout of the one before, at different commits);
+from the layout of the one before, at different commits; done later as rebuild-1, ``runs/rebuild-1.rst``);
 bench seeds other than 1; a hold repair stage, which no check asked for.

@@ -39,3 +39,4 @@ rebuild-1-base,7250ccf,signoff,43.7,,0,7.2,,0,9186.5,62878,make signoff THREADS=
 rebuild-1-eco1,7250ccf,signoff,44.0,,0,7.3,,0,9194.2,63034,the same make signoff; level 1.1: SIGNOFF PASS hiu_eco1 with 29 checks incl. frozen and record; 2966 added 2810 removed 7473 nets rerouted; the same figures as eco-1
 rebuild-1-grade,7250ccf,signoff,5.4,,0,5.4,,0,9194.2,63034,the same make signoff; level 1.2: 369 swaps; SIGNOFF OPEN hiu_1100mhz with 24 checks incl. frozen and record; open bench coverage mutants gatesim goals as signoff/pending of 7250ccf listed; the same figures as grade-1
 grade-bench-1,7c7650e,signoff partial,,,,,,,,,grade bench patch without clock-ratio assumptions; signoff --only bench coverage mutants gatesim goals on the layout of grade-1 at 0.909 ns: bench 18/18; gatesim 24/24; coverage 99.70 % and 99.55 %; mutants 30/30 and 19/20; register walk 71; make grade-old-period at 1.0 ns: bench 18/18 and the kill set of the bench of 1.1 (30/30 and 19/20)
+release-1.2b,352e890,release,5.4,,0,5.4,,0,9194.2,63034,signoff run --release (make grade-signoff) from a fresh clone on a new machine after make place cts route layout signoff-timing eco eco1-layout grade-layout (2293 s); 369 swaps as grade-1; SIGNOFF PASS hiu_1100mhz with 29 checks incl. frozen record and goals; coverage 99.70 % and 99.55 %; mutants 30/30 and 19/20; walk 71 and register walk 71; 2928 s

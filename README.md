@@ -18,32 +18,33 @@ and 63,034 placed standard cells (52,273 from synthesis).
 | 1.0 | 6faefe7 | First full implementation at clk_core 1.0 GHz | not signed off: the locked limits of that time gave the register files a macro power of 0, which the sign-off command refuses | [runs/release-1.0.rst](runs/release-1.0.rst) |
 | 1.0.1 | bd39cdc | Revised locked limits, power and IR drop from the sign-off run | `SIGNOFF PASS hiu: 28 passed` with `--release` | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.1 | 28a2b2f | Isolation of a host by a `HOST_STATE` write (cause 6), as a functional ECO on the layout of 1.0.1 ([doc/eco.rst](doc/eco.rst)) | `SIGNOFF PASS hiu_eco1: 29 passed` with `--release` | [runs/release-1.1.rst](runs/release-1.1.rst) |
-| 1.2 | 99ca04a (sign-off) | clk_core at 1.1 GHz with the function of 1.1, as 369 threshold swaps on the layout of 1.1 ([doc/grade.rst](doc/grade.rst)) | not signed off: `SIGNOFF OPEN hiu_1100mhz: 24 passed`; every layout, timing, power and equivalence check passes, and two runs of the locked bench fail at 0.909 ns for reasons of the bench; `--release` fails on the same items | [runs/grade-1.rst](runs/grade-1.rst), [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.2 | 352e890 | clk_core at 1.1 GHz with the function of 1.1, as 369 threshold swaps on the layout of 1.1 ([doc/grade.rst](doc/grade.rst)), and a bench patch that no longer assumes the clock ratio of 1.0 ns | `SIGNOFF PASS hiu_1100mhz: 29 passed` with `--release` | [runs/grade-1.rst](runs/grade-1.rst), [runs/rebuild-1.rst](runs/rebuild-1.rst), [runs/release-1.2.rst](runs/release-1.2.rst) |
 
 Closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan, clock trees within
 their insertion limit, routing, hold closure in both modes at SS, TT and FF within the hold-buffer budget, power and
-IR drop under the supply contract, the hand-off views and their check, the sign-off and release runs of 1.0.1 and
-1.1, and the 1.1 GHz grade's layout: setup and hold met in both modes at SS, TT and FF at 0.909 ns with the ports,
-placement, clock tree and every wire of 1.1 frozen.
+IR drop under the supply contract, the hand-off views and their check, and the sign-off and release runs of 1.0.1,
+1.1 and the 1.1 GHz grade. The grade meets setup and hold in both modes at SS, TT and FF at 0.909 ns with the ports,
+placement, clock tree and every wire of 1.1 frozen. `make signoff` rebuilt all three levels from a clean checkout
+in one go (rebuild-1, 3 h 42 min) and gave the same figures as the runs of record, and the grade's sign-off with
+its revised bench followed in the same clone (`SIGNOFF PASS hiu_1100mhz: 28 passed`). The release run of 1.2 ran
+from another fresh clone of 352e890, whose layout stages were rebuilt from committed files first
+([runs/release-1.2.rst](runs/release-1.2.rst)).
 
-Open: the grade's bench. `test=backpressure` and `test=isolate_viral` of the locked bench fail at 0.909 ns. The
-first waits for a backlog level that was set at 1.0 ns, and the second sweeps a phase that only lines up when five
-core cycles last four memory cycles. The grade's coverage, mutants and register walk goal are therefore not
-measured, the rows stand in [signoff/pending](signoff/pending), and the grade is not signed off. Also open are one
-surviving mutant in 1.0.1 and 1.1 (mutant 94, the order of a host's two ready bits, which the interface leaves
-free), the clk_core insertion's design target (320.9 ps against 300 ps), and the weaknesses listed in
-[doc/verification.rst](doc/verification.rst). `make signoff` rebuilds and signs off 1.0.1, 1.1 and the grade in a
-row, but since the grade was added it has not run from a clean checkout in one go: the three levels of record ran
-in one clone, each from the layout of the one before.
+Open: one surviving mutant in every release (mutant 94, the order of a host's two ready bits, which the interface
+leaves free), the clk_core insertion's design target (320.9 ps against 300 ps, within the 350 ps limit), and the
+weaknesses listed in [doc/verification.rst](doc/verification.rst). Among those are two observations of probes at
+clock periods that the design does not specify: with clk_mem faster than clk_core, a memory error was logged about 13
+core cycles earlier than usual at one transfer phase, and the bench's reference model does not fit clk_core at 2.0 ns.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, extracted parasitics and the typical-only memory views derated by 10%,
 so every figure that rests on the memories is an estimate. The base grade's figures are from so-4, the sign-off of
 release 1.0.1 (`make signoff` with `--record` at commit bc313cf, [runs/so-4.rst](runs/so-4.rst)); release 1.1
-(eco-1) moved them little, as [doc/integration.rst](doc/integration.rst) lists. The grade's figures are from
-grade-1 ([runs/grade-1.rst](runs/grade-1.rst)), whose sign-off ran at commit 93fc8b1 and again, with the open
-items listed, at 99ca04a.
+(eco-1) moved them little, as [doc/integration.rst](doc/integration.rst) lists. The grade's layout figures are from
+grade-1 ([runs/grade-1.rst](runs/grade-1.rst)), whose sign-off ran at commit 93fc8b1; the clean rebuild
+(rebuild-1, [runs/rebuild-1.rst](runs/rebuild-1.rst)) gave the same. Its bench, coverage and mutant figures are
+from the sign-off with the revised bench at commit 0dd9179 in the same clone.
 
 | Target | Limit | Base grade, 1.0 GHz (so-4) | 1.1 GHz grade (grade-1) |
 |---|---|---|---|
@@ -62,8 +63,8 @@ items listed, at 99ca04a.
 | Monitor keep-out | 20 x 20 um, no cells or metal below M6 | clear (`make measure`) | clear (`make grade-checks`) |
 | DRC, LVS | clean | 0 markers beyond a stock block's, LVS clean | the same |
 | Request and write line rate | >= 1000 per 1000 memory cycles | 1000, 1000 | 1000, 1000 |
-| Uncontended walk | <= 135 core cycles | 70 (viral) | 66 (memory); 71 from the span's start for the register walk, in the log of a failing run |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.8%; 30 of 30, 19 of 20 | not measured (open) |
+| Uncontended walk | <= 135 core cycles | 70 (viral) | 71 (viral); 71 from the span's start for the register walk |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.8%; 30 of 30, 19 of 20 | 99.7%, 99.5%; 30 of 30, 19 of 20 |
 | Scan shift, reset on the final netlist | all chains, no unknown control output | 8 chains, 47 checks pass | 8 chains, 47 checks pass (`make grade-checks`) |
 | Hand-off views | read back as the top level does | 34 checks pass (so-3, `make views`) | 34 checks pass; the Liberty views read up to 60.5 ps more port slack than the block (`make grade-views`) |
 
@@ -81,6 +82,7 @@ The run table is [runs/runs.csv](runs/runs.csv), and each run that decided somet
 | `make eco1-src`, `make eco1-bench` | The patched sources of release 1.1 in `build/eco1/src`, and their bench with the register isolation and reset phases |
 | `make eco1-layout`, `make eco1-signoff`, `make eco1-checks`, `make eco1-views` | The functional ECO on the layout of 1.0.1, its sign-off (`signoff/hiu_eco1.toml`), measurements and netlist checks, and its views, as [doc/eco.rst](doc/eco.rst) describes |
 | `make grade-src`, `make grade-bench` | The sources of the 1.1 GHz grade in `build/grade/src`, and the twelve bench runs at 0.909 ns |
+| `make grade-old-period` | The grade's bench runs and mutant check at the clk_core period of 1.1 (1.0 ns), and a comparison of the kill set with that of the bench of 1.1 ([doc/verification.rst](doc/verification.rst)) |
 | `make grade-layout`, `make grade-signoff`, `make grade-checks`, `make grade-views` | The grade's budget and threshold swaps on the layout of 1.1, its sign-off (`signoff/hiu_1100mhz.toml`), measurements and netlist checks, and its views, as [doc/grade.rst](doc/grade.rst) describes |
 | `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into `build/views`, then the views check (`make views-check`, self-test `make views-check-selftest`) |
 | `make measure`, `make dft-checks` | Clock skew and insertion per corner, hold-buffer and SLVT shares, keep-out; scan shift and four-state reset simulations |
