@@ -44,7 +44,8 @@ release 1.0.1 (`make signoff` with `--record` at commit bc313cf, [runs/so-4.rst]
 (eco-1) moved them little, as [doc/integration.rst](doc/integration.rst) lists. The grade's layout figures are from
 grade-1 ([runs/grade-1.rst](runs/grade-1.rst)), whose sign-off ran at commit 93fc8b1; the clean rebuild
 (rebuild-1, [runs/rebuild-1.rst](runs/rebuild-1.rst)) gave the same. Its bench, coverage and mutant figures are
-from the sign-off with the revised bench at commit 0dd9179 in the same clone.
+from the sign-off with the revised bench at commit 0dd9179 in the same clone, and the release run at 352e890
+(release-1.2b) gave them again.
 
 | Target | Limit | Base grade, 1.0 GHz (so-4) | 1.1 GHz grade (grade-1) |
 |---|---|---|---|
