@@ -19,3 +19,4 @@ include eco/eco.mk
 -include grade/grade.mk
 -include eco/eco_layout.mk
 -include grade/grade_layout.mk
+-include compact/compact.mk

@@ -28,7 +28,8 @@ FINAL_DEF := $(FINAL_DIR)/hiu.def
 FINAL_GDS := $(FINAL_DIR)/hiu.gds
 FINAL_NETLIST := $(FINAL_DIR)/hiu.v
 FINAL_SYNTH := $(FINAL_DIR)/hiu_synth.v
-SIGNOFF_OUT := $(BUILD)/signoff/hiu
+SIGNOFF_CONFIG ?= signoff/hiu.toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SPEF_DIR := $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR := $(BUILD)/views
 
@@ -113,11 +114,11 @@ views: flow/views.tcl
 
 # Run the sign-off command on the final layout (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff-run:
-	signoff run signoff/hiu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Time the final layout with sign-off's own extraction, for the ECO
 signoff-timing:
-	signoff run signoff/hiu.toml --only slack,electrical --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)
 
 # Rebuild every stage from the netlist, ECO included, and sign off
 # The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, then the

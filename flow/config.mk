@@ -1,4 +1,5 @@
 # Layout settings for hiu
+# START_UTILIZATION, PLACE_DENSITY and MACRO_CHANNEL come from flow/flow.mk, whose defaults are the base grade's.
 
 export DESIGN_NAME = hiu
 export PLATFORM = asap7
@@ -21,6 +22,11 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/io_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# Keep each edge's pin order from another layout of the block
+ifneq ($(PIN_ORDER_DEF),)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pin_order.tcl
+endif
+
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -33,7 +39,6 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
-export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 
 # Routing

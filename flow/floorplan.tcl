@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the target utilization
-set utilization 0.54
+set utilization $::env(START_UTILIZATION)
 set aspect 1.2
 set margin 2.16
 set core_target [expr {($std_area + $scan_area + $macro_area) / $utilization}]

@@ -18,13 +18,19 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.loa
 # Cells kept from placement and repair
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG* DHL* DLL*
 
+# Outline and placement settings, which a derivative sets for itself
+START_UTILIZATION ?= 0.54
+PLACE_DENSITY ?= 0.62
+MACRO_CHANNEL ?= 10.8
+
 ORFS_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
               do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         HIU_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
         DONT_USE_CELLS='$(DONT_USE)' SCAN_CHAIN_FILE=$(abspath $(FLOW_BUILD)/scan_chains.tsv) \
-        PLACE_SUMMARY_FILE=$(abspath $(FLOW_BUILD)/place_summary.txt)
+        PLACE_SUMMARY_FILE=$(abspath $(FLOW_BUILD)/place_summary.txt) START_UTILIZATION=$(START_UTILIZATION) \
+        PLACE_DENSITY=$(PLACE_DENSITY) MACRO_CHANNEL=$(MACRO_CHANNEL) PIN_ORDER_DEF=$(PIN_ORDER_DEF)
 
 .PHONY: synth place equiv flow-check-logs
 

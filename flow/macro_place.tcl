@@ -9,7 +9,7 @@ set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set site 0.054
 set row 0.27
-set channel 10.8
+set channel $::env(MACRO_CHANNEL)
 
 # Find the register files by master and path
 set tracker {}

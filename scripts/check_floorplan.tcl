@@ -13,7 +13,7 @@ proc um {value} {
 }
 
 # Read the layout
-foreach name {DEF_FILE FLOW_CONFIG FLOW_HOME} {
+foreach name {DEF_FILE FLOW_CONFIG FLOW_HOME START_UTILIZATION FLOORPLAN_LOG} {
     if {![info exists ::env($name)]} {
         puts "ERROR $name is not set"
         exit 2
@@ -53,6 +53,38 @@ if {abs($aspect - 1.2) <= 0.012} {
 }
 
 # Check utilization
+# The start is the floorplan's own derivation from synthesis, which may miss the target only by the snap of the core to
+# row pairs (0.54 um) and site pairs (0.108 um). The placed design, with port buffers and repair, must stay within
+# four points of the start.
+set target [expr {100.0 * $::env(START_UTILIZATION)}]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+set derivation {}
+if {![file readable $::env(FLOORPLAN_LOG)]} {
+    puts "ERROR no floorplan log at $::env(FLOORPLAN_LOG)"
+    exit 2
+}
+set log [open $::env(FLOORPLAN_LOG)]
+while {[gets $log line] >= 0} {
+    if {[regexp {^\s+(standard cells as synthesized|scan flop growth|macros)\M.*?\s(\d+\.\d+) um2$} $line -> item area]} {
+        dict set derivation $item $area
+    }
+}
+close $log
+if {[dict size $derivation] != 3} {
+    puts "ERROR the floorplan derivation is missing from $::env(FLOORPLAN_LOG)"
+    exit 2
+}
+set start_area [tcl::mathop::+ {*}[dict values $derivation]]
+set start [expr {100.0 * $start_area / $core_area}]
+set snap [expr {$target * (0.054 * $core_height + 0.27 * $core_width + 0.054 * 0.27) / $core_area}]
+if {abs($start - $target) <= $snap} {
+    pass [format "starting utilization %.2f%% (%.0f um2 from synthesis with scan flops and macros), %.0f%% within the snap of %.2f points" \
+        $start $start_area $target $snap]
+} else {
+    fail [format "starting utilization %.2f%%, not %.0f%% within the snap of %.2f points" $start $target $snap]
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,12 +96,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$utilization >= 50.0 && $utilization <= 58.0} {
-    pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set low [expr {$target - 4.0}]
+set high [expr {$target + 4.0}]
+if {$utilization >= $low && $utilization <= $high} {
+    pass [format "placed utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 } else {
-    fail [format "utilization %.1f%%, outside 50%% to 58%% around the 54%% start" $utilization]
+    fail [format "placed utilization %.1f%%, outside %.0f%% to %.0f%% around the %.0f%% start" $utilization $low $high $target]
 }
 
 # Check the keep-out
