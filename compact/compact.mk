@@ -26,8 +26,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(
   MACRO_CHANNEL=$(COMPACT_MACRO_CHANNEL) PIN_ORDER_DEF=$(abspath $(PLACED_DEF)) SIGNOFF_CONFIG=$(COMPACT_CONFIG)
 
 .PHONY: compact-src compact-inputs-changed compact-bench compact-synth compact-place compact-equiv compact-early \
-        compact-check-floorplan compact-check-floorplan-bad compact-cts compact-route compact-layout \
-        compact-signoff-timing compact-eco compact-signoff compact-checks compact-views compact-image compact-all \
+        compact-check-floorplan compact-check-floorplan-bad compact-cts compact-grt compact-route compact-layout \
+        compact-signoff-timing compact-eco compact-signoff compact-checks compact-kill-sets compact-views compact-image compact-all \
         compact-ci
 
 # Redo the copy when the set of patches or the description differs from the one it was made with
@@ -85,6 +85,10 @@ compact-check-floorplan-bad: compact-place
 compact-cts: compact-place
 	$(COMPACT_MAKE) cts
 
+# Global route alone, with the demand map in $(COMPACT_FLOW)/congestion_map.txt
+compact-grt: compact-cts
+	$(COMPACT_MAKE) grt
+
 compact-route: compact-cts
 	$(COMPACT_MAKE) route
 
@@ -109,6 +113,12 @@ compact-checks:
 	echo "make compact-checks: measurements and final-netlist checks of the derivative $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
+# Every mutant that the bench caught in the release run of 1.2 must still be caught
+COMPACT_KILL_REFERENCE := grade/mutants_release_1.2.csv
+
+compact-kill-sets:
+	python3 grade/kill_sets.py --compare $(COMPACT_KILL_REFERENCE) $(COMPACT_SIGNOFF)/mutants/mutants.csv
+
 # Hand-off views and their check
 compact-views:
 	$(COMPACT_MAKE) views
@@ -127,5 +137,6 @@ compact-all:
 	@status=0; \
 	$(MAKE) --no-print-directory compact-signoff COMPACT_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory compact-kill-sets || status=1; \
 	echo "make compact-all: derivative layout, sign-off and checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status

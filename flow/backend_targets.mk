@@ -33,7 +33,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SPEF_DIR := $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route layout eco publish views signoff signoff-run signoff-timing final-netlist-checks layout-image \
+.PHONY: cts grt route layout eco publish views signoff signoff-run signoff-timing final-netlist-checks layout-image \
         backend-check-logs
 
 # Place the design from global placement to the repaired clock tree
@@ -52,6 +52,14 @@ $(BE_RESULTS)/5_route.odb: $(BE_RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_gr
 	@echo "Routing in $(BE_VARIANT)"
 	rm -f $(BE_RESULTS)/[56]_*
 	$(BE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Global route alone, to judge a placement by its congestion and timing before detailed routing
+grt: $(BE_RESULTS)/4_cts.odb
+	@echo "Global route in $(BE_VARIANT)"
+	rm -f $(BE_RESULTS)/[56]_* $(BE_RESULTS)/route.guide
+	$(BE_ORFS) do-5_1_grt
+	python3 scripts/congestion_map.py --def $(PLACED_DEF) --guides $(BE_RESULTS)/route.guide > $(FLOW_BUILD)/congestion_map.txt
+	@grep -E "third" $(FLOW_BUILD)/congestion_map.txt
 
 # Write the final database, DEF and GDS
 layout: $(BE_RESULTS)/6_final.gds
@@ -122,7 +130,8 @@ signoff-timing:
 
 # Rebuild every stage from the netlist, ECO included, and sign off
 # The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, then the
-# same for the functional ECO of release 1.1 and for the 1.1 GHz grade, and the target fails if any of them failed.
+# same for the functional ECO of release 1.1, for the 1.1 GHz grade and for the compact derivative, and the target
+# fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route layout
@@ -134,7 +143,8 @@ signoff:
 	$(MAKE) --no-print-directory final-netlist-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-all || status=1; \
 	$(MAKE) --no-print-directory grade-all || status=1; \
-	echo "make signoff: sign-off runs of 1.0.1, of the ECO of 1.1 and of the 1.1 GHz grade, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory compact-all || status=1; \
+	echo "make signoff: sign-off runs of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade and of the compact derivative, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO

@@ -78,27 +78,38 @@ $(EQUIV_DIR)/report.json: $(PLACED_DEF) $(EQUIV_JOB)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
 	@$(call EQUIV_CHECK,$(EQUIV_DIR),$(abspath $(RTL_FILES)))
 
-# Whole CI: sources, flow to global placement, equivalence, early sign-off and the floorplan check
+# Whole CI: sources, flow to global placement, equivalence, early sign-off and the floorplan check, of the base grade
+# and of the compact derivative
 SIGNOFF_CI_BENCH := $(BUILD)/signoff-ci-bench
 SIGNOFF_CI_EARLY := $(BUILD)/signoff-ci-early
 
-.PHONY: ci
+.PHONY: ci ci-early
 ci:
 	@echo "CI 1/6: sign-off of lock, design, bench, coverage and mutants"
 	signoff run signoff/hiu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_BENCH)
-	@echo "CI 1/6, continued: the patched sources of 1.1 and of the 1.1 GHz grade, and their sign-off configurations"
-	$(MAKE) --no-print-directory eco1-src grade-src
+	@echo "CI 1/6, continued: the patched sources of 1.1, of the 1.1 GHz grade and of the compact derivative, and their sign-off configurations"
+	$(MAKE) --no-print-directory eco1-src grade-src compact-src
 	signoff validate signoff/hiu_eco1.toml
 	signoff validate signoff/hiu_1100mhz.toml
-	@echo "CI 2/6: synthesis and flow through global placement"
+	signoff validate signoff/hiu_compact.toml
+	@echo "CI 2/6: synthesis and flow through global placement, of the base grade and of the compact derivative"
 	$(MAKE) --no-print-directory place
-	@echo "CI 3/6: equivalence of the placed netlist"
+	$(MAKE) --no-print-directory compact-place
+	@echo "CI 3/6: equivalence of the placed netlists"
 	$(MAKE) --no-print-directory equiv
-	@echo "CI 4/6: early sign-off of the placed design"
-	signoff run signoff/hiu.toml --early $(PLACED_DEF) --out $(SIGNOFF_CI_EARLY)
-	@echo "CI 5/6: floorplan and scan check"
+	$(MAKE) --no-print-directory compact-equiv
+	@echo "CI 4/6: early sign-off of both placed designs, side by side"
+	$(MAKE) --no-print-directory -j 2 ci-early
+	@echo "CI 5/6: floorplan and scan check of both placed designs, and each on a bad input"
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory compact-check-floorplan compact-check-floorplan-bad
 	@echo "CI 6/6: scan shift and reset checks, and each own check on a bad input"
 	$(MAKE) --no-print-directory dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest \
 	  grade-kill-sets-selftest
 	@echo "ci: 6 passed, 0 failed"
+
+ci-early: ci-early-base compact-early
+
+.PHONY: ci-early-base
+ci-early-base:
+	signoff run signoff/hiu.toml --early $(PLACED_DEF) --out $(SIGNOFF_CI_EARLY)
