@@ -89,20 +89,25 @@ foreach clock $domains {
     }
 }
 
-# Move a first-stage flop away from the end of each chain
+# Move a first-stage flop away from the end of each domain's stretch of a chain
+# The last flop of a stretch drives a lockup latch, or scan_out at the chain's end, and a synchronizer's first
+# stage must drive nothing but its second stage in functional mode.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set last_group [lindex $chains $chain end]
-    lassign $last_group clock flops
-    set index [expr {[llength $flops] - 1}]
-    while {$index > 0 && [first_stage [lindex $flops $index]]} {
-        incr index -1
+    set groups [lindex $chains $chain]
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+        lassign [lindex $groups $group] clock flops
+        set index [expr {[llength $flops] - 1}]
+        while {$index > 0 && [first_stage [lindex $flops $index]]} {
+            incr index -1
+        }
+        if {$index < [llength $flops] - 1} {
+            set tail [lindex $flops $index]
+            set flops [lreplace $flops $index $index]
+            lappend flops $tail
+            lset groups $group [list $clock $flops]
+        }
     }
-    if {$index < [llength $flops] - 1} {
-        set tail [lindex $flops $index]
-        set flops [lreplace $flops $index $index]
-        lappend flops $tail
-        lset chains $chain end [list $clock $flops]
-    }
+    lset chains $chain $groups
 }
 
 # Stitch chains with a lockup latch at each change of domain
