@@ -258,3 +258,52 @@ plan and the limits. The grade is described in :doc:`grade`.
      - The grade's bench holds every reset pulse for the longer of its minimum cycles and 12 ns, and fails any
        shorter pulse that it drives.
      - bench and gate simulation of the grade's sign-off (``test=reset_core`` and every run's reset)
+
+Findings on the compact derivative of release 1.3
+-------------------------------------------------
+
+The derivative's plan and its limits were reviewed before the work started, and the findings below were folded into
+the plan and the limits. The derivative is described in :doc:`compact`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A die limit of 20,650 um2 left 1.75 um2 over the outline derived at 62% from the base grade's synthesis
+       (157.356 x 131.22 um, 20,648 um2). A fresh synthesis with 14.7 um2 more cell area (0.2%) snaps the core one
+       site pair wider, to 20,662 um2, which meets 62% and fails the limit.
+     - The outline is derived from the derivative's own synthesis. The die limit is 20,760 um2, and the floorplan
+       check holds the starting utilization to 62% within the snap of the core, so a looser outline under the
+       ceiling fails as well.
+     - the derivation in ``runs/compact-1.rst``; ``make compact-check-floorplan``; goal ``die_area_um2`` of the
+       derivative's sign-off
+   * - C2
+     - serious
+     - At the base grade's placement density of 0.62, the derivative's cells at global placement need about 0.66,
+       so the global placer stops. Editing the flow's settings or the floorplan script's fixed 0.54 for the
+       derivative would also rebuild 1.0.1, 1.1 and 1.2.
+     - Starting utilization, placement density and macro channel are make variables whose defaults are the base
+       grade's. The derivative sets its own, the density from the trial placement's congestion map and worst paths.
+     - ``make compact-place`` and the trial in ``runs/compact-1.rst``; the clean rebuild of the three released
+       levels in ``runs/rebuild-2.rst`` (record checks)
+   * - C3
+     - moderate
+     - The floorplan check accepted a utilization of 50 to 58% only, so the derivative's placed design (63.8%)
+       fails it, and a band wide enough for both levels would check neither.
+     - The check takes its band from the configuration's own starting utilization, and the check runs on the
+       derivative's placed design too.
+     - ``make compact-check-floorplan`` in CI, and ``make compact-check-floorplan-bad``, which checks the
+       derivative against the base grade's 54% and must fail
+   * - C4
+     - minor
+     - The locked bench of 1.1 counts the register walk from the end of the write's span. At 1.0 ns the span is
+       about 40 core cycles, so a walk of 174 cycles from the span's start would report 134 and pass.
+     - The derivative runs the bench of release 1.2 at 1.0 ns, which counts from the start of the span.
+     - goal ``bench_max_uncontended_walk_cycles_register`` of the derivative's sign-off

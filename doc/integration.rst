@@ -432,6 +432,82 @@ The clock trees are those of 1.1, so balance your trees to the insertion of 1.1 
 The grade's drop of 1.46% leaves you 1.5% of the supply for the drop from the bumps to the crossings, less than
 the 1.6% of release 1.1. The views of the grade are written by ``make grade-views`` into ``build/views-grade``.
 
+Release 1.3, the compact derivative
+-----------------------------------
+
+Release 1.3 (``hiu_compact``) has the function and clocks of release 1.1 on a smaller outline (:doc:`compact`). It
+is not a drop-in for the base grade's slot: the outline, the pin positions, the supply straps and the feed points
+all differ, and the top level must be planned around its own abstract. Constrain it with
+``constraints/hiu_func.sdc`` and ``constraints/hiu_shift.sdc``, as 1.1. Its views are written by ``make
+compact-views`` into ``build/compact/views``.
+
+The block is 157.248 um wide and 131.220 um tall (20,634 um2), again placed in R0. Each edge carries the same ports
+on the same layer and in the same order as in the base grade, over a shorter span:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pin centres, first and last (compact-2)
+   * - west
+     - 735
+     - M4
+     - y from 0.78 to 130.38 um
+   * - east
+     - 585
+     - M4
+     - y from 21.04 to 106.96 um, above the keep-out
+   * - north
+     - 84
+     - M5
+     - x from 8.36 to 76.81 um
+   * - south
+     - 19
+     - M5
+     - x from 8.27 to 97.16 um, west of the keep-out
+
+The keep-out is the southeast corner, x from 137.248 to 157.248 um and y from 0 to 20 um, with the same rules as
+in the base grade. The M8 supply straps run across the core (x from 2.16 to 155.09 um), each net every 10.8 um,
+``VSS`` at y = 4.16 + 10.8k um and ``VDD`` at y = 6.76 + 10.8k um, k = 0 to 11.
+
+The supply contract keeps its M9 straps (1.6 um wide, ``VDD`` at x = 3.6 + 21.6k um and ``VSS`` at x = 14.4 +
+21.6k um, k = 0 to 7 for ``VDD`` and 0 to 6 for ``VSS``), with a via array at every crossing with an M8 strap of the
+same net. That gives 96 feed points on ``VDD`` and 84 on ``VSS``, against 104 each in the base grade, and
+``signoff/hiu_compact.toml`` lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (eco-1)
+     - 1.3 (compact-2)
+   * - Outline
+     - 168.264 x 140.400 um
+     - 157.248 x 131.220 um
+   * - Worst setup at SS, worst hold
+     - +44.0 ps, +7.3 ps (shift, FF)
+     - +42.8 ps, +10.8 ps (FF, both modes)
+   * - ``clk_core`` insertion and skew at SS
+     - 320.9 / 49.7 ps
+     - 292.5 / 39.7 ps
+   * - ``clk_mem`` insertion and skew at SS
+     - 302.7 / 59.3 ps
+     - 283.1 / 31.8 ps
+   * - Power at the workload, SS
+     - 83.2 mW
+     - 83.2 mW
+   * - IR drop on ``VDD``, ``VSS``
+     - 1.38%, 0.90%
+     - 1.32%, 1.10%
+   * - Liberty views against the block's port slack
+     - up to 60.5 ps more (slow input hold), 34 checks pass
+     - up to 37.1 ps more (slow input hold), 34 checks pass (``make compact-views``)
+
+The block's drop of 1.32% on ``VDD`` leaves you 1.68% of the supply for the drop from the bumps to the crossings,
+and 1.90% on ``VSS``. Balance your trees to the derivative's own insertion.
+
 Figures that rest on the register files' typical view
 -----------------------------------------------------
 

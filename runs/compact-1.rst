@@ -91,10 +91,10 @@ The demand map (``build/compact/flow/congestion_map.txt``, 5.4 um bins, demand o
      - 55%, 118%, 56 of 250
 
 The west third warms from a mean of about 40% to 55%, as the review expected, but stays under 90% in 95% of its
-bins, and the tracker's entry-state group shows no hot spot. The limit is the north half of the east third, between
-the third macro column and the east edge, where the memory-side logic sits above the keep-out. That area is the
-tightest one in the base grade as well, and the derivative makes it only a little worse. The vertical map of the
-derivative, north up::
+bins. The limit is the north half of the east third, between the third macro column and the east edge, where the
+placer puts the tracker's entry-state group (the 512 entries' state and their lookup, blue in the layout picture),
+with the memory-side logic below it. That group is the tightest area in the base grade as well, and the derivative
+makes it only a little worse. The vertical map of the derivative, north up::
 
     |       .           ........   |
     | :.+.:::.  m  mm  m #:+:+:#+  |
@@ -111,6 +111,6 @@ Decision
 
 The global route had no overflow, setup was met by 39.7 ps and hold was repaired, so the derivative went on to
 detailed routing at a placement density of 0.70 and the base grade's channels. A higher density, which the review
-suggested for the west third, would pack the east third's logic closer as well, where the map is tightest, and the
+suggested for the west third, would pack the entry-state group closer as well, where the map is tightest, and the
 west third does not need it. Neither a guide nor a wider channel was added, since nothing in the paths or the map
 pointed to the channels.

@@ -40,3 +40,7 @@ rebuild-1-eco1,7250ccf,signoff,44.0,,0,7.3,,0,9194.2,63034,the same make signoff
 rebuild-1-grade,7250ccf,signoff,5.4,,0,5.4,,0,9194.2,63034,the same make signoff; level 1.2: 369 swaps; SIGNOFF OPEN hiu_1100mhz with 24 checks incl. frozen and record; open bench coverage mutants gatesim goals as signoff/pending of 7250ccf listed; the same figures as grade-1
 grade-bench-1,7c7650e,signoff partial,,,,,,,,,grade bench patch without clock-ratio assumptions; signoff --only bench coverage mutants gatesim goals on the layout of grade-1 at 0.909 ns: bench 18/18; gatesim 24/24; coverage 99.70 % and 99.55 %; mutants 30/30 and 19/20; register walk 71; make grade-old-period at 1.0 ns: bench 18/18 and the kill set of the bench of 1.1 (30/30 and 19/20)
 release-1.2b,352e890,release,5.4,,0,5.4,,0,9194.2,63034,signoff run --release (make grade-signoff) from a fresh clone on a new machine after make place cts route layout signoff-timing eco eco1-layout grade-layout (2293 s); 369 swaps as grade-1; SIGNOFF PASS hiu_1100mhz with 29 checks incl. frozen record and goals; coverage 99.70 % and 99.55 %; mutants 30/30 and 19/20; walk 71 and register walk 71; 2928 s
+compact-1-gp,b88d6ad,global placement,37.1,184.2,0,,0.099,,8728.3,61837,compact derivative at 62% start (157.248 x 131.220 um; 61.94%) and PLACE_DENSITY 0.70; smallest feasible density 0.675; placed utilization 63.8%
+compact-1-grt,b88d6ad,global route,39.7,,0,10.0,0,,,,compact derivative after the clock trees and repair at global route; no overflow; tightest area 122%; 5.3% of the die over 100%; 3151 hold cells; east third north half tightest (tracker entry-state group) as in the base grade
+compact-2a,8be3391,signoff,61.8,,0,-4.1,0,0,9142.8,,compact derivative first routed layout; before the ECO hold -4.1 ps at one endpoint; ECO 1686 hold buffers (hold cells 4.49%; SLVT 0.64%); whole sign-off FAIL crossings (u_core_reset_mem_sync.sync_meta drove a scan lockup latch) and ERROR rtl (time-out beside another sign-off); stopped after equiv
+compact-2,f058a40,signoff,42.8,,0,10.8,0,0,9102.9,,compact derivative with the stitching fix; before the ECO setup +42.7 ps and hold -0.07 ps at one endpoint; ECO 1296 hold buffers and 3630 nets; SIGNOFF FAIL hiu_compact with 28 passed and record missing (no row yet); IR 1.32 % and 1.10 %; power 83.2 mW; coverage 100 % and 99.77 %; mutants 30/30 and 19/20; walk 70 and register walk 72; clk_core 292.5 ps insertion and 39.7 ps skew at SS
