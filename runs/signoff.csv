@@ -32,6 +32,23 @@ hiu_1100mhz,setup_slack_ns,0.005385
 hiu_1100mhz,synth_cells,52273
 hiu_1100mhz,timed_endpoints,51358
 hiu_1100mhz,wire_length_um,474550
+hiu_compact,bench_mem_requests_per_kcycle,1000
+hiu_compact,bench_mem_write_lines_per_kcycle,1000
+hiu_compact,bench_uncontended_walk_cycles,70
+hiu_compact,bench_uncontended_walk_cycles_register,72
+hiu_compact,cell_area_um2,9102.91
+hiu_compact,core_area_um2,19406.6
+hiu_compact,die_area_um2,20634.1
+hiu_compact,excepted_endpoints,4764
+hiu_compact,exceptions,21
+hiu_compact,hold_slack_ns,0.010816
+hiu_compact,max_delays_ns,12.25
+hiu_compact,period_ns,1
+hiu_compact,power_mw,83.2245
+hiu_compact,setup_slack_ns,0.042824
+hiu_compact,synth_cells,52273
+hiu_compact,timed_endpoints,51358
+hiu_compact,wire_length_um,470868
 hiu_eco1,bench_mem_requests_per_kcycle,1000
 hiu_eco1,bench_mem_write_lines_per_kcycle,1000
 hiu_eco1,bench_uncontended_walk_cycles,70
