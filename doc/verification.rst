@@ -392,8 +392,20 @@ Netlist checks
      - ``make grade-signoff``, ``make grade-checks`` (both in ``make signoff``)
      - the grade's bench at 0.909 ns, equivalence with the synthesized netlist of 1.1, and the scan shift and reset
        simulations of the grade's routed netlist
+   * - Release 1.3: the same checks on the derivative's own netlists
+     - ``make compact-equiv`` (CI), ``make compact-signoff``, ``make compact-checks``, ``make compact-kill-sets``
+       (in ``make signoff``)
+     - equivalence of the derivative's placed netlist, its sign-off with the bench of 1.2 at 1.0 ns, the scan
+       shift and reset simulations of its routed netlist, and its mutant kill set against release 1.2's
+   * - Floorplan and scan check
+     - ``make check-floorplan`` and ``make compact-check-floorplan`` (CI)
+     - each configuration's placed DEF: the starting utilization within the snap of its own target, the placed
+       utilization within four points of it, outline, keep-out, pin edges, macro orientation and columns, chains
+       and routing layers
 
-Each own check is shown to fail on a bad input by its ``*-selftest`` target, which CI runs.
+Each own check is shown to fail on a bad input by its ``*-selftest`` or ``*-bad`` target, which CI runs. The
+floorplan check fails on a rotated macro (``make check-floorplan-bad``) and on the derivative checked against the
+base grade's 54% (``make compact-check-floorplan-bad``), where both utilization tests fail.
 
 What was not run
 ----------------
@@ -420,3 +432,11 @@ grow without limit while still answering old requests would pass it. The resourc
 the flooding check's 20 beats during each stall still bound them. The sweep's crossing of 18 core cycles was found
 by runs at many periods, so a change of the memory error's crossing delay by more than about seven core cycles
 makes the phase fail rather than pass silently.
+
+For release 1.3, the bench ran with seed 1 only, inside the sign-off. The project's floorplan and scan check does
+not look for a synchronizer's first stage at the end of a chain's stretch in one clock domain. The derivative's
+first sign-off found one there (``u_core_reset_mem_sync.sync_meta`` driving a lockup latch, ``runs/compact-2.rst``),
+and the stitch script now keeps first stages off every stretch's end, but only the sign-off's crossings check
+would see a regression. The clean rebuild of the released levels after the derivative's flow changes (rebuild-2)
+compared the figures of the bench, size, placement, routing, power and slack checks with the record, and did not
+run their other checks again.
