@@ -143,9 +143,9 @@ the keep-out.
 
 The density was set from the trial placement of ``runs/compact-1.rst``. Its demand map showed that the west third
 warms from about 40% to 55% of the routing capacity but stays under 90% in 95% of its bins, and that the limit is
-the north half of the east third, where the placer puts the tracker's entry-state group, as in the base grade. A density of 0.70 leaves the placer a little room above
-the smallest feasible density, global routing had no overflow, and setup was met by 39.7 ps at global route, so no
-guide or wider channel was added.
+the north half of the east third, where the placer puts the tracker's entry-state group, as in the base grade.
+A density of 0.70 leaves the placer a little room above the smallest feasible density, global routing had no
+overflow, and setup was met by 39.7 ps at global route, so no guide or wider channel was added.
 
 Pins
 ----

@@ -44,3 +44,7 @@ compact-1-gp,b88d6ad,global placement,37.1,184.2,0,,0.099,,8728.3,61837,compact 
 compact-1-grt,b88d6ad,global route,39.7,,0,10.0,0,,,,compact derivative after the clock trees and repair at global route; no overflow; tightest area 122%; 5.3% of the die over 100%; 3151 hold cells; east third north half tightest (tracker entry-state group) as in the base grade
 compact-2a,8be3391,signoff,61.8,,0,-4.1,0,0,9142.8,,compact derivative first routed layout; before the ECO hold -4.1 ps at one endpoint; ECO 1686 hold buffers (hold cells 4.49%; SLVT 0.64%); whole sign-off FAIL crossings (u_core_reset_mem_sync.sync_meta drove a scan lockup latch) and ERROR rtl (time-out beside another sign-off); stopped after equiv
 compact-2,f058a40,signoff,42.8,,0,10.8,0,0,9102.9,,compact derivative with the stitching fix; before the ECO setup +42.7 ps and hold -0.07 ps at one endpoint; ECO 1296 hold buffers and 3630 nets; SIGNOFF FAIL hiu_compact with 28 passed and record missing (no row yet); IR 1.32 % and 1.10 %; power 83.2 mW; coverage 100 % and 99.77 %; mutants 30/30 and 19/20; walk 70 and register walk 72; clk_core 292.5 ps insertion and 39.7 ps skew at SS
+compact-record,f058a40,signoff partial,42.8,,0,10.8,,,9102.9,,signoff run signoff/hiu_compact.toml --only bench size placement routing power slack constrained exceptions sdc --record on the layout of compact-2; 9 passed; 17 figures written to runs/signoff.csv (committed at a6e2898); 3293 s
+rebuild-2-base,b88d6ad,signoff partial,43.7,,0,7.2,,0,9186.5,62878,fresh clone; make signoff rebuilt 1.0.1 to the hold ECO; its whole sign-off was stopped by the kernel for lack of memory beside another sign-off; then --only bench size placement routing power slack record: 7 passed; record 13 of 13 equal to so-4
+rebuild-2-eco1,b88d6ad,signoff partial,44.0,,0,7.3,,0,9194.2,,the same clone; make eco1-layout (1976 s; eco1-timing setup +43.972 ps hold +7.329 ps); --only bench size placement routing power slack record: 7 passed; record 14 of 14 equal to eco-1
+release-1.3a,a6e2898,release,,,,,,,,,signoff run --release (make compact-signoff) in a fresh clone of f058a40 with every layout stage rebuilt (compact-layout 640 s; compact-eco 715 s incl. timing); stopped by the kernel for lack of memory at 1387 s after equiv passed while the grade's partial run of rebuild-2 shared the machine
