@@ -49,3 +49,4 @@ rebuild-2-base,b88d6ad,signoff partial,43.7,,0,7.2,,0,9186.5,62878,fresh clone; 
 rebuild-2-eco1,b88d6ad,signoff partial,44.0,,0,7.3,,0,9194.2,,the same clone; make eco1-layout (1976 s; eco1-timing setup +43.972 ps hold +7.329 ps); --only bench size placement routing power slack record: 7 passed; record 14 of 14 equal to eco-1
 release-1.3a,a6e2898,release,,,,,,,,,signoff run --release (make compact-signoff) in a fresh clone of f058a40 with every layout stage rebuilt (compact-layout 640 s; compact-eco 715 s incl. timing); stopped by the kernel for lack of memory at 1387 s after equiv passed while the grade's partial run of rebuild-2 shared the machine
 release-1.3,a6e2898,release,42.8,,0,10.8,0,0,9102.9,61899,signoff run --release (make compact-signoff) in a fresh clone of f058a40 brought to a6e2898 (documents and records only) after compact-layout compact-signoff-timing compact-eco; run alone; SIGNOFF PASS hiu_compact with 28 checks incl. record 19 of 19 and goals; coverage 100 % and 99.77 %; mutants 30/30 and 19/20 with the kill set of 1.2; IR 1.32 % and 1.10 %; power 83.2 mW; 2974 s
+rebuild-2-grade,b88d6ad,signoff partial,5.4,,0,5.4,,0,9194.2,,the same clone; make grade-layout (418 s; 369 swaps; +8.84 ps in own timing as grade-1); --only bench size placement routing power slack record: 7 passed; record 14 of 14 equal to grade-1
