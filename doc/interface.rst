@@ -497,12 +497,13 @@ rises within 16 ``pclk`` cycles of the access phase, because every register live
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [7:0] host h became isolated, [8] error log not empty (read only, a level)
+     - [7:0] host h became isolated, [8] error log not empty (read only, a level), [9] log overflow (read only, a
+       level, added in release 1.4)
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [8:0] enable of each status bit
+     - [8:0] enable of each status bit, [9] enable of the overflow bit (added in release 1.4)
    * - 0x020
      - ``LOG_STATUS``
      - RO
@@ -565,6 +566,13 @@ write of all ones, which released the host before release 1.1, is not taken as a
 
 Ranges r from ``RANGES_PER_HOST`` to 3 read 0 and ignore writes. ``irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set, delayed by the synchronizers by at most four ``pclk`` cycles.
+
+``IRQ_STATUS`` bit 9 reads ``LOG_STATUS`` bit 8 in the same cycle. A write of 1 to it is ignored, and it clears only
+when a write of ``LOG_POP`` with bit 8 at 1 clears the overflow. An overflow in the same cycle as that write sets the
+bit again, since setting wins over clearing for ``LOG_STATUS`` bit 8. ``IRQ_ENABLE`` bit 9 is cleared by the core
+reset like bits 0 to 8 and kept through an APB reset or a memory reset. Both bits were added in release 1.4 by the
+metal-only ECO (``hiu_meco``). Earlier releases and the spare-cell base (``hiu_spare``) read them as 0 and ignore
+writes to them.
 
 Error log
 ~~~~~~~~~
