@@ -20,3 +20,6 @@ include eco/eco.mk
 -include eco/eco_layout.mk
 -include grade/grade_layout.mk
 -include compact/compact.mk
+include eco/meco.mk
+-include spare/spare.mk
+-include meco/meco_layout.mk

@@ -14,6 +14,45 @@ if {![file exists $::env(DEF)]} {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
+# Find the spares that drive logic, or a used spare, and leave the others out of both shares
+# An unused spare drives no net, and an unused spare's tie cell drives unused spares alone.
+proc drives_used {inst used} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            set load [$other getInst]
+            if {$load eq $inst} continue
+            if {![string match spare_* [$load getName]] || [dict exists $used [$load getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    }
+}
+set used {}
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst $spares {
+        if {![dict exists $used [$inst getName]] && [drives_used $inst $used]} {
+            dict set used [$inst getName] 1
+            set grown 1
+        }
+    }
+}
+set unused_spares 0
+set used_spares 0
+
 # Sort instances into logic cells, hold cells and SLVT cells
 set logic_count 0
 set logic_area 0.0
@@ -26,12 +65,21 @@ foreach inst [$block getInsts] {
     if {$type in {CORE_SPACER CORE_WELLTAP BLOCK}} {
         continue
     }
+    set name [$inst getName]
+    set cell [$master getName]
+    set used_spare 0
+    if {[string match spare_* $name]} {
+        if {![dict exists $used $name]} {
+            incr unused_spares
+            continue
+        }
+        incr used_spares
+        set used_spare 1
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
     incr logic_count
     set logic_area [expr {$logic_area + $area}]
-    set name [$inst getName]
-    set cell [$master getName]
-    if {[string match hold* $name] || [string match HB* $cell]} {
+    if {[string match hold* $name] || [string match HB* $cell] || ($used_spare && [string match BUF* $cell])} {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
     }
@@ -48,6 +96,7 @@ if {$logic_count == 0} {
 set hold_pct [expr {100.0 * $hold_area / $logic_area}]
 set slvt_pct [expr {100.0 * $slvt_count / $logic_count}]
 puts [format "standard cells: %d, %.1f um2" $logic_count $logic_area]
+puts [format "spare cells: %d used, counted as logic; %d unused, left out" $used_spares $unused_spares]
 puts [format "FIGURE hold_buffer_cells %d" $hold_count]
 puts [format "FIGURE hold_buffer_area_pct %.2f" $hold_pct]
 puts [format "FIGURE slvt_instance_pct %.2f" $slvt_pct]

@@ -1,0 +1,102 @@
+# Release 1.4: the spare-cell base, spare cells added to the routed layout of release 1.1
+
+SPARE_BUILD := $(BUILD)/spare
+SPARE_SRC := $(SPARE_BUILD)/src
+SPARE_STAMP := $(SPARE_SRC)/.patched
+SPARE_PATCHES = $(GRADE_PATCHES)
+SPARE_JSON := spare/design_spare.json
+SPARE_CONFIG := signoff/hiu_spare.toml
+SPARE_START := $(SPARE_BUILD)/start
+SPARE_FINAL := $(SPARE_BUILD)/final
+SPARE_SIGNOFF := $(SPARE_BUILD)/signoff/hiu_spare
+SPARE_VARIANT := spare_insert
+SPARE_RESULTS := $(ORFS_WORK)/results/asap7/hiu/$(SPARE_VARIANT)
+SPARE_REPORTS := $(ORFS_WORK)/reports/asap7/hiu/$(SPARE_VARIANT)
+SPARE_AO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
+
+.PHONY: spare-src spare-inputs-changed spare-bench spare-start spare-pitch spare-insert spare-publish spare-count \
+        spare-layout spare-signoff spare-checks spare-views spare-image spare-all
+
+# Redo the copy when the set of patches or the description differs from the one it was made with
+SPARE_INPUTS = $(SPARE_PATCHES) $(SPARE_JSON)
+ifneq ($(shell cat $(SPARE_STAMP) 2>/dev/null),$(strip $(SPARE_INPUTS)))
+$(SPARE_STAMP): spare-inputs-changed
+endif
+
+spare-inputs-changed:
+
+# Copy the frozen sources afresh with the patches of 1.1 and the bench patch of 1.2
+spare-src:
+	rm -f $(SPARE_STAMP)
+	$(MAKE) --no-print-directory $(SPARE_STAMP)
+
+$(SPARE_STAMP): $(SPARE_PATCHES) $(SPARE_JSON) design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh models/*.sv)
+	$(call patched_copy,$(SPARE_SRC),$(SPARE_PATCHES),$(SPARE_JSON))
+	echo "$(strip $(SPARE_INPUTS))" > $@
+
+# Run the bench at 1.0 ns (SPARE_BENCH_GOAL=bench-one TEST=name for one run)
+SPARE_BENCH_GOAL ?= bench
+spare-bench: $(SPARE_STAMP)
+	$(MAKE) --no-print-directory -C $(SPARE_SRC) -I $(CURDIR) -f $(CURDIR)/tb/tb.mk SHELL=$(SHELL) \
+	  BUILD=$(abspath $(SPARE_BUILD)) TB_DIR=$(abspath $(SPARE_BUILD)/tb) TB_PERIOD_NS=1.0 $(SPARE_BENCH_GOAL)
+
+# Keep the signed-off layout of 1.1 as the start
+spare-start:
+	@test -s $(ECO1_FINAL)/hiu.odb || { echo "FAIL: no layout of 1.1 in $(ECO1_FINAL): run make eco1-layout"; exit 1; }
+	mkdir -p $(SPARE_START)
+	cp $(ECO1_FINAL)/hiu.odb $(ECO1_FINAL)/hiu.sdc $(ECO1_FINAL)/hiu.def $(ECO1_FINAL)/hiu.v $(SPARE_START)/
+	cp $(ECO1_SYNTH)/hiu.v $(SPARE_START)/hiu_synth.v
+
+# Derive the cluster pitch from the worst setup slack of record of 1.1
+spare-pitch:
+	mkdir -p $(SPARE_BUILD)
+	python3 spare/pitch.py --liberty $(SPARE_AO_LIBERTY) --record runs/signoff.csv --level hiu_eco1 \
+	  | tee $(SPARE_BUILD)/pitch.txt
+
+# Add the spares, route their tie nets and fill again
+spare-insert: spare-pitch
+	@test -s $(SPARE_START)/hiu.odb || { echo "FAIL: no start layout: run make spare-start"; exit 1; }
+	mkdir -p $(SPARE_RESULTS)
+	rm -f $(SPARE_RESULTS)/*
+	cp $(SPARE_START)/hiu.odb $(SPARE_RESULTS)/5_9_spare_in.odb
+	cp $(SPARE_START)/hiu.sdc $(SPARE_RESULTS)/5_9_spare_in.sdc
+	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)' SPARE_SOURCE_ODB=5_9_spare_in.odb \
+	  SPARE_SOURCE_SDC=5_9_spare_in.sdc SPARE_PITCH_UM=$$(awk '$$1 == "PITCH" {print $$2}' $(SPARE_BUILD)/pitch.txt) \
+	  RUN_SCRIPT=$(abspath spare/insert.tcl) RUN_LOG_NAME_STEM=6_0_spare run
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) DONT_USE_CELLS='$(BE_DONT_USE)' do-6_report do-gds
+	cp $(SPARE_REPORTS)/spare_cells.txt $(SPARE_REPORTS)/spare_flops.txt $(SPARE_REPORTS)/spare_clusters.txt $(SPARE_BUILD)/
+	$(MAKE) --no-print-directory spare-publish
+
+# Copy the layout to where its sign-off reads it
+spare-publish:
+	@test -s $(SPARE_RESULTS)/6_final.gds
+	mkdir -p $(SPARE_FINAL)
+	cp $(SPARE_RESULTS)/6_final.def $(SPARE_FINAL)/hiu.def
+	cp $(SPARE_RESULTS)/6_final.gds $(SPARE_FINAL)/hiu.gds
+	cp $(SPARE_RESULTS)/6_final.v $(SPARE_FINAL)/hiu.v
+	cp $(SPARE_RESULTS)/6_final.odb $(SPARE_FINAL)/hiu.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(SPARE_FINAL)/hiu.sdc
+	@echo "Spare-cell base in $(SPARE_FINAL)"
+
+# The layout must hold exactly the planned count that the configuration's goal names
+spare-count:
+	@planned=$$(awk '/figure = "cells_added"/ {found = 1} found && /^min/ {print $$3; exit}' $(SPARE_CONFIG)); \
+	placed=$$(grep -c . $(SPARE_BUILD)/spare_cells.txt); \
+	echo "Spare cells: $$placed placed, $$planned planned"; \
+	test -n "$$planned" && test "$$planned" = "$$placed"
+
+# Every stage from the layout of 1.1
+spare-layout:
+	$(MAKE) --no-print-directory spare-start
+	$(MAKE) --no-print-directory spare-insert
+	$(MAKE) --no-print-directory spare-count
+
+# Whole sign-off (SPARE_SIGNOFF_ARGS=--release for the release run)
+spare-signoff:
+	signoff run $(SPARE_CONFIG) --out $(SPARE_SIGNOFF) $(SPARE_SIGNOFF_ARGS)
+
+# Picture of the layout, with the spares marked
+spare-image:
+	@test -s $(SPARE_FINAL)/hiu.def || { echo "No spare-cell base at $(SPARE_FINAL)"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(SPARE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_spare_layout.png spare_
