@@ -1,0 +1,177 @@
+Releases
+========
+
+Charadrius-HIU is released as levels, each with its own sign-off configuration in ``signoff/``. The base grade
+``hiu`` was laid out from the RTL and signed off as release 1.0.1. Release 1.1 is a functional ECO on its routed
+layout, release 1.2 a timing ECO on the layout of 1.1, and release 1.3 implements the function of 1.1 again on a
+smaller outline. The README gives the timing conditions and the table of targets and results, and each section
+below says where its level's figures come from. For every released level the port budgets, uncertainty and
+derates passed the sign-off's sdc and clocks checks.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 6faefe7) was the first full implementation, with ``clk_core`` at 1.0 GHz. It is not signed
+off. The locked limits of that time gave the register files a macro power of 0, which the sign-off command refuses,
+so the power and IR drop checks failed in its release run while every other check passed
+(``runs/release-1.0.rst``).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 (commit bd39cdc) revised the locked limits, so power and IR drop come from the sign-off run itself.
+Its layout of record is that of so-4, signed off by ``make signoff`` with ``--record`` at commit bc313cf
+(``runs/so-4.rst``). The release run on that layout ended ``SIGNOFF PASS hiu: 28 passed`` with ``--release``
+(``runs/release-1.0.1.rst``).
+
+The README's figures of ``hiu`` are those of so-4. The worst hold slack (+7.2 ps) is in the shift mode at FF. The
+hold-buffer and SLVT shares and the keep-out were measured by ``make measure``. The DRC check found 0 markers
+beyond those of a stock block, and LVS is clean. The hand-off views passed 34 checks in so-3 (``make views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make signoff``
+     - release 1.0.1 first: every stage from the RTL to GDS, the hold ECO, the whole sign-off
+       (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``), the own measurements and the scan and reset
+       simulations of the final netlist. Then the same for release 1.1 (``make eco1-all``), for the 1.1 GHz grade
+       (``make grade-all``) and for the compact derivative (``make compact-all``).
+   * - ``make views``
+     - hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) into ``build/views``, then the
+       views check (``make views-check``, self-test ``make views-check-selftest``)
+   * - ``make measure``, ``make dft-checks``
+     - clock skew and insertion per corner, hold-buffer and SLVT shares and keep-out, and the scan shift and
+       four-state reset simulations
+   * - ``make layout-image``
+     - the layout picture, from the final DEF
+   * - ``make model``
+     - the Murphi models of the tag lifecycle (needs the ``rumur`` package, outside CI)
+
+Release 1.1
+-----------
+
+Release 1.1 (``hiu_eco1``, commit 28a2b2f) adds isolation of a host by a ``HOST_STATE`` write (cause 6), as a
+functional ECO on the layout of 1.0.1 (:doc:`eco`). Its run of record is eco-1 at commit 9da4653
+(``runs/eco1.rst``), and the release run ended ``SIGNOFF PASS hiu_eco1: 29 passed`` with ``--release``
+(``runs/release-1.1.rst``). The ECO moved the figures of 1.0.1 little, as :doc:`integration` lists.
+
+The README's figures of ``hiu_eco1`` come from eco-1, from its rows in ``runs/signoff.csv`` and from
+:doc:`integration`. ``make eco1-checks`` passed the hold-buffer and SLVT shares, the keep-out and the 47 scan shift
+and reset checks on the ECO's routed netlist, and the scan chains are those of 1.0.1. Where the README gives "pass"
+without a figure (SLVT share, port-register skew, coverage), the check passed in eco-1's sign-off or in ``make
+eco1-checks``, and the run records do not give the figure. The views of ``make eco1-views`` passed 34 checks, and
+their Liberty views read up to 60.5 ps more port slack than the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco1-src``, ``make eco1-bench``
+     - the patched sources of release 1.1 in ``build/eco1/src``, and their bench with the register isolation and
+       reset phases
+   * - ``make eco1-layout``, ``make eco1-signoff``, ``make eco1-checks``, ``make eco1-views``
+     - the functional ECO on the layout of 1.0.1, its sign-off (``signoff/hiu_eco1.toml``), measurements and
+       netlist checks, and its views, as :doc:`eco` describes
+
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 (``hiu_1100mhz``, commit 352e890) runs ``clk_core`` at 1.1 GHz with the function of 1.1. It was made
+as 369 threshold swaps on the layout of 1.1 (:doc:`grade`), together with a bench patch that no longer assumes the
+clock ratio of 1.0 ns. The grade meets setup and hold in both modes at SS, TT and FF at 0.909 ns with the ports,
+placement, clock tree and every wire of 1.1 frozen. The CXL ports keep their budget of 400 ps, as in the base
+grade.
+
+The swaps were made in grade-1 (``runs/grade-1.rst``), whose sign-off ran at commit 93fc8b1. That sign-off found
+two runs of the bench failing at 0.909 ns, because they assumed the clock ratio of 1.0 ns, and the bench patch
+removed both assumptions. ``make signoff`` then rebuilt all three levels from a clean checkout in one go
+(rebuild-1, 3 h 42 min, ``runs/rebuild-1.rst``) and gave the same figures as the runs of record. The grade's
+sign-off with its revised bench followed in the same clone at 0dd9179 and ended ``SIGNOFF PASS hiu_1100mhz: 28
+passed``.
+
+A first release run at c3df849 failed on the grade's bench, on the rows that ``signoff/pending`` still held open at
+that commit. The release run of record (release-1.2b) ran from another fresh clone of 352e890, whose layout stages
+were rebuilt from committed files first, and ended ``SIGNOFF PASS hiu_1100mhz: 29 passed`` with ``--release``
+(``runs/release-1.2.rst``).
+
+The README's layout figures of the grade are those of grade-1, which rebuild-1 gave again. Its bench, coverage and
+mutant figures are from the sign-off with the revised bench at 0dd9179, and release-1.2b gave them again. The clock
+skew and insertion are those of the frozen tree of 1.1, and the routing is the same wires. The worst hold slack
+(+5.4 ps) is in the shift mode at FF. The hold-buffer and SLVT shares, the keep-out and the scan checks come from
+``make grade-checks``. The register walk took 71 core cycles counted from the start of the write's span. The views
+of ``make grade-views`` passed 34 checks, and their Liberty views read up to 60.5 ps more port slack than the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make grade-src``, ``make grade-bench``
+     - the sources of the 1.1 GHz grade in ``build/grade/src``, and the twelve bench runs at 0.909 ns
+   * - ``make grade-old-period``
+     - the grade's bench runs and mutant check at the ``clk_core`` period of 1.1 (1.0 ns), and a comparison of the
+       kill set with that of the bench of 1.1 (:doc:`verification`)
+   * - ``make grade-layout``, ``make grade-signoff``, ``make grade-checks``, ``make grade-views``
+     - the grade's budget and threshold swaps on the layout of 1.1, its sign-off (``signoff/hiu_1100mhz.toml``),
+       measurements and netlist checks, and its views, as :doc:`grade` describes
+
+Release 1.3, the compact derivative
+-----------------------------------
+
+Release 1.3 (``hiu_compact``, commit a6e2898) has the function of 1.1 at ``clk_core`` 1.0 GHz on an outline 12.7%
+smaller than the base grade (:doc:`compact`). It is not a drop-in for the base grade's slot. It was implemented
+again from its own synthesis to GDS at 62% starting utilization, with its own outline (157.248 x 131.220 um,
+20,634 um2), placement density (0.70, from the trial placement of ``runs/compact-1.rst``), pins in the base grade's
+order, clock trees, hold ECO and supply feed points.
+
+.. image:: img/hiu_compact_layout.png
+   :alt: Layout of the compact derivative: the same west-to-east floorplan on a 157.248 x 131.220 um outline
+
+Its sign-off (compact-2, ``runs/compact-2.rst``) passed every check but the record, whose first row it lacked. The
+record was then made by a partial run on the same layout. The release run, from a fresh clone whose layout stages
+were rebuilt from committed files, ended ``SIGNOFF PASS hiu_compact: 28 passed`` with ``--release``
+(``runs/release-1.3.rst``). Two earlier starts of it did not finish. The first was stopped by hand, and the kernel
+stopped the second for lack of memory while another sign-off ran on the same machine.
+
+The README's figures of the derivative are from compact-2, its sign-off at commit f058a40 in the project's build
+folder, and from ``make compact-checks`` and ``make compact-views`` on the same layout. The release run at a6e2898
+(release-1.3) gave every sign-off figure again. The worst hold slack (+10.8 ps) is at FF in both modes, and the
+port-register skew comes from the sign-off's clocks check. The start of 61.94% lies within the snap of the 62%
+limit, and the die is under its limit of 20,760 um2. The register walk took 72 core cycles counted from the start
+of the write's span. The mutant check caught the kill set of 1.2 (``make compact-kill-sets``). The views passed 34
+checks, and their Liberty views read up to 37.1 ps more port slack than the block.
+
+A clean rebuild of the three released levels from a fresh clone of the commit that made the flow's outline
+settings variables (rebuild-2, ``runs/rebuild-2.rst``) gave their layouts again, and their record checks found
+every compared figure equal to the runs of record. Those runs checked bench, size, placement, routing, power and
+slack, not the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make compact-place``, ``make compact-grt``, ``make compact-layout``, ``make compact-eco``
+     - the derivative's flow in ``build/compact``: synthesis and placement at 62%, global route with a demand map,
+       routing to GDS, and the hold ECO on sign-off's parasitics, as :doc:`compact` describes
+   * - ``make compact-signoff``, ``make compact-checks``, ``make compact-kill-sets``, ``make compact-views``
+     - the derivative's sign-off (``signoff/hiu_compact.toml``), measurements and netlist checks, the mutant kill
+       set against release 1.2's, and its views
+
+Closed items
+------------
+
+These items are closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan,
+clock trees within their insertion limit, routing, hold closure in both modes at SS, TT and FF within the
+hold-buffer budget, power and IR drop under the supply contract, the hand-off views and their check, and the
+sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative. The README lists the open
+items.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c68ed3a. Later RTL changes need a reason from a report, a review or a failing test.
