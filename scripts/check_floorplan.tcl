@@ -99,7 +99,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set low [expr {$target - 4.0}]
 set high [expr {$target + 4.0}]
-if {$utilization >= $low && $utilization <= $high} {
+# A routed layout carries the tree, hold cells and spares on top of placement, so its figure is only shown
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+if {$routed} {
+    puts [format "note  routed utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), not judged" $utilization $cell_area $macro_area $core_area]
+} elseif {$utilization >= $low && $utilization <= $high} {
     pass [format "placed utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 } else {
     fail [format "placed utilization %.1f%%, outside %.0f%% to %.0f%% around the %.0f%% start" $utilization $low $high $target]
@@ -155,10 +159,32 @@ if {$blocked} {
     fail "no placement blockage covers the keep-out"
 }
 set missing [lmap layer $low_layers {expr {$layer in $obstructed ? [continue] : $layer}}]
-if {[llength $missing]} {
+if {$routed} {
+    puts "note  routing obstructions are not written with a routed layout, so its wires are checked below"
+} elseif {[llength $missing]} {
     fail "no routing obstruction over the keep-out on $missing"
 } else {
     pass "routing obstructions over the keep-out on $low_layers"
+}
+# Walk the wires only of nets with a pin within 10 um of the keep-out, since walking every wire takes too long
+# The GDS check of the measurements looks at every shape.
+proc near_keepout {net} {
+    set margin [expr {round(10.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMax] > $::keepout_x0 - $margin && [$box yMin] < $::keepout_y1 + $margin} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            if {[$box xMax] > $::keepout_x0 - $margin && [$box yMin] < $::keepout_y1 + $margin} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 set metal {}
 foreach net [$block getNets] {
@@ -178,10 +204,22 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[in_keepout $shape] && [[$shape getTechLayer] getName] in $low_layers} {
-                lappend metal "[$net getName] on [[$shape getTechLayer] getName]"
+    if {$wire eq "NULL" || ![near_keepout $net]} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![in_keepout $shape]} continue
+            if {[$shape isVia]} {
+                set layer_name [[[$shape getTechVia] getBottomLayer] getName]
+            } else {
+                set layer_name [[$shape getTechLayer] getName]
+            }
+            if {$layer_name in $low_layers} {
+                lappend metal "[$net getName] on $layer_name"
             }
         }
     }
@@ -381,13 +419,27 @@ proc chain_source {net} {
     return ""
 }
 
+# Tell unused spare flops, whose clock is tied low, from the chained flops
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]
+}
+
 # Check scan chains
 puts "Scan chains"
 set domain_order {pclk clk_mem clk_core}
 set scan_flops 0
+set unused_spare_flops 0
 set successor {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name] && [string match spare_ff_* [$inst getName]] && [tied_low [$inst findITerm CLK]]} {
+        incr unused_spare_flops
+        continue
+    }
     if {[string match SDF* $master_name]} {
         incr scan_flops
         set input [$inst findITerm SI]
@@ -480,9 +532,40 @@ if {[llength $ungated]} {
     pass "every scan output is gated by scan_en"
 }
 if {$chained != $scan_flops || $scan_flops == 0} {
-    fail "$chained of $scan_flops scan flops are on a chain"
+    fail "$chained of $scan_flops scan flops are on a chain, and $unused_spare_flops unused spare flops are off them"
+} elseif {$unused_spare_flops > 0} {
+    pass "all $scan_flops scan flops are on the 8 chains, and the $unused_spare_flops unused spare flops, clock tied low, are the only flops off them"
 } else {
     pass "all $scan_flops scan flops are on the 8 chains"
+}
+
+# Check that spare cells keep out of the macros' halos
+set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+    }
+}
+set spare_count 0
+set in_halo {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spare_count
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+            [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+            lappend in_halo [$inst getName]
+            break
+        }
+    }
+}
+if {[llength $in_halo]} {
+    fail "[llength $in_halo] spare cells within 2 um of a macro, such as [lindex $in_halo 0]"
+} elseif {$spare_count > 0} {
+    pass "none of the $spare_count spare cells is within a macro's 2 um halo"
 }
 
 # Check routing layers
@@ -504,11 +587,22 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            lappend high [$net getName]
-            break
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set above 0
+    while {!$above && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                set above 1
+                break
+            }
         }
+    }
+    if {$above} {
+        lappend high [$net getName]
     }
 }
 foreach bterm [$block getBTerms] {

@@ -15,7 +15,7 @@ SPARE_REPORTS := $(ORFS_WORK)/reports/asap7/hiu/$(SPARE_VARIANT)
 SPARE_AO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
 
 .PHONY: spare-src spare-inputs-changed spare-bench spare-start spare-pitch spare-insert spare-publish spare-count \
-        spare-layout spare-signoff spare-checks spare-views spare-image spare-all
+        spare-layout spare-signoff spare-checks spare-check-floorplan spare-check-floorplan-bad spare-views spare-image spare-all
 
 # Redo the copy when the set of patches or the description differs from the one it was made with
 SPARE_INPUTS = $(SPARE_PATCHES) $(SPARE_JSON)
@@ -100,3 +100,48 @@ spare-signoff:
 spare-image:
 	@test -s $(SPARE_FINAL)/hiu.def || { echo "No spare-cell base at $(SPARE_FINAL)"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py $(SPARE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_spare_layout.png spare_
+
+# Own measurements, scan shift and reset checks, and the floorplan and scan check of the routed layout
+SPARE_XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(SPARE_JSON)"))["files"] if "/models/" not in f))')
+
+spare-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory measure FINAL_DEF=$(SPARE_FINAL)/hiu.def FINAL_GDS=$(SPARE_FINAL)/hiu.gds \
+	  SPEF_DIR=$(SPARE_SIGNOFF)/parasitics MEASURE_DIR=$(BUILD)/measure-spare || status=1; \
+	$(MAKE) --no-print-directory dft-checks SCAN_NETLIST=$(SPARE_FINAL)/hiu.v XCHECK_NETLIST=$(SPARE_FINAL)/hiu.v \
+	  XCHECK_RTL="$(SPARE_XCHECK_RTL)" DFT_BUILD=$(BUILD)/dft-spare || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan-bad || status=1; \
+	echo "make spare-checks: measurements and final-netlist checks of the spare-cell base $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+spare-check-floorplan:
+	ROUTED=1 DEF_FILE=$(SPARE_FINAL)/hiu.def $(FLOORPLAN_CHECK) | grep -E "^(Reading|[A-Z][a-z]+( [a-z]+)*$$|ok|note|FAIL|ERROR|CHECK)"; \
+	  exit $${PIPESTATUS[0]}
+
+# Expect the check to refuse a spare flop that lost its name, so that it reads as a flop off the chains
+SPARE_BAD_DEF := $(SPARE_BUILD)/spare_renamed.def
+spare-check-floorplan-bad:
+	sed 's/\bspare_ff_clk_core_0\b/lost_ff_clk_core_0/g' $(SPARE_FINAL)/hiu.def > $(SPARE_BAD_DEF)
+	@! cmp -s $(SPARE_FINAL)/hiu.def $(SPARE_BAD_DEF) || { echo "The bad case changed nothing"; exit 1; }
+	@ROUTED=1 DEF_FILE=$(SPARE_BAD_DEF) $(FLOORPLAN_CHECK) > $(SPARE_BAD_DEF).log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|ERROR|CHECK)" $(SPARE_BAD_DEF).log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  [0-9]* of [0-9]* scan flops are on a chain" $(SPARE_BAD_DEF).log; then \
+	    echo "spare-check-floorplan-bad: the check failed as expected"; \
+	  else \
+	    echo "spare-check-floorplan-bad: the check did not refuse the renamed spare flop (exit $$status)"; exit 1; \
+	  fi
+
+# Hand-off views and their check
+spare-views:
+	$(MAKE) --no-print-directory views FINAL_DIR=$(SPARE_FINAL) FINAL_DEF=$(SPARE_FINAL)/hiu.def \
+	  FINAL_GDS=$(SPARE_FINAL)/hiu.gds VIEWS_DIR=$(BUILD)/views-spare
+
+# The stages from the layout of 1.1 to the sign-off and checks, as make signoff runs them
+spare-all:
+	@status=0; \
+	$(MAKE) --no-print-directory spare-layout || status=1; \
+	$(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	echo "make spare-all: spare-cell base, sign-off and checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
