@@ -307,3 +307,81 @@ the plan and the limits. The derivative is described in :doc:`compact`.
        about 40 core cycles, so a walk of 174 cycles from the span's start would report 134 and pass.
      - The derivative runs the bench of release 1.2 at 1.0 ns, which counts from the start of the span.
      - goal ``bench_max_uncontended_walk_cycles_register`` of the derivative's sign-off
+
+Findings on the spare cells and the metal-only ECO of release 1.4
+------------------------------------------------------------------
+
+The plan of the spare-cell base and of the first metal-only change was reviewed before the work started, and the
+findings below were folded into the plan and the limits. Both levels are described in :doc:`spare`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - The draft placed spare flops only by a cluster pitch from a wire delay of a tenth of the period, about
+       100 um at SS. A used flop is a new sink on a frozen clk_core leaf, whose margins on 1.1 are 30 ps of skew and
+       29 ps of insertion, so a spare tens of micrometres from its leaf breaks either limit and no metal-only change
+       can repair it. A detour of two such wires also exceeds the worst setup slack of record (+44 ps).
+     - Spare flops sit beside a sink of every clk_core and clk_mem leaf. The ECO takes the one nearest the leaves
+       of ``IRQ_ENABLE`` bits 0 to 8 with the least added arrival at SS and FF. The gate pitch is derived from the
+       setup slack that a late change must keep.
+     - the derivation in :doc:`spare`; ``make meco-choose``; clocks and slack checks of the ``hiu_meco``
+       sign-off and ``make meco-checks`` (skew and insertion at SS, TT and FF)
+   * - M2
+     - serious
+     - The draft handed off views of ``hiu_meco`` only and called its LEF and pins those of 1.1. The spares are new
+       base layers, so an integrator with the masks of 1.1 cannot apply the metal re-spin, and one with the masks
+       of ``hiu_meco`` never used the metal-only property.
+     - Both levels have views. ``hiu_spare`` is the base for tape-out and ``hiu_meco`` the metal re-spin, and the
+       integration notes say which base layers each keeps.
+     - ``make spare-views`` and ``make meco-views`` with their views checks; :doc:`integration`
+   * - M3
+     - serious
+     - The draft gave ``hiu_spare`` no limits and no goals of its own, so a run with no spare cells passed, and no
+       keep-out check covered the ECO's new wires, which run on M1 to M7 below the monitor keep-out's M6 floor.
+     - Locked limits for both levels. ``hiu_spare`` holds cells added to the planned count and none moved or
+       removed, and the floorplan and scan check runs on both routed layouts, with no spare in the keep-out or a
+       macro halo and no metal below M6 in the keep-out.
+     - frozen, goals, placement and routing checks of both sign-offs; ``make spare-count``,
+       ``make spare-check-floorplan`` and ``make meco-check-floorplan``
+   * - M4
+     - minor
+     - The spare set had no delay cells, so a hold fix on the new flop's scan input or load would be a chain of
+       buffers, and spare buffers used for hold would not count in the hold-buffer share.
+     - Every cluster holds an HB1xp67 and an HB2xp67. A used spare delay cell or buffer counts as a hold buffer.
+     - ``make meco-checks`` (hold-buffer share with used spares counted and unused ones left out)
+   * - M5
+     - minor
+     - The draft's new runs tested only the core reset, not in mid-traffic, and had no APB reset or memory reset
+       alone, no overflow in the cycle of a ``LOG_POP`` bit 8 write and no write of 1 to ``IRQ_STATUS`` bit 9.
+     - Those runs are in the ECO's bench patch (``overflow_write``, ``overflow_same_cycle``,
+       ``overflow_reset_core``, ``overflow_reset_mem``, ``overflow_reset_apb`` and two more).
+     - bench and gate simulation of the ``hiu_meco`` sign-off
+   * - M6
+     - minor
+     - Unused spare flops have their clock tied low and no chain, against the rule that scan_clk drives every flop
+       in shift, so the project's chain check fails on ``hiu_spare``.
+     - Unused spare flops are named as the only exception in the floorplan and scan check and in the clocking of
+       the plan.
+     - ``make spare-check-floorplan``, and ``make spare-check-floorplan-bad``, which renames one spare flop and
+       must fail
+   * - M7
+     - minor
+     - The draft fixed the spare total at 1.5% of the standard-cell area and also derived it from the pitch, and
+       filling up to a share would be cells added to reach a size.
+     - The count follows from the leaves, the pitch and the cluster contents. Its share is only reported.
+     - :doc:`spare`; goal ``cells_added`` of the ``hiu_spare`` sign-off
+   * - M8
+     - minor
+     - The draft's frozen table for ``hiu_meco`` let every wire on M1 to M7 change, clock wires and supply straps
+       included.
+     - The table keeps the base layers, the clock tree with the new sink excepted by name, and the supply layers
+       V7 to M9.
+     - frozen check of the ``hiu_meco`` sign-off

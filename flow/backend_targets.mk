@@ -144,7 +144,9 @@ signoff:
 	$(MAKE) --no-print-directory eco1-all || status=1; \
 	$(MAKE) --no-print-directory grade-all || status=1; \
 	$(MAKE) --no-print-directory compact-all || status=1; \
-	echo "make signoff: sign-off runs of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade and of the compact derivative, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory spare-all || status=1; \
+	$(MAKE) --no-print-directory meco-all || status=1; \
+	echo "make signoff: sign-off runs of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO

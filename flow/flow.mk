@@ -87,11 +87,13 @@ SIGNOFF_CI_EARLY := $(BUILD)/signoff-ci-early
 ci:
 	@echo "CI 1/6: sign-off of lock, design, bench, coverage and mutants"
 	signoff run signoff/hiu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_BENCH)
-	@echo "CI 1/6, continued: the patched sources of 1.1, of the 1.1 GHz grade and of the compact derivative, and their sign-off configurations"
-	$(MAKE) --no-print-directory eco1-src grade-src compact-src
+	@echo "CI 1/6, continued: the patched sources and sign-off configurations of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO"
+	$(MAKE) --no-print-directory eco1-src grade-src compact-src spare-src meco-src
 	signoff validate signoff/hiu_eco1.toml
 	signoff validate signoff/hiu_1100mhz.toml
 	signoff validate signoff/hiu_compact.toml
+	signoff validate signoff/hiu_spare.toml
+	signoff validate signoff/hiu_meco.toml
 	@echo "CI 2/6: synthesis and flow through global placement, of the base grade and of the compact derivative"
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory compact-place

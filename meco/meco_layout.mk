@@ -71,11 +71,11 @@ meco-layout:
 	$(MAKE) --no-print-directory meco-patch
 
 # Time the ECO with sign-off's extraction
-meco-timing:
+meco-timing: $(MECO_STAMP)
 	signoff run $(MECO_CONFIG) --only slack,electrical,clocks --out $(MECO_BUILD)/signoff-timing
 
 # Whole sign-off (MECO_SIGNOFF_ARGS=--release for the release run)
-meco-signoff:
+meco-signoff: $(MECO_STAMP)
 	signoff run $(MECO_CONFIG) --out $(MECO_SIGNOFF) $(MECO_SIGNOFF_ARGS)
 
 # Picture of the layout, with the spares marked

@@ -93,7 +93,7 @@ spare-layout:
 	$(MAKE) --no-print-directory spare-count
 
 # Whole sign-off (SPARE_SIGNOFF_ARGS=--release for the release run)
-spare-signoff:
+spare-signoff: $(SPARE_STAMP)
 	signoff run $(SPARE_CONFIG) --out $(SPARE_SIGNOFF) $(SPARE_SIGNOFF_ARGS)
 
 # Picture of the layout, with the spares marked
