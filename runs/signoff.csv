@@ -66,3 +66,20 @@ hiu_eco1,setup_slack_ns,0.043972
 hiu_eco1,synth_cells,52273
 hiu_eco1,timed_endpoints,51358
 hiu_eco1,wire_length_um,474550
+hiu_spare,bench_mem_requests_per_kcycle,1000
+hiu_spare,bench_mem_write_lines_per_kcycle,1000
+hiu_spare,bench_uncontended_walk_cycles,70
+hiu_spare,bench_uncontended_walk_cycles_register,72
+hiu_spare,cell_area_um2,9525.51
+hiu_spare,core_area_um2,22309.5
+hiu_spare,die_area_um2,23624.3
+hiu_spare,excepted_endpoints,4764
+hiu_spare,exceptions,21
+hiu_spare,hold_slack_ns,0.007364
+hiu_spare,max_delays_ns,12.25
+hiu_spare,period_ns,1
+hiu_spare,power_mw,83.1579
+hiu_spare,setup_slack_ns,0.04391
+hiu_spare,synth_cells,52273
+hiu_spare,timed_endpoints,51358
+hiu_spare,wire_length_um,476141

@@ -15,7 +15,8 @@ SPARE_REPORTS := $(ORFS_WORK)/reports/asap7/hiu/$(SPARE_VARIANT)
 SPARE_AO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
 
 .PHONY: spare-src spare-inputs-changed spare-bench spare-start spare-pitch spare-insert spare-publish spare-count \
-        spare-layout spare-signoff spare-checks spare-check-floorplan spare-check-floorplan-bad spare-views spare-image spare-all
+        spare-layout spare-signoff spare-checks spare-check-floorplan spare-check-floorplan-bad spare-views spare-image spare-all \
+        spare-kill-sets
 
 # Redo the copy when the set of patches or the description differs from the one it was made with
 SPARE_INPUTS = $(SPARE_PATCHES) $(SPARE_JSON)
@@ -143,5 +144,10 @@ spare-all:
 	$(MAKE) --no-print-directory spare-layout || status=1; \
 	$(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-kill-sets || status=1; \
 	echo "make spare-all: spare-cell base, sign-off and checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# Every mutant that the bench caught in the release run of 1.2 must still be caught
+spare-kill-sets:
+	python3 grade/kill_sets.py --compare grade/mutants_release_1.2.csv $(SPARE_SIGNOFF)/mutants/mutants.csv
