@@ -83,32 +83,43 @@ $(EQUIV_DIR)/report.json: $(PLACED_DEF) $(EQUIV_JOB)
 SIGNOFF_CI_BENCH := $(BUILD)/signoff-ci-bench
 SIGNOFF_CI_EARLY := $(BUILD)/signoff-ci-early
 
-.PHONY: ci ci-early
+.PHONY: ci ci-bench ci-layout ci-early
+# The bench's sign-off, mostly mutants, runs beside the layout stages, because neither reads the other's results.
 ci:
-	@echo "CI 1/6: sign-off of lock, design, bench, coverage and mutants"
-	signoff run signoff/hiu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_BENCH)
+	@echo "CI 1/6 runs beside CI 2/6 to 5/6, its log in $(BUILD)/ci-bench.log"
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
+	@echo "CI 6/6: scan shift and reset checks, and each own check on a bad input"
+	$(MAKE) --no-print-directory -j1 dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest \
+	  grade-kill-sets-selftest
+	@echo "ci: 6 passed, 0 failed"
+
+ci-bench:
+	@echo "CI 1/6: sign-off of lock, design, bench, coverage and mutants, started $$(date -u +%H:%M:%S)"
+	@signoff run signoff/hiu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_BENCH) \
+	  > $(BUILD)/ci-bench.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)" $(BUILD)/ci-bench.log; \
+	  echo "CI 1/6 ended $$(date -u +%H:%M:%S), exit $$status"; exit $$status
+
+ci-layout:
 	@echo "CI 1/6, continued: the patched sources and sign-off configurations of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO"
-	$(MAKE) --no-print-directory eco1-src grade-src compact-src spare-src meco-src
+	$(MAKE) --no-print-directory -j1 eco1-src grade-src compact-src spare-src meco-src
 	signoff validate signoff/hiu_eco1.toml
 	signoff validate signoff/hiu_1100mhz.toml
 	signoff validate signoff/hiu_compact.toml
 	signoff validate signoff/hiu_spare.toml
 	signoff validate signoff/hiu_meco.toml
-	@echo "CI 2/6: synthesis and flow through global placement, of the base grade and of the compact derivative"
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory compact-place
-	@echo "CI 3/6: equivalence of the placed netlists"
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory compact-equiv
-	@echo "CI 4/6: early sign-off of both placed designs, side by side"
+	@echo "CI 2/6: synthesis and flow through global placement, of the base grade and of the compact derivative, started $$(date -u +%H:%M:%S)"
+	$(MAKE) --no-print-directory -j1 place
+	$(MAKE) --no-print-directory -j1 compact-place
+	@echo "CI 3/6: equivalence of the placed netlists, started $$(date -u +%H:%M:%S)"
+	$(MAKE) --no-print-directory -j1 equiv
+	$(MAKE) --no-print-directory -j1 compact-equiv
+	@echo "CI 4/6: early sign-off of both placed designs, side by side, started $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory -j 2 ci-early
-	@echo "CI 5/6: floorplan and scan check of both placed designs, and each on a bad input"
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory compact-check-floorplan compact-check-floorplan-bad
-	@echo "CI 6/6: scan shift and reset checks, and each own check on a bad input"
-	$(MAKE) --no-print-directory dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest \
-	  grade-kill-sets-selftest
-	@echo "ci: 6 passed, 0 failed"
+	@echo "CI 5/6: floorplan and scan check of both placed designs, and each on a bad input, started $$(date -u +%H:%M:%S)"
+	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j1 compact-check-floorplan compact-check-floorplan-bad
+	@echo "CI 2/6 to 5/6 ended $$(date -u +%H:%M:%S)"
 
 ci-early: ci-early-base compact-early
 
