@@ -81,7 +81,7 @@ meco-signoff: $(MECO_STAMP)
 # Picture of the layout, with the spares marked
 meco-image:
 	@test -s $(MECO_FINAL)/hiu.def || { echo "No ECO layout at $(MECO_FINAL)"; exit 1; }
-	$(PYTHON_EXE) scripts/layout_picture.py $(MECO_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_meco_layout.png meco_
+	$(PYTHON_EXE) scripts/layout_picture.py $(MECO_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_meco_layout.png @$(MECO_BUILD)/meco_spares.txt "ECO spares"
 
 # Chain file with the ECO's flop at its new position
 meco-chains:

@@ -259,7 +259,9 @@ def draw(layout, top, die_box, cells, owner, pins, highlight=None):
     return styles, frame
 
 
-def main(def_path, lef_dir, image_path, highlight=None):
+def main(def_path, lef_dir, image_path, highlight=None, label=None):
+    if label:
+        NEUTRAL["changed"] = (label, NEUTRAL["changed"][1])
     # Read a list of cell names to mark from a file given as @FILE
     if highlight and highlight.startswith("@"):
         with open(highlight[1:]) as names:
@@ -306,6 +308,6 @@ def main(def_path, lef_dir, image_path, highlight=None):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (4, 5):
-        sys.exit("usage: layout_picture.py FINAL.def LEF_DIR PICTURE.png [NAME_PREFIX | @NAME_LIST]")
+    if len(sys.argv) not in (4, 5, 6):
+        sys.exit("usage: layout_picture.py FINAL.def LEF_DIR PICTURE.png [NAME_PREFIX | @NAME_LIST [LABEL]]")
     main(*sys.argv[1:])

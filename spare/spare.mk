@@ -100,7 +100,7 @@ spare-signoff: $(SPARE_STAMP)
 # Picture of the layout, with the spares marked
 spare-image:
 	@test -s $(SPARE_FINAL)/hiu.def || { echo "No spare-cell base at $(SPARE_FINAL)"; exit 1; }
-	$(PYTHON_EXE) scripts/layout_picture.py $(SPARE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_spare_layout.png spare_
+	$(PYTHON_EXE) scripts/layout_picture.py $(SPARE_FINAL)/hiu.def $(PLATFORM_LEF_DIR) doc/img/hiu_spare_layout.png spare_ "spare cells"
 
 # Own measurements, scan shift and reset checks, and the floorplan and scan check of the routed layout
 SPARE_XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(SPARE_JSON)"))["files"] if "/models/" not in f))')
