@@ -83,14 +83,7 @@
       "+test=reset_apb",
       "+test=registers",
       "+test=backpressure",
-      "+test=flow",
-      "+test=overflow_status",
-      "+test=overflow_write",
-      "+test=overflow_irq",
-      "+test=overflow_same_cycle",
-      "+test=overflow_reset_core",
-      "+test=overflow_reset_mem",
-      "+test=overflow_reset_apb"
+      "+test=flow"
     ]
   },
   "spec": "doc/interface.rst",

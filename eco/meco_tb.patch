@@ -171,7 +171,42 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
      if (overflow) $display("[%0.1f ns] %s: %0d log entries checked, overflow", $realtime, label, count);
      else $display("[%0.1f ns] %s: %0d log entries checked", $realtime, label, count);
    endtask
-@@ -3380,10 +3381,822 @@
+@@ -1620,6 +1621,8 @@
+     start_traffic(8'hFF, 8'hFF);
+     core_wait(300);
+     reset_register_phases();
++    restart_run("the overflow phases");
++    overflow_reset_core_phases();
+     finish_run();
+   endtask
+ 
+@@ -1968,6 +1971,8 @@
+ 
+     start_traffic(8'hFF, 8'hFF);
+     core_wait(300);
++    restart_run("the overflow phases");
++    overflow_reset_mem_phases();
+     finish_run();
+   endtask
+ 
+@@ -2032,6 +2037,8 @@
+     while (!apb_op_done) pclk_wait(1);
+     if (apb_op_error) report_error("first write after the APB reset ended with pslverr");
+     apb_check(REG_IRQ_ENABLE);
++    restart_run("the overflow phases");
++    overflow_reset_apb_phases();
+     finish_checks();
+     test_mode_phase();
+     finish_verdict();
+@@ -2293,6 +2300,7 @@
+         if (error || data > INDICES_PER_HOST)
+           report_error($sformatf("HOST_OPEN of host %0d reads %0d under traffic", host, data));
+       end
++    overflow_register_phases();
+     finish_run();
+   endtask
+ 
+@@ -3380,6 +3388,866 @@
    endtask
  
    // ------------------------------------------------------------------------------------------------------------
@@ -420,9 +455,7 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    hold_irq(level, "after the APB reset");
 +  endtask
 +
-+  task automatic test_overflow_status();
-+    start_run();
-+
++  task automatic overflow_status_phases();
 +    begin_phase("log filled to 16 entries without overflow");
 +    send_misses(LOG_DEPTH - 1, "first 15 misses");
 +    check_overflow_state(LOG_DEPTH - 1, 0, 0, "15 entries");
@@ -472,12 +505,9 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    check_log(phase_name);
 +    check_overflow_state(0, 0, 0, "log checked");
 +    end_phase();
-+    finish_run();
 +  endtask
 +
-+  task automatic test_overflow_write();
-+    start_run();
-+
++  task automatic overflow_write_phases();
 +    begin_phase("IRQ_STATUS bit 9 written with the overflow clear");
 +    apb_write(REG_IRQ_ENABLE, OVERFLOW);
 +    hold_irq(0, "with the overflow clear");
@@ -528,13 +558,11 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    apb_write(REG_IRQ_ENABLE, 32'h0);
 +    check_log(phase_name);
 +    end_phase();
-+    finish_run();
 +  endtask
 +
-+  task automatic test_overflow_irq();
++  task automatic overflow_irq_phases();
 +    logic [31:0] patterns [$] = '{32'h0000_0200, 32'h0, 32'hFFFF_FFFF, 32'h0000_01FF, 32'h0000_03FF, 32'h0000_02AA,
 +                                   32'h0000_0155, 32'hFFFF_FDFF, 32'hFFFF_FC00, 32'h0000_0200};
-+    start_run();
 +
 +    begin_phase("IRQ_ENABLE written and read back with every status bit clear");
 +    hold_irq(0, "with every status bit clear");
@@ -591,7 +619,6 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    apb_write(REG_IRQ_ENABLE, 32'h0);
 +    check_log(phase_name);
 +    end_phase();
-+    finish_run();
 +  endtask
 +
 +  // ------------------------------------------------------------------------------------------------------------
@@ -700,7 +727,7 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +  // (15 entries, overflow set). A write of 0x100 must keep the overflow of a miss from that same offset on, and a
 +  // design in which clearing wins keeps it only from the next offset. Dropping the miss with clearing winning
 +  // looks at the ports exactly like taking it with setting winning, so both outcomes at the pop are accepted.
-+  task automatic test_overflow_same_cycle();
++  task automatic overflow_same_cycle_phases();
 +    int offset;
 +    int entries;
 +    bit overflow;
@@ -716,7 +743,6 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    string outcome;
 +    logic [31:0] head;
 +    bit error;
-+    start_run();
 +
 +    begin_phase("log full with the overflow set");
 +    watch_misses = 1;
@@ -813,17 +839,15 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    model.log_overflow_possible = 0;
 +    model.overflow_uncertain = 0;
 +    end_phase();
-+    finish_run();
 +  endtask
 +
 +  // ------------------------------------------------------------------------------------------------------------
 +  // Overflow interrupt across the three resets
 +
-+  task automatic test_overflow_reset_core();
++  task automatic overflow_reset_core_phases();
 +    logic [31:0] data;
 +    bit error;
 +    int reads;
-+    start_run();
 +
 +    begin_phase("both bit 9s set, host 7 flooding misses into the full log");
 +    overflow_enabled();
@@ -880,13 +904,11 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    check_log(phase_name);
 +    end_phase();
 +    program_default_ranges();
-+    finish_run();
 +  endtask
 +
-+  task automatic test_overflow_reset_mem();
++  task automatic overflow_reset_mem_phases();
 +    logic [31:0] data;
 +    bit error;
-+    start_run();
 +
 +    begin_phase("both bit 9s set, host 7 flooding misses into the full log");
 +    overflow_enabled();
@@ -922,13 +944,11 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    apb_write(REG_IRQ_ENABLE, 32'h0);
 +    check_log(phase_name);
 +    end_phase();
-+    finish_run();
 +  endtask
 +
-+  task automatic test_overflow_reset_apb();
++  task automatic overflow_reset_apb_phases();
 +    logic [31:0] data;
 +    bit error;
-+    start_run();
 +
 +    begin_phase("both bit 9s set under traffic");
 +    overflow_enabled();
@@ -981,28 +1001,75 @@ diff -ru a/tb/hiu_tb_tests.svh b/tb/hiu_tb_tests.svh
 +    drain(phase_name);
 +    check_log(phase_name);
 +    end_phase();
-+    finish_run();
++  endtask
++
++  // ------------------------------------------------------------------------------------------------------------
++  // Overflow phases within the register and reset runs
++
++  // Close what ran before with the end-of-run checks, then bring the block and the stimulus back to the state that
++  // start_run leaves, so that the overflow phases start as they would in a run of their own
++  task automatic restart_run(string label);
++    finish_checks();
++    $display("[%0.1f ns] restart before %s", $realtime, label);
++
++    // Restore the stimulus settings of a fresh run
++    latency_min = 30;
++    latency_max = 34;
++    ndr_ready_percent = 100;
++    drs_ready_percent = 100;
++    ndr_credits = 0;
++    drs_credits = 0;
++    error_host = -1;
++    error_kind = -1;
++    error_every = 0;
++    reject_hosts = '0;
++    check_mem_recovery_time = 1;
++    miss_host = 0;
++    hold_irq(-1, "");
++
++    // Drop the three resets on a whole pclk period. At the sign-off periods that puts every clock at the phase it
++    // has at time 0, and 45.8 ns later is where start_run releases them.
++    while (apb_op_pending || apb_state != 0) pclk_wait(1);
++    #(pclk_period * ($floor($realtime / pclk_period) + 1) - $realtime);
++    rst_core_n = 0;
++    rst_mem_n = 0;
++    apb_presetn = 0;
++    void'($urandom(seed));
++    #45.8;
++
++    // Release them in the order of start_run
++    hold_reset(core_fall_time, core_period);
++    rst_core_n = 1;
++    #1.7;
++    hold_reset(mem_fall_time, mem_period);
++    rst_mem_n = 1;
++    #5.1;
++    hold_reset(apb_fall_time, pclk_period);
++    apb_presetn = 1;
++    wait_ready_all("restart");
++    ndr_ready_mode = 0;
++    drs_ready_mode = 0;
++
++    apb_check(REG_ID);
++    apb_check(REG_CONFIG);
++    program_default_ranges();
++  endtask
++
++  task automatic overflow_register_phases();
++    restart_run("the overflow status phases");
++    overflow_status_phases();
++
++    restart_run("the overflow write phases");
++    overflow_write_phases();
++
++    restart_run("the overflow interrupt phases");
++    overflow_irq_phases();
++
++    restart_run("the overflow same-cycle phases");
++    overflow_same_cycle_phases();
 +  endtask
 +
 +  // ------------------------------------------------------------------------------------------------------------
    // Run selection, one process for each run so that each compiles on its own
  
    string tests [$] = '{"workload", "isolate_viral", "isolate_poison", "isolate_memory", "isolate_pair", "ranges",
--                       "reset_core", "reset_mem", "reset_apb", "registers", "backpressure", "flow"};
-+                       "reset_core", "reset_mem", "reset_apb", "registers", "backpressure", "flow",
-+                       "overflow_status", "overflow_write", "overflow_irq", "overflow_same_cycle",
-+                       "overflow_reset_core", "overflow_reset_mem", "overflow_reset_apb"};
- 
-   initial begin
-     bit known;
-@@ -3409,3 +4222,10 @@
-   initial begin #0.5; if (test_name == "registers") test_registers(); end
-   initial begin #0.5; if (test_name == "backpressure") test_backpressure(); end
-   initial begin #0.5; if (test_name == "flow") test_flow(); end
-+  initial begin #0.5; if (test_name == "overflow_status") test_overflow_status(); end
-+  initial begin #0.5; if (test_name == "overflow_write") test_overflow_write(); end
-+  initial begin #0.5; if (test_name == "overflow_irq") test_overflow_irq(); end
-+  initial begin #0.5; if (test_name == "overflow_same_cycle") test_overflow_same_cycle(); end
-+  initial begin #0.5; if (test_name == "overflow_reset_core") test_overflow_reset_core(); end
-+  initial begin #0.5; if (test_name == "overflow_reset_mem") test_overflow_reset_mem(); end
-+  initial begin #0.5; if (test_name == "overflow_reset_apb") test_overflow_reset_apb(); end
