@@ -200,7 +200,7 @@ South edge, scan (``scan_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``. With ``test_mode`` at 1 every flop is
-clocked by ``scan_clk``. With ``scan_en`` also at 1 the eight chains shift by one bit on each rising edge of
+clocked by ``scan_clk``, except the unused spare flops of release 1.4, whose clock is tied low. With ``scan_en`` also at 1 the eight chains shift by one bit on each rising edge of
 ``scan_clk``, from ``scan_in[n]`` to ``scan_out[n]``.
 
 Transfers

@@ -301,7 +301,9 @@ Clocks and resets
 -----------------
 
 Each functional clock passes ``hiu_clock_mux`` at its root, which selects ``scan_clk`` when ``test_mode`` is 1.
-The clock gates of the poison queue have ``scan_en | test_mode`` at their test enable.
+The clock gates of the poison queue have ``scan_en | test_mode`` at their test enable. From release 1.4 the unused
+spare flops (``spare_ff_*``) are the only flops outside the trees, with their clock tied low, so ``scan_clk`` does
+not reach them and they are on no chain (:doc:`spare`).
 
 Each reset pin is synchronized by ``hiu_sync`` in its own domain and in the other functional domain (the APB reset
 is synchronized inside ``hiu_regs``). Every register takes the synchronized reset at the third edge after the pin

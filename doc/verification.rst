@@ -354,6 +354,31 @@ caught (``grade/mutants_release_1.2.csv``, extracted from a mutant check of the 
 Mutant 94 survives, as in every release. The register walk took 72 core cycles from the start of the write's span
 and the viral walk 70, against the bound of 135 (review finding C4).
 
+Release 1.4, the spare-cell base and the metal-only ECO
+-------------------------------------------------------
+
+The spare-cell base (``hiu_spare``) has the RTL of release 1.1 and runs the bench of release 1.2 at 1.0 ns in its
+own copy (``make spare-src``, ``make spare-bench``), like the derivative. The metal-only ECO (``hiu_meco``) runs the
+same bench with ``eco/meco_tb.patch`` on top (``make meco-src``, ``make meco-bench``). The patch was written from
+:doc:`interface` without reading the RTL. It models both bit 9s in the reference model and adds seven groups of
+phases for the new bit: the bit set by an overflow and cleared by ``LOG_POP`` bit 8, writes of 1 to
+``IRQ_STATUS`` bit 9 with the bit at 0 and at 1, every ``IRQ_ENABLE`` bit written and read back with ``irq`` rising
+and falling within the synchronizer delay, a miss swept one core cycle at a time across a ``LOG_POP`` write, and a
+core reset in mid-traffic, a memory reset alone and an APB reset alone with both bit 9s set, each followed by an
+access in the first cycle after the reset ends. The sign-off takes at most twelve runs, so the phases run inside
+``registers``, ``reset_core``, ``reset_mem`` and ``reset_apb``, after each run's own phases and a settle step that
+resets every domain. The first part of each of those runs logs byte-identically to the run of 1.2.
+
+The swept miss shows which cycle wins when an overflow meets the clear, only one cycle apart: a design that drops
+the miss and lets the clear win would look the same as this one one cycle later, so that case is not caught from
+the ports.
+
+The ECO's new register is a spare flop with another name than the RTL's ``irq_enable[9]``, and the sign-off's
+equivalence and RTL checks pair it by its logic. The project's floorplan and scan check runs on both routed layouts,
+with unused spare flops counted as the only flops off the chains, and it fails on a spare flop renamed into an
+ordinary flop (``make spare-check-floorplan-bad``). Scan shift on ``hiu_meco`` uses the chain file that
+``make meco-chains`` writes, with the new flop at position 1179 of chain 6.
+
 Protocol models
 ---------------
 
@@ -397,6 +422,12 @@ Netlist checks
        (in ``make signoff``)
      - equivalence of the derivative's placed netlist, its sign-off with the bench of 1.2 at 1.0 ns, the scan
        shift and reset simulations of its routed netlist, and its mutant kill set against release 1.2's
+   * - Release 1.4: the same checks on both levels, with the frozen check
+     - ``make spare-signoff``, ``make spare-checks``, ``make meco-signoff``, ``make meco-checks``,
+       ``make meco-kill-sets`` (in ``make signoff``)
+     - the bench of 1.2 at 1.0 ns on the base and with the ECO's patch on the ECO, equivalence with the synthesized
+       netlist of 1.1 and of the patched RTL, scan shift and reset simulations, the floorplan and scan check of each
+       routed layout, and the ECO's kill set against release 1.2's
    * - Floorplan and scan check
      - ``make check-floorplan`` and ``make compact-check-floorplan`` (CI)
      - each configuration's placed DEF: the starting utilization within the snap of its own target, the placed

@@ -128,25 +128,74 @@ signoff-run:
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)
 
-# Rebuild every stage from the netlist, ECO included, and sign off
-# The sign-off run, the measurements and the scan and reset simulations of the handed-off netlist all run, then the
-# same for the functional ECO of release 1.1, for the 1.1 GHz grade and for the compact derivative, and the target
-# fails if any of them failed.
+# Rebuild every level's layout from the netlist, ECOs included, then sign off and check the levels two at a time
+# Each whole sign-off takes about 16 GB and 50 minutes, so two side by side fit the machine's 47 GB, and the six
+# take about two and a half hours after the layouts. A level's failure does not stop the others (-k), and the
+# target fails if any of them failed.
+SIGNOFF_LEVELS := signoff-level-hiu signoff-level-eco1 signoff-level-grade signoff-level-compact \
+                  signoff-level-spare signoff-level-meco
+
+.PHONY: signoff-layouts $(SIGNOFF_LEVELS)
 signoff:
+	$(MAKE) --no-print-directory signoff-layouts
+	@$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_LEVELS); status=$$?; \
+	echo "make signoff: sign-off runs and checks of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Layouts in their order of dependence: 1.1 starts from 1.0.1, the grade and the spare-cell base from 1.1, the
+# metal-only ECO from the spare-cell base
+signoff-layouts:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route layout
 	$(MAKE) --no-print-directory signoff-timing || echo "make signoff: timing before the ECO has misses, which the ECO repairs"
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco1-layout
+	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory compact-layout
+	$(MAKE) --no-print-directory compact-signoff-timing || echo "make signoff: the derivative's timing before its ECO has misses, which the ECO repairs"
+	$(MAKE) --no-print-directory compact-eco
+	$(MAKE) --no-print-directory spare-layout
+	$(MAKE) --no-print-directory meco-synth
+	$(MAKE) --no-print-directory meco-layout
+
+signoff-level-hiu:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory final-netlist-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-all || status=1; \
-	$(MAKE) --no-print-directory grade-all || status=1; \
-	$(MAKE) --no-print-directory compact-all || status=1; \
-	$(MAKE) --no-print-directory spare-all || status=1; \
-	$(MAKE) --no-print-directory meco-all || status=1; \
-	echo "make signoff: sign-off runs of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO, measurements and final-netlist checks $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+signoff-level-eco1:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-signoff ECO1_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+signoff-level-grade:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+signoff-level-compact:
+	@status=0; \
+	$(MAKE) --no-print-directory compact-signoff COMPACT_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory compact-kill-sets || status=1; \
+	exit $$status
+
+signoff-level-spare:
+	@status=0; \
+	$(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-kill-sets || status=1; \
+	exit $$status
+
+signoff-level-meco:
+	@status=0; \
+	$(MAKE) --no-print-directory meco-signoff MECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory meco-checks || status=1; \
+	$(MAKE) --no-print-directory meco-kill-sets || status=1; \
 	exit $$status
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO
