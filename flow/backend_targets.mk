@@ -128,17 +128,19 @@ signoff-run:
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)
 
-# Rebuild every level's layout from the netlist, ECOs included, then sign off and check the levels two at a time
-# Each whole sign-off takes about 16 GB and 50 minutes, so two side by side fit the machine's 47 GB, and the six
-# take about two and a half hours after the layouts. A level's failure does not stop the others (-k), and the
-# target fails if any of them failed.
+# Rebuild every level's layout from the netlist, ECOs included, then sign off and check the levels
+# A whole sign-off takes about 50 minutes, and its driver alone holds 16 GB with up to 6 GB more in the tools that
+# it starts, so on a 47 GB machine two side by side were stopped by the kernel. The levels therefore run one at a
+# time (about five hours after an hour of layouts); SIGNOFF_LEVEL_JOBS=2 runs two at a time on a machine with
+# 64 GB or more. A level's failure does not stop the others (-k), and the target fails if any of them failed.
+SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_LEVELS := signoff-level-hiu signoff-level-eco1 signoff-level-grade signoff-level-compact \
                   signoff-level-spare signoff-level-meco
 
 .PHONY: signoff-layouts $(SIGNOFF_LEVELS)
 signoff:
 	$(MAKE) --no-print-directory signoff-layouts
-	@$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_LEVELS); status=$$?; \
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_LEVELS); status=$$?; \
 	echo "make signoff: sign-off runs and checks of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 

@@ -50,3 +50,5 @@ rebuild-2-eco1,b88d6ad,signoff partial,44.0,,0,7.3,,0,9194.2,,the same clone; ma
 release-1.3a,a6e2898,release,,,,,,,,,signoff run --release (make compact-signoff) in a fresh clone of f058a40 with every layout stage rebuilt (compact-layout 640 s; compact-eco 715 s incl. timing); stopped by the kernel for lack of memory at 1387 s after equiv passed while the grade's partial run of rebuild-2 shared the machine
 release-1.3,a6e2898,release,42.8,,0,10.8,0,0,9102.9,61899,signoff run --release (make compact-signoff) in a fresh clone of f058a40 brought to a6e2898 (documents and records only) after compact-layout compact-signoff-timing compact-eco; run alone; SIGNOFF PASS hiu_compact with 28 checks incl. record 19 of 19 and goals; coverage 100 % and 99.77 %; mutants 30/30 and 19/20 with the kill set of 1.2; IR 1.32 % and 1.10 %; power 83.2 mW; 2974 s
 rebuild-2-grade,b88d6ad,signoff partial,5.4,,0,5.4,,0,9194.2,,the same clone; make grade-layout (418 s; 369 swaps; +8.84 ps in own timing as grade-1); --only bench size placement routing power slack record: 7 passed; record 14 of 14 equal to grade-1
+spare-1a,1012ee2,signoff partial,,,,,0,0,9525.5,,make spare-insert on the rebuilt layout of 1.1 (2716 spares; 440 flop groups and 153 clusters at a 10.80 um pitch; 3.62 % of standard-cell area; 593 tie nets routed in 5 s with 0 violations); --only frozen goals placement routing structure: frozen placement routing structure pass; goals lacked the bench figures of a partial run
+spare-1,1012ee2,signoff,43.9,,0,7.4,0,0,9525.5,,make spare-signoff --record; SIGNOFF PASS hiu_spare: 29 passed (2800 s); cells added 2716 moved 0 removed 0; nets rerouted 1093; IR 1.38 % and 0.90 %; power 83.2 mW; coverage 100 % and 99.77 %; mutants 30/30 and 19/20; make spare-checks passed (47 scan and reset; floorplan check and its bad input); kill set equal to 1.2's; views 34 pass

@@ -30,22 +30,22 @@ figures are the worst, at FF.
 
 | Target | Limit | hiu | hiu_eco1 | hiu_1100mhz | hiu_compact | hiu_spare | hiu_meco |
 |---|---|---|---|---|---|---|---|
-| Run, commit | | so-4, bc313cf | eco-1, 9da4653 | grade-1, 93fc8b1 | compact-2, f058a40 | - | - |
-| Setup, hold slack (ps) | >= 0 | +43.7, +7.2 | +44.0, +7.3 | +5.4, +5.4 | +42.8, +10.8 | - | - |
-| Hold buffers, SLVT | < 10% of area, <= 28% of cells (design 6%, 20%) | 4.56%, 0.40% | 4.58%, pass | 4.58%, 1.52% | 4.16%, 0.43% | - | - |
-| clk_core skew, insertion (ps) | 80, 350 (design 60, 300) | 48.4, 319.6 | 49.7, 320.9 | 49.7, 320.9 | 39.7, 292.5 | - | - |
-| clk_mem skew, insertion (ps) | 80, 350 (design 60, 300) | 58.0, 301.1 | 59.3, 302.7 | 59.3, 302.7 | 31.8, 283.1 | - | - |
-| Port-register skew (ps) | 5% of the period, 50 (45.5 in the grade) | 36.6 | pass | 37.3 | 13.9 | - | - |
-| Outline (um), die (um2) | 1.2:1, 54% at start, <= 23,625 (compact 62%, 20,760) | 168.26 x 140.40, 23,624 | frozen | frozen | 157.25 x 131.22, 20,634, 61.94% at start | - | - |
-| IR drop VDD, VSS | <= 3% (design 2%) | 1.21%, 0.90% | 1.38%, 0.90% | 1.46%, 0.99% | 1.32%, 1.10% | - | - |
-| Workload power (mW) | SRAM 5 mW | 83.1 | 83.2 | 88.9 | 83.2 | - | - |
-| Requests, write lines | >= 1000 per 1000 memory cycles | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | - | - |
-| Walk, viral and register | <= 135 core cycles | 70 | 70 | 71, 71 | 70, 72 | - | - |
-| Coverage, lines and branches | 90% | 100%, 99.8% | pass | 99.7%, 99.5% | 100%, 99.8% | - | - |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | - | - |
-| Routing to M7, DRC, LVS, keep-out, port budgets, derates | clean, as specified | pass | pass | pass | pass | - | - |
-| Scan chains, shift and reset checks | all chains | 8, 47 | 8, 47 | 8, 47 | 8, 47 | - | - |
-| Views checks, extra port slack | read back by the top level | 34 | 34, 60.5 ps | 34, 60.5 ps | 34, 37.1 ps | - | - |
+| Run, commit | | so-4, bc313cf | eco-1, 9da4653 | grade-1, 93fc8b1 | compact-2, f058a40 | spare-1, 1012ee2 | - |
+| Setup, hold slack (ps) | >= 0 | +43.7, +7.2 | +44.0, +7.3 | +5.4, +5.4 | +42.8, +10.8 | +43.9, +7.4 | - |
+| Hold buffers, SLVT | < 10% of area, <= 28% of cells (design 6%, 20%) | 4.56%, 0.40% | 4.58%, pass | 4.58%, 1.52% | 4.16%, 0.43% | 4.58%, 0.93% | - |
+| clk_core skew, insertion (ps) | 80, 350 (design 60, 300) | 48.4, 319.6 | 49.7, 320.9 | 49.7, 320.9 | 39.7, 292.5 | 49.7, 320.9 | - |
+| clk_mem skew, insertion (ps) | 80, 350 (design 60, 300) | 58.0, 301.1 | 59.3, 302.7 | 59.3, 302.7 | 31.8, 283.1 | 59.3, 302.7 | - |
+| Port-register skew (ps) | 5% of the period, 50 (45.5 in the grade) | 36.6 | pass | 37.3 | 13.9 | 37.3 | - |
+| Outline (um), die (um2) | 1.2:1, 54% at start, <= 23,625 (compact 62%, 20,760) | 168.26 x 140.40, 23,624 | frozen | frozen | 157.25 x 131.22, 20,634, 61.94% at start | frozen | - |
+| IR drop VDD, VSS | <= 3% (design 2%) | 1.21%, 0.90% | 1.38%, 0.90% | 1.46%, 0.99% | 1.32%, 1.10% | 1.38%, 0.90% | - |
+| Workload power (mW) | SRAM 5 mW | 83.1 | 83.2 | 88.9 | 83.2 | 83.2 | - |
+| Requests, write lines | >= 1000 per 1000 memory cycles | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | - |
+| Walk, viral and register | <= 135 core cycles | 70 | 70 | 71, 71 | 70, 72 | 70, 72 | - |
+| Coverage, lines and branches | 90% | 100%, 99.8% | pass | 99.7%, 99.5% | 100%, 99.8% | 100%, 99.8% | - |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | - |
+| Routing to M7, DRC, LVS, keep-out, port budgets, derates | clean, as specified | pass | pass | pass | pass | pass | - |
+| Scan chains, shift and reset checks | all chains | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 | - |
+| Views checks, extra port slack | read back by the top level | 34 | 34, 60.5 ps | 34, 60.5 ps | 34, 37.1 ps | 34, 59.9 ps | - |
 
 The hiu_spare and hiu_meco levels are not yet run. The grade's bench, coverage and mutant figures come from its
 revised bench at 0dd9179, and each release run's record check found the recorded figures again.
