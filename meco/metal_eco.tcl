@@ -228,14 +228,13 @@ connect $merge B2 $data_old
 connect $merge Y $data_next
 connect $data_register D $data_next
 
-# Free the tie cells that tie nothing now
+# Leave a tie cell that ties nothing now on its own net, without loads
+# A tie cell with no net at all reads as a removed cell in the sign-off's netlist comparison.
 foreach inst [$block getInsts] {
     if {![string match spare_*_tie [$inst getName]]} continue
     set net [[$inst findITerm L] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-        [$inst findITerm L] disconnect
-        odb::dbNet_destroy $net
-        puts "ECO: [$inst getName] ties nothing and is left open"
+        puts "ECO: [$inst getName] ties nothing now"
     }
 }
 

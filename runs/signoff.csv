@@ -66,6 +66,23 @@ hiu_eco1,setup_slack_ns,0.043972
 hiu_eco1,synth_cells,52273
 hiu_eco1,timed_endpoints,51358
 hiu_eco1,wire_length_um,474550
+hiu_meco,bench_mem_requests_per_kcycle,1000
+hiu_meco,bench_mem_write_lines_per_kcycle,1000
+hiu_meco,bench_uncontended_walk_cycles,70
+hiu_meco,bench_uncontended_walk_cycles_register,72
+hiu_meco,cell_area_um2,9525.51
+hiu_meco,core_area_um2,22309.5
+hiu_meco,die_area_um2,23624.3
+hiu_meco,excepted_endpoints,4766
+hiu_meco,exceptions,21
+hiu_meco,hold_slack_ns,0.00724
+hiu_meco,max_delays_ns,12.25
+hiu_meco,period_ns,1
+hiu_meco,power_mw,83.1593
+hiu_meco,setup_slack_ns,0.04391
+hiu_meco,synth_cells,52592
+hiu_meco,timed_endpoints,51362
+hiu_meco,wire_length_um,476511
 hiu_spare,bench_mem_requests_per_kcycle,1000
 hiu_spare,bench_mem_write_lines_per_kcycle,1000
 hiu_spare,bench_uncontended_walk_cycles,70
