@@ -10,7 +10,7 @@ MECO_BENCH_GOAL ?= bench
 # RTL files of the copy, relative to it
 MECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_SRC)/design.json"))["files"]))')
 
-.PHONY: meco-src meco-inputs-changed meco-bench meco-lint meco-synth
+.PHONY: meco-src meco-inputs-changed meco-bench meco-lint meco-synth meco-kill-sets-selftest
 
 # Redo the copy when the set of patches or the description differs from the one it was made with
 MECO_INPUTS = $(MECO_PATCHES) $(MECO_JSON)
@@ -49,3 +49,16 @@ meco-synth: $(MECO_STAMP)
 	$(SYNTH_RUN) $(MECO_BUILD)/synth $(FUNC_SDC) $(addprefix $(MECO_SRC)/,$(filter-out models/%,$(MECO_RTL))) \
 	  > $(MECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(MECO_BUILD)/synth/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(MECO_BUILD)/synth/synth_results.txt
+
+# Pair the draws by change: a shifted copy of the reference must pass, and losing one caught mutant must fail
+MECO_KILL_REFERENCE := grade/mutants_release_1.2.csv
+
+meco-kill-sets-selftest:
+	mkdir -p $(MECO_BUILD)
+	awk -F, 'BEGIN {OFS = ","} NR > 2 {sub(/:[0-9]+:/, ":90:", $$5)} {print}' $(MECO_KILL_REFERENCE) \
+	  > $(MECO_BUILD)/mutants_shifted.csv
+	python3 grade/kill_sets.py --compare-patched $(MECO_KILL_REFERENCE) $(MECO_BUILD)/mutants_shifted.csv > /dev/null
+	awk -F, 'BEGIN {OFS = ","} done || $$3 != "caught" {print; next} {$$3 = "survived"; done = 1; print}' \
+	  $(MECO_BUILD)/mutants_shifted.csv > $(MECO_BUILD)/mutants_shifted_lost.csv
+	! python3 grade/kill_sets.py --compare-patched $(MECO_KILL_REFERENCE) $(MECO_BUILD)/mutants_shifted_lost.csv
+	@echo "meco-kill-sets-selftest: a shifted draw passes and a lost mutant fails the comparison"

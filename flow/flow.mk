@@ -90,7 +90,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
 	@echo "CI 6/6: scan shift and reset checks, and each own check on a bad input"
 	$(MAKE) --no-print-directory -j1 dft-checks measure-selftest reset-xcheck-selftest scan-shift-selftest \
-	  grade-kill-sets-selftest
+	  grade-kill-sets-selftest meco-kill-sets-selftest
 	@echo "ci: 6 passed, 0 failed"
 
 ci-bench:

@@ -82,17 +82,57 @@ def compare(reference_path, new_path):
     print("PASS: the new bench catches every mutant that the reference bench caught")
 
 
+# After an RTL patch the draw moves, so mutants are paired by their change with the line number left out
+# A paired mutant that the reference bench caught must still be caught, and a mutant that only the patched RTL has
+# must be caught or proved equivalent.
+def unnumbered(change):
+    return re.sub(r"^(rtl/[^:]+):\d+:", r"\1:", change)
+
+
+def compare_patched(reference_path, new_path):
+    reference = read_mutants(reference_path)
+    new = read_mutants(new_path)
+    old_by_change = {}
+    for key, mutant in reference.items():
+        old_by_change.setdefault((key[0], unnumbered(mutant["change"])), []).append(mutant)
+    lost = []
+    uncaught_new = []
+    paired = 0
+    for key in sorted(new, key=lambda item: (item[0], int(item[1]))):
+        mutant = new[key]
+        matches = old_by_change.get((key[0], unnumbered(mutant["change"])), [])
+        if matches:
+            paired += 1
+            old_verdict = matches[0]["verdict"]
+            print(f"{key[0]:8s} {key[1]:>4s}  paired     {old_verdict:10s} {mutant['verdict']:10s} {mutant['run']}")
+            if old_verdict in CAUGHT and mutant["verdict"] not in CAUGHT:
+                lost.append(key)
+        else:
+            print(f"{key[0]:8s} {key[1]:>4s}  new        {'':10s} {mutant['verdict']:10s} {mutant['run']}  {mutant['change']}")
+            if mutant["verdict"] not in CAUGHT and mutant["verdict"] != "equivalent":
+                uncaught_new.append(key)
+    print(f"{paired} of {len(new)} mutants paired with the reference draw by their change")
+    if lost:
+        fail(f"the new bench lets through paired mutants that the reference bench caught: {lost}")
+    if uncaught_new:
+        fail(f"mutants drawn only from the patched RTL survive: {uncaught_new}")
+    print("PASS: every paired mutant caught before is caught, and every new mutant is caught or equivalent")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--extract", nargs=3, metavar=("MUTANTS_CSV", "TARGET", "TITLE"))
     parser.add_argument("--compare", nargs=2, metavar=("REFERENCE", "MUTANTS_CSV"))
+    parser.add_argument("--compare-patched", nargs=2, metavar=("REFERENCE", "MUTANTS_CSV"))
     arguments = parser.parse_args()
     if arguments.extract:
         extract(*arguments.extract)
     elif arguments.compare:
         compare(*arguments.compare)
+    elif arguments.compare_patched:
+        compare_patched(*arguments.compare_patched)
     else:
-        fail("give --extract or --compare")
+        fail("give --extract, --compare or --compare-patched")
 
 
 if __name__ == "__main__":

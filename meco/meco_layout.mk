@@ -107,7 +107,7 @@ meco-check-floorplan:
 
 # Every mutant that the bench caught in the release run of 1.2 must still be caught
 meco-kill-sets:
-	python3 grade/kill_sets.py --compare grade/mutants_release_1.2.csv $(MECO_SIGNOFF)/mutants/mutants.csv
+	python3 grade/kill_sets.py --compare-patched grade/mutants_release_1.2.csv $(MECO_SIGNOFF)/mutants/mutants.csv
 
 # Hand-off views and their check
 meco-views:
