@@ -508,6 +508,63 @@ same net. That gives 96 feed points on ``VDD`` and 84 on ``VSS``, against 104 ea
 The block's drop of 1.32% on ``VDD`` leaves you 1.68% of the supply for the drop from the bumps to the crossings,
 and 1.90% on ``VSS``. Balance your trees to the derivative's own insertion.
 
+Release 1.4, the spare-cell base and the metal-only ECO
+-------------------------------------------------------
+
+Release 1.4 has two levels (:doc:`spare`). ``hiu_spare`` is the base-layer set for tape-out: the routed layout of
+1.1 with 2,716 spare cells in free sites. ``hiu_meco`` is the metal re-spin of that base, with the log overflow
+interrupt (``IRQ_STATUS`` bit 9 and ``IRQ_ENABLE`` bit 9, :doc:`interface`). Both keep the LEF abstract, the pins,
+pin order, outline, keep-out, clock trees, supply contract and port budgets of 1.1, so they fit its slot and its
+constraints. Neither keeps the base layers of 1.1, because the spares are new cells: masks made from 1.1 cannot take
+the metal re-spin. ``hiu_meco`` keeps every base layer of ``hiu_spare``, fill included, and changes only signal wires
+and vias on M1 to M7. Take the views of ``hiu_spare`` (``make spare-views``, ``build/views-spare``) for the first
+tape-out and those of ``hiu_meco`` (``make meco-views``, ``build/views-meco``) for the re-spin. Both views checks
+pass 34 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (eco-1)
+     - ``hiu_spare`` (spare-1)
+     - ``hiu_meco`` (meco-1)
+   * - Base layers
+     - those of 1.1
+     - new: 1.1 and 2,716 spares
+     - those of ``hiu_spare``
+   * - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 9
+     - read 0
+     - read 0
+     - log overflow and its enable
+   * - Scan chain lengths, flops (chains 0 to 7)
+     - 1499, 1497, 1499, 1499, 1497, 1499, 1497, 1499
+     - the same, with 440 unused spare flops off the chains
+     - chain 6 has 1498, the new flop at position 1179; 439 unused spare flops
+   * - Spares left unused
+     - none
+     - 2,716 cells (440 flop groups, 153 clusters)
+     - all but the flop and nine gates that the ECO uses
+   * - ``clk_core`` insertion and skew at SS
+     - 320.9 / 49.7 ps
+     - 320.9 / 49.7 ps
+     - 320.9 / 49.7 ps
+   * - Hold cells, SLVT (unused spares left out)
+     - 4.58%, 0.93%
+     - 4.58%, 0.93%
+     - 4.58%, 0.93%
+   * - IR drop on ``VDD``, ``VSS``
+     - 1.38%, 0.90%
+     - 1.38%, 0.90%
+     - 1.38%, 0.90%
+   * - Liberty views against the block's port slack
+     - up to 60.5 ps more
+     - up to 59.9 ps more, 34 checks pass
+     - up to 59.9 ps more, 34 checks pass
+
+Scan is unchanged at the boundary: the same eight chains, ports and lockup latches. The unused spare flops have
+their clock tied low, so no scan pattern reaches them, and a test program made for ``hiu_spare`` does not fit
+``hiu_meco``, whose chain 6 is one flop longer.
+
 Figures that rest on the register files' typical view
 -----------------------------------------------------
 

@@ -162,14 +162,48 @@ slack, not the whole sign-off.
      - the derivative's sign-off (``signoff/hiu_compact.toml``), measurements and netlist checks, the mutant kill
        set against release 1.2's, and its views
 
+Release 1.4, spare cells and the first metal-only ECO
+------------------------------------------------------
+
+Release 1.4 has two levels, described in :doc:`spare`. ``hiu_spare`` (spare-1, ``runs/spare-1.rst``) is the routed
+layout of 1.1 with 2,716 spare cells added in free sites by a scripted stage, and is the base-layer set for
+tape-out. ``hiu_meco`` (``runs/meco-1.rst`` and ``runs/release-1.4.rst``) connects ten of those spares by metal
+alone to add the log overflow interrupt, ``IRQ_STATUS`` bit 9 and ``IRQ_ENABLE`` bit 9.
+
+.. image:: img/hiu_spare_layout.png
+   :alt: Layout of the spare-cell base with the spare cells marked
+
+The whole sign-off of ``hiu_spare`` passed 29 checks with ``--record`` at commit 1012ee2 (spare-1), and its
+release run from the fresh clone of ``runs/release-1.4.rst`` was stopped by the kernel for lack of memory, while
+bench builds and view runs shared the machine. The release run of ``hiu_meco``, in the same
+clone after the metal-only ECO was made again with the script of d408a97, ended ``SIGNOFF PASS hiu_meco: 29
+passed`` with ``--release`` at commit 16d1a62, its record check finding all 19 figures of meco-1 again. Before it,
+the whole sign-off meco-1 had failed only its goal on cells removed, because the ECO script had left the freed tie
+cell of the used spare flop without a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make spare-layout``, ``make spare-signoff``, ``make spare-checks``, ``make spare-views``
+     - the spare stage on the layout of 1.1 (start, pitch, insertion, count), its sign-off
+       (``signoff/hiu_spare.toml``), measurements, scan and reset checks, floorplan and scan check and its bad input,
+       and its views
+   * - ``make meco-synth``, ``make meco-layout``, ``make meco-signoff``, ``make meco-checks``,
+       ``make meco-kill-sets``, ``make meco-views``
+     - the patched RTL's synthesis, the metal-only ECO (start, signals, flop choice, patch), its sign-off
+       (``signoff/hiu_meco.toml``), checks with the new chain file, the kill set paired with release 1.2's, and its
+       views
+
 Closed items
 ------------
 
 These items are closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan,
 clock trees within their insertion limit, routing, hold closure in both modes at SS, TT and FF within the
 hold-buffer budget, power and IR drop under the supply contract, the hand-off views and their check, and the
-sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative. The README lists the open
-items.
+sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative, and the release run of the metal-only ECO. The README
+lists the open items.
 
 RTL freeze
 ----------

@@ -118,6 +118,6 @@ file of ``make meco-chains`` passed 17 items, chain 6 holding 1,498 flops, and t
     ok    chain 6: 1498 flops, 2 lockup latches, domains pclk -> clk_mem -> clk_core
     ok    all 11987 scan flops are on the 8 chains, and the 439 unused spare flops, clock tied low, are the only flops off them
 
-``make meco-views`` wrote the views, and their check passed 34 items, with at most 59.9 ps more port slack in a
-view than in the block. These ran on the layout before the tie-cell fix, which changes no wire of a signal net that
-they read.
+These ran on the layout before the tie-cell fix, which changes no wire of a signal net that they read.
+``make meco-views`` on the fixed layout wrote the views, and their check passed 34 items, with at most 59.9 ps more
+port slack in a view than in the block.

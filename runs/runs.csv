@@ -52,3 +52,8 @@ release-1.3,a6e2898,release,42.8,,0,10.8,0,0,9102.9,61899,signoff run --release 
 rebuild-2-grade,b88d6ad,signoff partial,5.4,,0,5.4,,0,9194.2,,the same clone; make grade-layout (418 s; 369 swaps; +8.84 ps in own timing as grade-1); --only bench size placement routing power slack record: 7 passed; record 14 of 14 equal to grade-1
 spare-1a,1012ee2,signoff partial,,,,,0,0,9525.5,,make spare-insert on the rebuilt layout of 1.1 (2716 spares; 440 flop groups and 153 clusters at a 10.80 um pitch; 3.62 % of standard-cell area; 593 tie nets routed in 5 s with 0 violations); --only frozen goals placement routing structure: frozen placement routing structure pass; goals lacked the bench figures of a partial run
 spare-1,1012ee2,signoff,43.9,,0,7.4,0,0,9525.5,,make spare-signoff --record; SIGNOFF PASS hiu_spare: 29 passed (2800 s); cells added 2716 moved 0 removed 0; nets rerouted 1093; IR 1.38 % and 0.90 %; power 83.2 mW; coverage 100 % and 99.77 %; mutants 30/30 and 19/20; make spare-checks passed (47 scan and reset; floorplan check and its bad input); kill set equal to 1.2's; views 34 pass
+meco-1a,51021ac,signoff partial,,,,,0,0,9525.5,,make meco-signals meco-choose meco-patch on spare-1 (spare_ff_clk_core_179 +0.25 ps SS +0.15 ps FF; 10 spares; 27 nets routed; 0 violations); --only frozen goals routing slack electrical clocks: frozen routing slack electrical passed; stopped by hand before clocks and goals
+meco-1b,51021ac,signoff,,,,,,,,,make meco-signoff --record with 19 bench runs: design failed (bench/runs 19 of at most 12); stopped by hand after equiv passed
+meco-1,ec2caec,signoff,43.9,,0,7.2,0,0,9525.5,,make meco-signoff --record with the overflow phases folded into 12 runs (3720 s); SIGNOFF FAIL hiu_meco: 28 passed; failed goals (cells_removed 1: the freed tie cell had no net; fixed in d408a97); nets rerouted 28; coverage 100 % and 99.77 %; mutants 30/30 and 19/20; kill set paired 54 of 55 with 1.2's; record written
+release-1.4-spare-a,755a214,release,,,,,,,,,signoff run --release (make spare-signoff) in the fresh clone rel14 of b98ecd8 brought to 755a214; every layout stage rebuilt (2966 s to the ECO's layout; DEFs of 1.0.1 1.1 1.2 spare and meco byte-identical to earlier builds); stopped by the kernel for lack of memory at about 800 s (driver at 15.9 GB) while bench builds and view runs shared the machine
+release-1.4-meco,16d1a62,release,43.9,,0,7.2,0,0,9525.5,,signoff run --release (make meco-signoff) in the fresh clone rel14 brought to 16d1a62 after make meco-patch with the tie-cell fix (DEF equal to the project build's); CI and a views run beside it for 20 min; SIGNOFF PASS hiu_meco: 29 passed (2560 s); goals 10 of 10 (cells added removed resized moved 0; nets rerouted 28 of at most 80); record 19 of 19; make meco-checks passed (47 scan and reset; hold 4.58 %; SLVT 0.93 %); kill set paired 54 of 55

@@ -4,8 +4,8 @@ Charadrius-HIU (level `hiu`) is the host isolation and poison containment unit o
 built in ASAP7. It stands between one CXL x16 port controller and one DDR5-6400 memory controller and serves eight
 hosts. When a host goes viral, sends a poisoned line or takes an uncorrectable memory error, the block isolates it,
 answers every open request of that host with poison and drops its buffered writes, while the other seven hosts keep
-running. The design has three asynchronous clocks (clk_core, clk_mem 800 MHz, pclk 100 MHz), a scan clock,
-thirteen `fakeregfile_128x64` macros and 63,034 placed standard cells (52,273 from synthesis).
+running. It has three asynchronous clocks, a scan clock, thirteen `fakeregfile_128x64` macros and 63,034 placed
+standard cells.
 
 ![Layout of the base grade hiu](doc/img/hiu_layout.png)
 
@@ -15,12 +15,14 @@ thirteen `fakeregfile_128x64` macros and 63,034 placed standard cells (52,273 fr
 |---|---|---|---|---|---|
 | 1.0 | `hiu` | First full implementation, clk_core 1.0 GHz | Not signed off, because the locked limits of that time gave the register files a macro power of 0, which the sign-off command refuses | [release-1.0](runs/release-1.0.rst) | 6faefe7 |
 | 1.0.1 | `hiu` | Revised locked limits, power and IR drop from the sign-off run | `SIGNOFF PASS hiu: 28 passed` | [release-1.0.1](runs/release-1.0.1.rst) | bd39cdc |
-| 1.1 | `hiu_eco1` | Isolation by a `HOST_STATE` write (cause 6), a functional ECO on 1.0.1 ([doc](doc/eco.rst)) | `SIGNOFF PASS hiu_eco1: 29 passed` | [release-1.1](runs/release-1.1.rst) | 28a2b2f |
-| 1.2 | `hiu_1100mhz` | clk_core at 1.1 GHz, 369 threshold swaps on 1.1 ([doc](doc/grade.rst)) | `SIGNOFF PASS hiu_1100mhz: 29 passed` | [release-1.2](runs/release-1.2.rst) | 352e890 |
-| 1.3 | `hiu_compact` | The function of 1.1 on a 12.7% smaller outline, not a drop-in for the base grade's slot ([doc](doc/compact.rst)) | `SIGNOFF PASS hiu_compact: 28 passed` | [release-1.3](runs/release-1.3.rst) | a6e2898 |
+| 1.1 | `hiu_eco1` | Isolation by a `HOST_STATE` write (cause 6), a functional ECO on 1.0.1 | `SIGNOFF PASS hiu_eco1: 29 passed` | [release-1.1](runs/release-1.1.rst) | 28a2b2f |
+| 1.2 | `hiu_1100mhz` | clk_core at 1.1 GHz, 369 threshold swaps on 1.1 | `SIGNOFF PASS hiu_1100mhz: 29 passed` | [release-1.2](runs/release-1.2.rst) | 352e890 |
+| 1.3 | `hiu_compact` | The function of 1.1 on a 12.7% smaller outline, not a drop-in for the base grade's slot | `SIGNOFF PASS hiu_compact: 28 passed` | [release-1.3](runs/release-1.3.rst) | a6e2898 |
+| 1.4 | `hiu_spare` | 1.1 with 2,716 spare cells, the base layers for tape-out | `SIGNOFF PASS hiu_spare: 29 passed` without `--release`; the release run was stopped by the kernel for lack of memory | [spare-1](runs/spare-1.rst) | 1012ee2 |
+| 1.4 | `hiu_meco` | Log overflow interrupt, a metal-only ECO on `hiu_spare` | `SIGNOFF PASS hiu_meco: 29 passed` | [release-1.4](runs/release-1.4.rst) | 16d1a62 |
 
-Each verdict is that of the release run with `--release`. [doc/releases.rst](doc/releases.rst) gives the history
-of each release, its other runs and its make targets.
+Verdicts are those of the release runs with `--release`, but for `hiu_spare`. [doc/releases.rst](doc/releases.rst)
+gives each release's history, runs and make targets, and [doc/](doc/) the design documents.
 
 ## Targets and results
 
@@ -30,27 +32,26 @@ figures are the worst, at FF.
 
 | Target | Limit | hiu | hiu_eco1 | hiu_1100mhz | hiu_compact | hiu_spare | hiu_meco |
 |---|---|---|---|---|---|---|---|
-| Run, commit | | so-4, bc313cf | eco-1, 9da4653 | grade-1, 93fc8b1 | compact-2, f058a40 | spare-1, 1012ee2 | - |
-| Setup, hold slack (ps) | >= 0 | +43.7, +7.2 | +44.0, +7.3 | +5.4, +5.4 | +42.8, +10.8 | +43.9, +7.4 | - |
-| Hold buffers, SLVT | < 10% of area, <= 28% of cells (design 6%, 20%) | 4.56%, 0.40% | 4.58%, pass | 4.58%, 1.52% | 4.16%, 0.43% | 4.58%, 0.93% | - |
-| clk_core skew, insertion (ps) | 80, 350 (design 60, 300) | 48.4, 319.6 | 49.7, 320.9 | 49.7, 320.9 | 39.7, 292.5 | 49.7, 320.9 | - |
-| clk_mem skew, insertion (ps) | 80, 350 (design 60, 300) | 58.0, 301.1 | 59.3, 302.7 | 59.3, 302.7 | 31.8, 283.1 | 59.3, 302.7 | - |
-| Port-register skew (ps) | 5% of the period, 50 (45.5 in the grade) | 36.6 | pass | 37.3 | 13.9 | 37.3 | - |
-| Outline (um), die (um2) | 1.2:1, 54% at start, <= 23,625 (compact 62%, 20,760) | 168.26 x 140.40, 23,624 | frozen | frozen | 157.25 x 131.22, 20,634, 61.94% at start | frozen | - |
-| IR drop VDD, VSS | <= 3% (design 2%) | 1.21%, 0.90% | 1.38%, 0.90% | 1.46%, 0.99% | 1.32%, 1.10% | 1.38%, 0.90% | - |
-| Workload power (mW) | SRAM 5 mW | 83.1 | 83.2 | 88.9 | 83.2 | 83.2 | - |
-| Requests, write lines | >= 1000 per 1000 memory cycles | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | - |
-| Walk, viral and register | <= 135 core cycles | 70 | 70 | 71, 71 | 70, 72 | 70, 72 | - |
-| Coverage, lines and branches | 90% | 100%, 99.8% | pass | 99.7%, 99.5% | 100%, 99.8% | 100%, 99.8% | - |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | - |
-| Routing to M7, DRC, LVS, keep-out, port budgets, derates | clean, as specified | pass | pass | pass | pass | pass | - |
-| Scan chains, shift and reset checks | all chains | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 | - |
-| Views checks, extra port slack | read back by the top level | 34 | 34, 60.5 ps | 34, 60.5 ps | 34, 37.1 ps | 34, 59.9 ps | - |
+| Run, commit | | so-4, bc313cf | eco-1, 9da4653 | grade-1, 93fc8b1 | compact-2, f058a40 | spare-1, 1012ee2 | release-1.4, 16d1a62 |
+| Setup, hold slack (ps) | >= 0 | +43.7, +7.2 | +44.0, +7.3 | +5.4, +5.4 | +42.8, +10.8 | +43.9, +7.4 | +43.9, +7.2 |
+| Hold buffers, SLVT | < 10% of area, <= 28% of cells (design 6%, 20%) | 4.56%, 0.40% | 4.58%, pass | 4.58%, 1.52% | 4.16%, 0.43% | 4.58%, 0.93% | 4.58%, 0.93% |
+| clk_core skew, insertion (ps) | 80, 350 (design 60, 300) | 48.4, 319.6 | 49.7, 320.9 | 49.7, 320.9 | 39.7, 292.5 | 49.7, 320.9 | 49.7, 320.9 |
+| clk_mem skew, insertion (ps) | 80, 350 (design 60, 300) | 58.0, 301.1 | 59.3, 302.7 | 59.3, 302.7 | 31.8, 283.1 | 59.3, 302.7 | 59.3, 302.7 |
+| Port-register skew (ps) | 5% of the period, 50 (45.5 in the grade) | 36.6 | pass | 37.3 | 13.9 | 37.3 | 37.3 |
+| Outline (um), die (um2) | 1.2:1, 54% at start, <= 23,625 (compact 62%, 20,760) | 168.26 x 140.40, 23,624 | frozen | frozen | 157.25 x 131.22, 20,634, 61.94% at start | frozen | frozen |
+| IR drop VDD, VSS | <= 3% (design 2%) | 1.21%, 0.90% | 1.38%, 0.90% | 1.46%, 0.99% | 1.32%, 1.10% | 1.38%, 0.90% | 1.38%, 0.90% |
+| Workload power (mW) | SRAM 5 mW | 83.1 | 83.2 | 88.9 | 83.2 | 83.2 | 83.2 |
+| Requests, write lines | >= 1000 per 1000 memory cycles | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 | 1000, 1000 |
+| Walk, viral and register | <= 135 core cycles | 70 | 70 | 71, 71 | 70, 72 | 70, 72 | 70, 72 |
+| Coverage, lines and branches | 90% | 100%, 99.8% | pass | 99.7%, 99.5% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 |
+| Routing to M7, DRC, LVS, keep-out, port budgets, derates | clean, as specified | pass | pass | pass | pass | pass | pass |
+| Scan chains, shift and reset checks | all chains | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 |
+| Views checks, extra port slack | read back by the top level | 34 | 34, 60.5 ps | 34, 60.5 ps | 34, 37.1 ps | 34, 59.9 ps | 34, 59.9 ps |
 
-The hiu_spare and hiu_meco levels are not yet run. The grade's bench, coverage and mutant figures come from its
-revised bench at 0dd9179, and each release run's record check found the recorded figures again.
-[doc/releases.rst](doc/releases.rst) explains each column. [runs/runs.csv](runs/runs.csv) lists every run, and each
-run that decided something has a record beside it.
+The grade's bench, coverage and mutant figures come from its revised bench at 0dd9179, and each release run's
+record check found the recorded figures again. [doc/releases.rst](doc/releases.rst) explains each column, and
+[runs/runs.csv](runs/runs.csv) lists every run.
 
 ## Open items
 
@@ -58,27 +59,30 @@ run that decided something has a record beside it.
   free.
 - The clk_core insertion misses its design target in 1.0.1, 1.1 and 1.2 (320.9 ps against 300 ps, within the
   350 ps limit). The derivative's trees meet it at 292.5 ps.
-- Probes at unspecified clock periods found a memory error logged about 13 core cycles early with clk_mem faster
-  than clk_core, and a reference model that does not fit clk_core at 2.0 ns.
-  [doc/verification.rst](doc/verification.rst) lists them with the other weaknesses and what was not run.
+- Probes at unspecified clock periods found two weaknesses, which [doc/verification.rst](doc/verification.rst)
+  lists with the others and what was not run.
 - rebuild-2 checked bench, size, placement, routing, power and slack of the released levels, not the whole sign-off.
+  The clean clone of release-1.4 rebuilt the final layouts of 1.0.1, 1.1 and 1.2 and the placement of 1.3
+  byte-identical to the earlier clean builds.
+- Release 1.4: the `--release` run of `hiu_spare` has not finished yet (the kernel stopped it beside another sign-off),
+  and one clean-checkout `make signoff` of all six levels, which takes about six hours one level at a time, has not
+  been run. No mutant of the ECO's draw lies on the changed lines of the register block, and the ECO needed no hold
+  repair, so its hold stage with spare delay cells is not written.
 - [signoff/pending](signoff/pending) lists every sign-off item still open.
 
 ## Using the repository
 
-CI runs `make ci` (`.ci/run`). For `hiu` this is the sign-off of the sources (lock, design, bench, coverage,
-mutants), synthesis and global placement, equivalence of the placed netlist, early sign-off of the placed DEF, the
-floorplan and scan check, the scan shift and reset checks, and each own check on a bad input. For `hiu_eco1` and
-`hiu_1100mhz` it makes their patched sources and validates their sign-off configurations. For `hiu_compact` it
-makes the sources and validates the configuration, synthesizes and places the design, proves the placed netlist
-equal to its RTL, runs its early sign-off beside the base grade's, and runs the floorplan and scan check at 62% and
-once more against the base grade's 54%, which must fail.
+CI runs `make ci` (`.ci/run`), 11.7 minutes in the last run. For `hiu` this is the sign-off of the sources (lock,
+design, bench, coverage, mutants) beside synthesis, global placement, equivalence of the placed netlist, early
+sign-off of the placed DEF and the floorplan and scan check, then the scan shift and reset checks and each own check
+on a bad input. For `hiu_compact` it does the same but for the bench, and checks the floorplan once more against
+the base grade's 54%, which must fail. For `hiu_eco1`, `hiu_1100mhz`, `hiu_spare` and `hiu_meco` it makes the
+patched sources and validates the configurations, and it runs the self-tests of the kill-set comparisons.
 
-`make bench` runs the twelve testbench runs in Verilator as sign-off runs them, `make synth` and `make place` run
-synthesis and the flow through global placement with scan, and `make signoff` builds and signs off every released
-level from the RTL. `build/` is a link to a folder of your choice (for example under `/var/cache`), and every result
-rebuilds from the committed files. [doc/releases.rst](doc/releases.rst) lists the other targets, and [doc/](doc/)
-holds the design documents.
+`make bench` runs the twelve testbench runs as sign-off runs them, `make place` runs synthesis and the flow through
+global placement, and `make signoff` builds every level's layout and then signs off and checks the six levels one
+at a time (about seven hours). `build/` is a link to a folder of your choice, and every result rebuilds from the
+committed files.
 
 You need the `signoff` command for sign-off, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 OpenROAD, Verilator, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy and the Yices SAT solver
