@@ -193,5 +193,13 @@ the signals that the layout already carries.
      - 0
      - 1 flop, 2 inverters, 3 AO22, 2 NOR2, 1 NAND2, 1 OA22 from clusters 117, 130 and 141
    * - Nets routed again
-     - estimate 40 (27 with changed pins, 13 neighbours)
-     - 27 with changed pins
+     - estimate 40 (27 with changed pins, 13 neighbours), at most 80
+     - 28 by the sign-off's count (release-1.4)
+
+Every new path met hold at FF with the sign-off's parasitics (worst hold +7.2 ps in shift, on a path of the base),
+so the ECO used no spare delay cell or buffer. A hold stage that would take them is not written yet. If a later
+change needs one, connect the HB1xp67 or HB2xp67 of the nearest cluster in series with the failing input, and the
+cell shares count it as a hold buffer.
+
+Both levels are signed off: ``hiu_spare`` in spare-1 and ``hiu_meco`` in its release run (``runs/release-1.4.rst``),
+with the figures that the README lists.
