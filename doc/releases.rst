@@ -173,9 +173,10 @@ alone to add the log overflow interrupt, ``IRQ_STATUS`` bit 9 and ``IRQ_ENABLE``
 .. image:: img/hiu_spare_layout.png
    :alt: Layout of the spare-cell base with the spare cells marked
 
-The whole sign-off of ``hiu_spare`` passed 29 checks with ``--record`` at commit 1012ee2 (spare-1), and its
-release run from the fresh clone of ``runs/release-1.4.rst`` was stopped by the kernel for lack of memory, while
-bench builds and view runs shared the machine. The release run of ``hiu_meco``, in the same
+The whole sign-off of ``hiu_spare`` passed 29 checks with ``--record`` at commit 1012ee2 (spare-1). Its release
+run from the fresh clone of ``runs/release-1.4.rst`` was first stopped by the kernel for lack of memory, while bench
+builds and view runs shared the machine, and then ended ``SIGNOFF PASS hiu_spare: 29 passed`` with ``--release``
+at 16d1a62, its record check finding all 19 figures of spare-1 again. The release run of ``hiu_meco``, in the same
 clone after the metal-only ECO was made again with the script of d408a97, ended ``SIGNOFF PASS hiu_meco: 29
 passed`` with ``--release`` at commit 16d1a62, its record check finding all 19 figures of meco-1 again. Before it,
 the whole sign-off meco-1 had failed only its goal on cells removed, because the ECO script had left the freed tie
@@ -202,7 +203,7 @@ Closed items
 These items are closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan,
 clock trees within their insertion limit, routing, hold closure in both modes at SS, TT and FF within the
 hold-buffer budget, power and IR drop under the supply contract, the hand-off views and their check, and the
-sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative, and the release run of the metal-only ECO. The README
+sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative, and both levels of release 1.4. The README
 lists the open items.
 
 RTL freeze

@@ -201,5 +201,4 @@ so the ECO used no spare delay cell or buffer. A hold stage that would take them
 change needs one, connect the HB1xp67 or HB2xp67 of the nearest cluster in series with the failing input, and the
 cell shares count it as a hold buffer.
 
-Both levels are signed off: ``hiu_spare`` in spare-1 and ``hiu_meco`` in its release run (``runs/release-1.4.rst``),
-with the figures that the README lists.
+Both levels are signed off with ``--release`` (``runs/release-1.4.rst``), with the figures that the README lists.

@@ -1,9 +1,10 @@
 release-1.4: release runs of the spare-cell base and the metal-only ECO
 =======================================================================
 
-The release runs used a fresh clone of commit b98ecd8 (``/var/cache`` build folder, ``THREADS=8``), in which every
-layout stage was rebuilt from the committed files by one script: ``make place``, ``cts route layout``,
-``signoff-timing``, ``eco``, ``eco1-layout``, ``spare-layout``, ``meco-synth`` and ``meco-layout``, 2,966 s in all.
+Both levels passed their release runs, ``hiu_meco`` at 23:32 and ``hiu_spare`` at 00:22. The runs used a fresh clone
+of commit b98ecd8 (``/var/cache`` build folder, ``THREADS=8``), in which every layout stage was rebuilt from the
+committed files by one script: ``make place``, ``cts route layout``, ``signoff-timing``, ``eco``, ``eco1-layout``,
+``spare-layout``, ``meco-synth`` and ``meco-layout``, 2,966 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,16 @@ Spare-cell base
 The clone was brought to 755a214 (records and CI only since b98ecd8), and ``make spare-signoff
 SPARE_SIGNOFF_ARGS=--release`` started at 21:27. The kernel stopped it for lack of memory at about 800 s, after
 equiv had passed, while bench builds and view runs shared the machine (``Out of memory: Killed process ...
-(python3) ... anon-rss:15883780kB``). A second start, at 16d1a62 with no other sign-off on the machine, began at 23:33.
+(python3) ... anon-rss:15883780kB``). A second start, at 16d1a62 with no other sign-off on the machine (only ``make meco-checks`` beside it), ran from
+23:33 (2,380 s)::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hiu_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its figures equal those of spare-1, which the record check compared: setup +43.9 ps, hold +7.4 ps, cells added
+2,716 with none moved or removed, IR drop 1.38% and 0.90%, power 83.2 mW.
 
 Metal-only ECO
 --------------
@@ -99,3 +109,6 @@ to a leaf inside the spread), the hold-buffer and SLVT shares with the used spar
 out (4.58%, 0.93%), the keep-out in the GDS, the reset check and scan shift (47 passed, chain 6 with 1,498 flops)
 and the floorplan and scan check. ``make meco-kill-sets`` paired 54 of the 55 mutants with release 1.2's draw and
 passed.
+
+Not run here: the whole sign-offs of 1.0.1, 1.1, 1.2 and 1.3, and one clean-checkout ``make signoff`` of all six
+levels.

@@ -18,10 +18,10 @@ standard cells.
 | 1.1 | `hiu_eco1` | Isolation by a `HOST_STATE` write (cause 6), a functional ECO on 1.0.1 | `SIGNOFF PASS hiu_eco1: 29 passed` | [release-1.1](runs/release-1.1.rst) | 28a2b2f |
 | 1.2 | `hiu_1100mhz` | clk_core at 1.1 GHz, 369 threshold swaps on 1.1 | `SIGNOFF PASS hiu_1100mhz: 29 passed` | [release-1.2](runs/release-1.2.rst) | 352e890 |
 | 1.3 | `hiu_compact` | The function of 1.1 on a 12.7% smaller outline, not a drop-in for the base grade's slot | `SIGNOFF PASS hiu_compact: 28 passed` | [release-1.3](runs/release-1.3.rst) | a6e2898 |
-| 1.4 | `hiu_spare` | 1.1 with 2,716 spare cells, the base layers for tape-out | `SIGNOFF PASS hiu_spare: 29 passed` without `--release`; the release run was stopped by the kernel for lack of memory | [spare-1](runs/spare-1.rst) | 1012ee2 |
+| 1.4 | `hiu_spare` | 1.1 with 2,716 spare cells, the base layers for tape-out | `SIGNOFF PASS hiu_spare: 29 passed` | [release-1.4](runs/release-1.4.rst) | 16d1a62 |
 | 1.4 | `hiu_meco` | Log overflow interrupt, a metal-only ECO on `hiu_spare` | `SIGNOFF PASS hiu_meco: 29 passed` | [release-1.4](runs/release-1.4.rst) | 16d1a62 |
 
-Verdicts are those of the release runs with `--release`, but for `hiu_spare`. [doc/releases.rst](doc/releases.rst)
+Verdicts are those of the release runs with `--release`. [doc/releases.rst](doc/releases.rst)
 gives each release's history, runs and make targets, and [doc/](doc/) the design documents.
 
 ## Targets and results
@@ -64,9 +64,8 @@ record check found the recorded figures again. [doc/releases.rst](doc/releases.r
 - rebuild-2 checked bench, size, placement, routing, power and slack of the released levels, not the whole sign-off.
   The clean clone of release-1.4 rebuilt the final layouts of 1.0.1, 1.1 and 1.2 and the placement of 1.3
   byte-identical to the earlier clean builds.
-- Release 1.4: the `--release` run of `hiu_spare` has not finished yet (the kernel stopped it beside another sign-off),
-  and one clean-checkout `make signoff` of all six levels, which takes about six hours one level at a time, has not
-  been run. No mutant of the ECO's draw lies on the changed lines of the register block, and the ECO needed no hold
+- Release 1.4: one clean-checkout `make signoff` of all six levels, which takes about seven hours one level at a
+  time, has not been run. No mutant of the ECO's draw lies on the changed lines of the register block, and the ECO needed no hold
   repair, so its hold stage with spare delay cells is not written.
 - [signoff/pending](signoff/pending) lists every sign-off item still open.
 
