@@ -306,13 +306,16 @@ Resources and flow control
 A host's ready bits are high only while its resources, counting requests already in the block, can take a beat.
 Both bits of a host are high only when two requests' worth is free. With one request's worth free, only one of the
 two is high. A host out of any of these resources, rejection credits included, stalls only itself. A host that
-stops sending always gets its ready bits back once its requests complete.
+stops sending always gets its ready bits back once its requests complete. An isolated host keeps its ready bits by
+these rules, and its beats are rejected.
 
 Throughput
 ~~~~~~~~~~
 
 The block accepts one request per ``clk_core`` cycle in total and issues one request per ``clk_mem`` cycle, write
-lines included, while any host has queued work and ``mem_req_ready`` is high.
+lines included, while any host has queued work and ``mem_req_ready`` is high. Discarding a queued request of an
+isolated host takes one of these ``clk_mem`` cycles, and a discard waits while the completion FIFO is full, as it can
+be while a walk runs or waits or S2M ready is low. Issue waits with it.
 
 Containment
 -----------
@@ -347,8 +350,8 @@ Isolating an already isolated host has no further effect, apart from the log ent
 The write of bit 30 crosses from ``pclk``, so its error edge cannot be seen at the ports. It is one of the
 ``clk_core`` edges after the ``pclk`` edge that samples the access phase (the first edge with ``apb_psel`` and
 ``apb_penable`` high) and before the ``pclk`` edge that samples ``apb_pready`` high. A beat of the host that
-transfers before this span is checked normally, one that transfers after it is rejected and never reaches the east
-port, and one within it may have either outcome, as for a request in flight. From its error edge the host is handled
+transfers more than two ``clk_core`` cycles before this span is checked normally, one that transfers after it is
+rejected and never reaches the east port, and one in between may have either outcome, as for a request in flight. From its error edge the host is handled
 as after a viral report, in every item below and for the interrupt, the ready bits and the release. A write that
 meets a core reset, or an APB reset in mid-access, follows the rules of Resets (added in release 1.1).
 
@@ -410,13 +413,17 @@ Contention on one entry or resource
      - First come first served. Each host keeps 8 reserved lines, so it is never starved.
    * - A memory completion and the walk on one entry
      - The walk goes first, because completions are held while a walk runs or waits. A write or invalidate that the walk
-       answered is freed by its completion without a second header. A read gets its poisoned DRS with data.
+       answered is freed by its completion without a second header. A read gets its poisoned DRS with data. A
+       completion of the host that transfers after a viral, poisoned-write or bit-30 error edge, or from the fourth
+       ``clk_mem`` edge after a memory error edge, meets the walk.
    * - A discard notice and the walk on one entry
      - The walk goes first, as above. A discarded read gets a poisoned DRS with ``nodata`` at 1.
    * - A request in the cycle after its host is isolated
      - Rejected, and never reaches the east port.
    * - A request in flight when its host is isolated
-     - Either rejected, or accepted and then answered as an open request of the isolated host.
+     - Either rejected, or accepted and then answered as an open request of the isolated host. A beat that
+       transferred in the three ``clk_core`` cycles before a viral or poisoned-write error edge, or in the four before
+       the error edge of a write of bit 30, is in flight.
    * - A completion with ``mem_cpl_error`` for an entry not yet walked
      - Answered poisoned by that completion itself, whatever the state of the walk.
    * - A viral report of a host within the span of its write of bit 30 (added in release 1.1)
@@ -431,16 +438,18 @@ Core reset alone (``rst_core_n``)
 1. From the third ``clk_core`` edge after ``rst_core_n`` falls, every ``cxl_m2s_*_ready`` bit and every
    ``cxl_s2m_*_valid`` is low. Requests in the block are lost, and no header is sent for them. Ranges, isolation
    state, the error log and the interrupt status return to their reset values.
-2. The memory side learns of the reset through synchronizers. It drops its queued headers, lets the requests already
-   offered at the east port transfer, keeps ``mem_cpl_ready`` high, and drops every completion that returns for a
+2. The memory side learns of the reset through synchronizers. It drops its queued headers, lets the up to two
+   requests of its output buffer transfer, the offered one first, keeps ``mem_cpl_ready`` high, and drops every completion that returns for a
    request issued before the reset.
-3. After ``rst_core_n`` rises, the core allocates no index until the memory side has no request outstanding. Ready
+3. After ``rst_core_n`` rises, the core allocates no index until those requests have transferred and every
+   completion of a request issued before the reset has returned. Ready
    bits then rise within 64 ``clk_core`` cycles.
 4. Read data of requests issued before the reset may still reach the CXL controller, which is reset with
    ``rst_core_n`` too and must drop data beats for which it holds no DRS header.
 5. The first beat that transfers is checked against the reset ranges, so it is rejected with a poisoned completion
    unless software has programmed a range meanwhile. APB accesses during the core reset end with ``apb_pslverr`` and
-   read data 0.
+   read data 0. An access whose access phase starts within four ``pclk`` cycles of either edge of ``rst_core_n`` may
+   end either way.
 
 Memory reset alone (``rst_mem_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,9 +457,11 @@ Memory reset alone (``rst_mem_n``)
 A memory reset also resets the DRAM controller, so every request at memory is lost.
 
 1. From the third ``clk_mem`` edge after ``rst_mem_n`` falls, ``mem_req_valid`` and ``mem_cpl_ready`` are low.
-2. Within eight ``clk_core`` cycles every ``cxl_m2s_*_ready`` bit is low, and it stays low until recovery ends.
-   Requests that are still in the block's check pipeline when the memory reset reaches the core are rejected
-   with a poisoned completion and logged with cause 2, because the memory side can no longer take them.
+2. Within eight ``clk_core`` cycles of ``rst_mem_n`` falling, every ``cxl_m2s_*_ready`` bit is low, and it stays low
+   until recovery ends. Requests that are still in the block's check pipeline when the memory reset reaches the core
+   are rejected with a poisoned completion and logged with cause 2, because the memory side can no longer take them.
+   Beats that transfer after ``rst_mem_n`` falls are rejected, and beats of the three ``clk_core`` cycles before it
+   may be.
 3. Completions that transferred at the east port before the reset are kept and answered as usual, so a read
    whose completion was taken gets its DRS header with ``nodata`` at 0, because its data beat is already on its way.
 4. After ``rst_mem_n`` rises and those completions have been looked up, the containment unit flushes all 512
@@ -473,7 +484,13 @@ Registers
 
 All registers are 32 bits wide at word addresses. Undefined bits read 0. An access to an address not listed ends
 with ``apb_pslverr`` and read data 0. Writes to read-only registers are ignored without an error. ``apb_pready``
-rises within 16 ``pclk`` cycles of the access phase, because every register lives in the ``clk_core`` domain.
+rises within 16 ``pclk`` cycles of the access phase, because every register lives in the ``clk_core`` domain. A read
+returns, and a write sets, the values at one ``clk_core`` edge within the span that Isolation gives for a write of
+bit 30. ``HOST_STATE`` shows an isolation from the ``clk_core`` edge after its error edge (a write of bit 30: from its
+error edge; a memory error: within eight ``clk_core`` cycles of its ``clk_mem`` edge), and ``IRQ_STATUS`` one
+``clk_core`` cycle later. ``HOST_OPEN`` counts an accepted request from the fifth ``clk_core`` edge after its beat
+transfers at the latest until the edge after its last header transfers, or, for a write or invalidate that a walk
+answered, until its completion or discard notice has been looked up.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +550,7 @@ rises within 16 ``pclk`` cycles of the access phase, because every register live
      - ``HOST_STATE`` (host h)
      - RO, W
      - 0
-     - [0] isolated, [7:4] cause of isolation (3, 4, 5 or 6), write [31] = 1 to release, write [30] = 1 to isolate
+     - [0] isolated, [7:4] cause of isolation (3, 4, 5 or 6), 0 while the host is not isolated, write [31] = 1 to release, write [30] = 1 to isolate
        (added in release 1.1, reads 0)
    * - 0x104 + 0x80h
      - ``HOST_OPEN`` (host h)
@@ -578,7 +595,12 @@ Error log
 ~~~~~~~~~
 
 The log is a 16-entry FIFO. Each event below appends one entry. When the log is full, further entries are dropped
-and the overflow bit is set. Entries of events in the same cycle are appended in the order of their cause codes.
+and the overflow bit is set. An entry is appended when the block has handled its event: a rejected beat (causes 1
+to 3) four to six ``clk_core`` cycles after it transfers, in the order in which the check takes the beats of the two
+streams, a viral report one ``clk_core`` cycle after the edge that samples it, a write of bit 30 at its error edge,
+and a memory error when the core takes its completion from the completion FIFO, about 20 ``clk_core`` cycles after
+the completion transfers, or later while a walk runs or waits or S2M ready is low. Entries appended in the same
+cycle are in the order of their cause codes.
 
 .. list-table::
    :header-rows: 1

@@ -142,7 +142,8 @@ a write reads its line from the eight banks. The line of a write is returned to 
 discarded, because the macro holds the read word until its next read. M2 pushes the request into the two-entry
 output buffer, whose head drives the ``mem_req_*`` pins.
 
-The pipeline stalls only on the registered spare entry of the output buffer, so ``mem_req_ready`` reaches only
+The pipeline stalls only on the registered spare entry of the output buffer and on M1's wait for room for a
+discard notice or a line return, so ``mem_req_ready`` reaches only
 the output buffer itself and never a macro enable. With ready high the buffer holds one entry and takes one a
 cycle, which sustains one request per memory cycle. The check is made when the header leaves M1, not when it is
 read, so a header that waits in M1 is checked against the isolation bits of that cycle.
