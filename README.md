@@ -67,7 +67,7 @@ record check found the recorded figures again. [doc/releases.rst](doc/releases.r
 - Release 1.4: one clean-checkout `make signoff` of all six levels, which takes about seven hours one level at a
   time, has not been run. No mutant of the ECO's draw lies on the changed lines of the register block, and the ECO needed no hold
   repair, so its hold stage with spare delay cells is not written.
-- [signoff/pending](signoff/pending) lists every sign-off item still open.
+- [tb/pending](tb/pending) lists every sign-off item still open.
 
 ## Using the repository
 
