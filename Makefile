@@ -23,3 +23,5 @@ include eco/eco.mk
 include eco/meco.mk
 -include spare/spare.mk
 -include meco/meco_layout.mk
+include eco/eco2.mk
+-include eco2/eco2_layout.mk

@@ -300,8 +300,8 @@ Resources and flow control
      - 128
      - 8 reserved per host, 64 shared first come first served
    * - rejection queue
-     - 32
-     - 4 per host
+     - 64
+     - 8 per host (4 per host up to release 1.4)
 
 A host's ready bits are high only while its resources, counting requests already in the block, can take a beat.
 Both bits of a host are high only when two requests' worth is free. With one request's worth free, only one of the

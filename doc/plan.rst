@@ -111,7 +111,7 @@ back what the verdict does not need.
      - 16
      - write pointer minus synchronized read pointer, plus beats between the port and C2
    * - rejection credits
-     - 4
+     - 8
      - rejected headers not yet transferred, plus beats between the port and C2
    * - write-buffer lines (RwD only)
      - 8 reserved, then the shared pool
@@ -125,6 +125,10 @@ use is the sum over hosts of the lines held beyond eight. It is registered one c
 granted only while that sum is 60 or less, which covers the beats that can arrive in the meantime. Each stream
 also drops its bits when its skid buffer could overflow, counting the beat in the port register and one that may
 transfer now.
+
+The rejection credits are sized for one host that sends alone at one beat a cycle. Its count then holds two beats
+between the port register and C2, the beat in the port register and both ready bits, five in all, although none is
+rejected. Both bits stay high only while two more fit, so the host needs seven credits, and the queue has eight.
 
 The write buffer keeps its next line out of the free map, so the line of a write is ready before C2. A new line
 is taken from the map on the edge that uses the present one.
@@ -292,7 +296,7 @@ Merger
 Each S2M port has a two-entry output buffer, and its head drives the pins. The port's ready input reaches only
 that buffer. A new header is loaded only while the spare entry is empty, which is a registered condition. The
 sources are taken in this order: a poison queue lane whose head is for this port, then the completion header
-queue, then the rejection queue. The rejection queue holds four entries per host and picks hosts round-robin,
+queue, then the rejection queue. The rejection queue holds eight entries per host and picks hosts round-robin,
 separately for NDR and DRS, so a host whose rejections cannot drain stalls only itself.
 
 A transfer is reported one cycle later. It frees the entry for completion and flush headers, returns a rejection
@@ -409,8 +413,8 @@ Sizes
      - 4 lanes of 16
      - one host's 64 entries, four per row
    * - rejection queue
-     - 4 per host
-     - the credits of the ready bits
+     - 8 per host
+     - a host sending alone at one beat a cycle keeps five beats of unknown verdict in the count
    * - output buffers
      - 2 per port
      - one header or request a cycle with a registered stall

@@ -44,6 +44,14 @@ set core_height [expr {round(($die_height - 2 * $margin) / $row_pair) * $row_pai
 set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_pair) * $site_pair}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Keep the outline of an earlier release where one is given, since the top level was built against it
+if {[info exists ::env(FIXED_DIE_SIZE)] && [llength $::env(FIXED_DIE_SIZE)] == 2} {
+    lassign $::env(FIXED_DIE_SIZE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    puts [format "  outline held at %.3f x %.3f um" $die_width $die_height]
+}
 set core_area [expr {$core_width * $core_height}]
 
 puts "Floorplan derivation"

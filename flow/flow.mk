@@ -22,6 +22,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQN
 START_UTILIZATION ?= 0.54
 PLACE_DENSITY ?= 0.62
 MACRO_CHANNEL ?= 10.8
+# Die width and height (um) of an earlier release to keep, in place of the outline derived from utilization
+FIXED_DIE_SIZE ?=
 
 ORFS_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
               do-2_floorplan do-2_floorplan.sdc do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -30,7 +32,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         HIU_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
         DONT_USE_CELLS='$(DONT_USE)' SCAN_CHAIN_FILE=$(abspath $(FLOW_BUILD)/scan_chains.tsv) \
         PLACE_SUMMARY_FILE=$(abspath $(FLOW_BUILD)/place_summary.txt) START_UTILIZATION=$(START_UTILIZATION) \
-        PLACE_DENSITY=$(PLACE_DENSITY) MACRO_CHANNEL=$(MACRO_CHANNEL) PIN_ORDER_DEF=$(PIN_ORDER_DEF)
+        PLACE_DENSITY=$(PLACE_DENSITY) MACRO_CHANNEL=$(MACRO_CHANNEL) PIN_ORDER_DEF=$(PIN_ORDER_DEF) \
+        FIXED_DIE_SIZE='$(FIXED_DIE_SIZE)'
 
 .PHONY: synth place equiv flow-check-logs
 
@@ -101,13 +104,14 @@ ci-bench:
 	  echo "CI 1/6 ended $$(date -u +%H:%M:%S), exit $$status"; exit $$status
 
 ci-layout:
-	@echo "CI 1/6, continued: the patched sources and sign-off configurations of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO"
-	$(MAKE) --no-print-directory -j1 eco1-src grade-src compact-src spare-src meco-src
+	@echo "CI 1/6, continued: the patched sources and sign-off configurations of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base, of the metal-only ECO and of the repair level"
+	$(MAKE) --no-print-directory -j1 eco1-src grade-src compact-src spare-src meco-src eco2-src
 	signoff validate signoff/hiu_eco1.toml
 	signoff validate signoff/hiu_1100mhz.toml
 	signoff validate signoff/hiu_compact.toml
 	signoff validate signoff/hiu_spare.toml
 	signoff validate signoff/hiu_meco.toml
+	signoff validate signoff/hiu_eco2.toml
 	@echo "CI 2/6: synthesis and flow through global placement, of the base grade and of the compact derivative, started $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory -j1 place
 	$(MAKE) --no-print-directory -j1 compact-place

@@ -58,3 +58,4 @@ meco-1,ec2caec,signoff,43.9,,0,7.2,0,0,9525.5,,make meco-signoff --record with t
 release-1.4-spare-a,755a214,release,,,,,,,,,signoff run --release (make spare-signoff) in the fresh clone rel14 of b98ecd8 brought to 755a214; every layout stage rebuilt (2966 s to the ECO's layout; DEFs of 1.0.1 1.1 1.2 spare and meco byte-identical to earlier builds); stopped by the kernel for lack of memory at about 800 s (driver at 15.9 GB) while bench builds and view runs shared the machine
 release-1.4-meco,16d1a62,release,43.9,,0,7.2,0,0,9525.5,,signoff run --release (make meco-signoff) in the fresh clone rel14 brought to 16d1a62 after make meco-patch with the tie-cell fix (DEF equal to the project build's); CI and a views run beside it for 20 min; SIGNOFF PASS hiu_meco: 29 passed (2560 s); goals 10 of 10 (cells added removed resized moved 0; nets rerouted 28 of at most 80); record 19 of 19; make meco-checks passed (47 scan and reset; hold 4.58 %; SLVT 0.93 %); kill set paired 54 of 55
 release-1.4-spare,16d1a62,release,43.9,,0,7.4,0,0,9525.5,,signoff run --release (make spare-signoff) in the fresh clone rel14 at 16d1a62 on the rebuilt spare-cell base (DEF equal to spare-1's); make meco-checks beside it; SIGNOFF PASS hiu_spare: 29 passed (2380 s); goals 9 of 9 (cells added 2716; moved and removed 0); record 19 of 19
+eco2-1,uncommitted,partial sign-off,+45.0 (before hold ECO),,0,+2.4 (before hold ECO),0,0,,,repair level in the held outline; frozen failed on pins and pin order; first try in a grown outline left 273 route violations

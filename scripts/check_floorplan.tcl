@@ -52,6 +52,17 @@ if {abs($aspect - 1.2) <= 0.012} {
     fail [format "die %.2f x %.2f um, aspect %.3f, not 1.2:1 wide" $die_width $die_height $aspect]
 }
 
+# Hold a layout that keeps an earlier release's outline to that outline
+set fixed_outline [expr {[info exists ::env(FIXED_DIE_SIZE)] && [llength $::env(FIXED_DIE_SIZE)] == 2}]
+if {$fixed_outline} {
+    lassign $::env(FIXED_DIE_SIZE) fixed_width fixed_height
+    if {abs($die_width - $fixed_width) < 0.001 && abs($die_height - $fixed_height) < 0.001} {
+        pass [format "die %.3f x %.3f um, the outline held from the earlier release" $die_width $die_height]
+    } else {
+        fail [format "die %.3f x %.3f um, not the held outline %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+    }
+}
+
 # Check utilization
 # The start is the floorplan's own derivation from synthesis, which may miss the target only by the snap of the core to
 # row pairs (0.54 um) and site pairs (0.108 um). The placed design, with port buffers and repair, must stay within
@@ -79,7 +90,10 @@ if {[dict size $derivation] != 3} {
 set start_area [tcl::mathop::+ {*}[dict values $derivation]]
 set start [expr {100.0 * $start_area / $core_area}]
 set snap [expr {$target * (0.054 * $core_height + 0.27 * $core_width + 0.054 * 0.27) / $core_area}]
-if {abs($start - $target) <= $snap} {
+if {$fixed_outline} {
+    puts [format "note  starting utilization %.2f%% (%.0f um2 from synthesis with scan flops and macros) in the held outline, not judged against %.0f%%" \
+        $start $start_area $target]
+} elseif {abs($start - $target) <= $snap} {
     pass [format "starting utilization %.2f%% (%.0f um2 from synthesis with scan flops and macros), %.0f%% within the snap of %.2f points" \
         $start $start_area $target $snap]
 } else {
@@ -97,6 +111,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# In a held outline the placed design is judged around its own start
+if {$fixed_outline} {
+    set target $start
+}
 set low [expr {$target - 4.0}]
 set high [expr {$target + 4.0}]
 # A routed layout carries the tree, hold cells and spares on top of placement, so its figure is only shown

@@ -1,6 +1,6 @@
 # Own checks of the placed design
 
-FLOORPLAN_CHECK = FLOW_CONFIG=flow/config.mk START_UTILIZATION=$(START_UTILIZATION) FLOORPLAN_LOG=$(ORFS_LOGS)/2_1_floorplan.log \
+FLOORPLAN_CHECK = FLOW_CONFIG=flow/config.mk START_UTILIZATION=$(START_UTILIZATION) FIXED_DIE_SIZE='$(FIXED_DIE_SIZE)' FLOORPLAN_LOG=$(ORFS_LOGS)/2_1_floorplan.log \
                   openroad -exit -no_init scripts/check_floorplan.tcl
 FLOORPLAN_BAD_DEF := $(BUILD)/flow/floorplan_rotated_macro.def
 

@@ -67,6 +67,10 @@ record check found the recorded figures again. [doc/releases.rst](doc/releases.r
 - Release 1.4: one clean-checkout `make signoff` of all six levels, which takes about seven hours one level at a
   time, has not been run. No mutant of the ECO's draw lies on the changed lines of the register block, and the ECO needed no hold
   repair, so its hold stage with spare delay cells is not written.
+- Release 1.5, the repair level `hiu_eco2` (one host alone reaching only 71% of the memory rate, and `mem_up`
+  registered ahead of its synchronizer), is not signed off. Its RTL and bench patches are in `eco/`, and its layout
+  (`make eco2-layout`) passed 21 sign-off checks but failed `frozen` on pin order, which `PIN_ORDER_DEF` now fixes
+  and has not been rerun ([eco2-1](runs/eco2-1.rst)). CI does not yet place the level.
 - [tb/pending](tb/pending) lists every sign-off item still open.
 
 ## Using the repository
