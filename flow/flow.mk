@@ -50,7 +50,7 @@ place: $(PLACED_DEF)
 
 PLACE_SCRIPTS := flow/floorplan.tcl flow/post_floorplan.tcl flow/keepout.tcl flow/scan_replace.tcl flow/macro_place.tcl \
                  flow/io_pins.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/keepout_clear.tcl \
-                 flow/place_checks.tcl flow/write_placed.tcl
+                 flow/place_checks.tcl flow/write_placed.tcl flow/pin_order.tcl
 
 $(PLACED_DEF): $(SYNTH_DIR)/hiu.v $(FUNC_SDC) $(PLACE_SCRIPTS) flow/config.mk
 	@mkdir -p $(ORFS_RESULTS)
@@ -112,20 +112,23 @@ ci-layout:
 	signoff validate signoff/hiu_spare.toml
 	signoff validate signoff/hiu_meco.toml
 	signoff validate signoff/hiu_eco2.toml
-	@echo "CI 2/6: synthesis and flow through global placement, of the base grade and of the compact derivative, started $$(date -u +%H:%M:%S)"
+	@echo "CI 2/6: synthesis and flow through global placement, of the base grade, the compact derivative and the repair level, started $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory -j1 place
 	$(MAKE) --no-print-directory -j1 compact-place
+	$(MAKE) --no-print-directory -j1 eco2-place
 	@echo "CI 3/6: equivalence of the placed netlists, started $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory -j1 equiv
 	$(MAKE) --no-print-directory -j1 compact-equiv
-	@echo "CI 4/6: early sign-off of both placed designs, side by side, started $$(date -u +%H:%M:%S)"
-	$(MAKE) --no-print-directory -j 2 ci-early
-	@echo "CI 5/6: floorplan and scan check of both placed designs, and each on a bad input, started $$(date -u +%H:%M:%S)"
+	$(MAKE) --no-print-directory -j1 eco2-equiv
+	@echo "CI 4/6: early sign-off of the three placed designs, side by side, started $$(date -u +%H:%M:%S)"
+	$(MAKE) --no-print-directory -j 3 ci-early
+	@echo "CI 5/6: floorplan and scan check of the three placed designs, and each on a bad input, started $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory -j1 compact-check-floorplan compact-check-floorplan-bad
+	$(MAKE) --no-print-directory -j1 eco2-check-floorplan-placed eco2-check-floorplan-bad
 	@echo "CI 2/6 to 5/6 ended $$(date -u +%H:%M:%S)"
 
-ci-early: ci-early-base compact-early
+ci-early: ci-early-base compact-early eco2-early
 
 .PHONY: ci-early-base
 ci-early-base:

@@ -2,6 +2,8 @@
 
 # The pin placer has chosen this outline's slots by now, ahead of global placement. Each edge then takes the other
 # layout's pin sequence over those slots, so that the top level meets the same order of pins on a shorter edge.
+# Where the other layout has the same outline, each pin takes the other layout's own shape and place instead, so
+# that the block fits the same slot with every pin where it was.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -35,9 +37,21 @@ while {[gets $def_file line] >= 0} {
     }
     if {!$in_pins} continue
     if {[regexp {^\s*END\s+PINS} $line]} break
-    if {[regexp {^\s*-\s+(\S+)} $line -> name]} continue
-    if {$name ne "" && [regexp {\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> status x y]} {
-        dict set reference $name [list $x $y]
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set shape {}
+        continue
+    }
+    if {$name ne "" && [regexp {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> layer_name lx0 ly0 lx1 ly1]} {
+        set shape [list $layer_name $lx0 $ly0 $lx1 $ly1]
+    }
+    if {$name ne "" && [regexp {\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> status x y orient]} {
+        if {[llength $shape] == 5 && $orient eq "N"} {
+            lassign $shape layer_name lx0 ly0 lx1 ly1
+            set box [list $layer_name [expr {$x + $lx0}] [expr {$y + $ly0}] [expr {$x + $lx1}] [expr {$y + $ly1}]]
+        } else {
+            set box {}
+        }
+        dict set reference $name [list $x $y $box]
         set name ""
     }
 }
@@ -69,7 +83,7 @@ foreach bterm [$block getBTerms] {
     if {![dict exists $reference $name]} {
         utl::error FLW 31 "Pin $name is not placed in $::env(PIN_ORDER_DEF)."
     }
-    lassign [dict get $reference $name] x y
+    lassign [dict get $reference $name] x y reference_box
     set other_edge [reference_edge $x $y]
     if {$other_edge ne $edge} {
         utl::error FLW 32 "Pin $name is on the $edge edge here and on the $other_edge edge in $::env(PIN_ORDER_DEF)."
@@ -77,12 +91,35 @@ foreach bterm [$block getBTerms] {
     set along [expr {$edge in {west east} ? [$box yMin] : [$box xMin]}]
     dict lappend slots $edge [list $along [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set reference_along [expr {$edge in {west east} ? $y : $x}]
-    dict lappend pins $edge [list $reference_along $name $bpin]
+    dict lappend pins $edge [list $reference_along $name $bpin $reference_box]
 }
+
+# Same outline: every pin where the other layout has it
+set same_outline [expr {[$die xMin] == $::rx0 && [$die yMin] == $::ry0 && [$die xMax] == $::rx1 && [$die yMax] == $::ry1}]
 
 # Give each edge's slots to its pins in the other layout's order
 set tech [[ord::get_db] getTech]
 set moved 0
+if {$same_outline} {
+    dict for {edge edge_pins} $pins {
+        foreach pin $edge_pins {
+            lassign $pin reference_along name bpin reference_box
+            if {[llength $reference_box] != 5} {
+                utl::error FLW 33 "Pin $name has no single north-facing shape in $::env(PIN_ORDER_DEF)."
+            }
+            lassign $reference_box layer_name x0 y0 x1 y1
+            set box [lindex [$bpin getBoxes] 0]
+            if {[$box xMin] == $x0 && [$box yMin] == $y0 && [$box xMax] == $x1 && [$box yMax] == $y1
+                && [[$box getTechLayer] getName] eq $layer_name} continue
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+            incr moved
+        }
+        puts [format "Pin order: %d pins on the %s edge where the other layout of this outline has them" [llength $edge_pins] $edge]
+    }
+    puts "Pin order: $moved pins moved to the other layout's places"
+    return
+}
 dict for {edge edge_slots} $slots {
     set ordered_slots [lsort -integer -index 0 $edge_slots]
     set ordered_pins [lsort -integer -index 0 [dict get $pins $edge]]
