@@ -131,21 +131,22 @@ signoff-timing:
 # Rebuild every level's layout from the netlist, ECOs included, then sign off and check the levels
 # A whole sign-off takes about 50 minutes, and its driver alone holds 16 GB with up to 6 GB more in the tools that
 # it starts, so on a 47 GB machine two side by side were stopped by the kernel. The levels therefore run one at a
-# time (about five hours after an hour of layouts); SIGNOFF_LEVEL_JOBS=2 runs two at a time on a machine with
+# time (about five and a half hours after an hour of layouts); SIGNOFF_LEVEL_JOBS=2 runs two at a time on a machine with
 # 64 GB or more. A level's failure does not stop the others (-k), and the target fails if any of them failed.
 SIGNOFF_LEVEL_JOBS ?= 1
 SIGNOFF_LEVELS := signoff-level-hiu signoff-level-eco1 signoff-level-grade signoff-level-compact \
-                  signoff-level-spare signoff-level-meco
+                  signoff-level-spare signoff-level-meco signoff-level-eco2
 
 .PHONY: signoff-layouts $(SIGNOFF_LEVELS)
 signoff:
 	$(MAKE) --no-print-directory signoff-layouts
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_LEVELS); status=$$?; \
-	echo "make signoff: sign-off runs and checks of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base and of the metal-only ECO $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	echo "make signoff: sign-off runs and checks of 1.0.1, of the ECO of 1.1, of the 1.1 GHz grade, of the compact derivative, of the spare-cell base, of the metal-only ECO and of the repair level $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Layouts in their order of dependence: 1.1 starts from 1.0.1, the grade and the spare-cell base from 1.1, the
-# metal-only ECO from the spare-cell base
+# metal-only ECO from the spare-cell base; the repair level is laid out from its RTL, with the base grade's pins,
+# and its frozen check compares it with the metal-only ECO
 signoff-layouts:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route layout
@@ -159,6 +160,7 @@ signoff-layouts:
 	$(MAKE) --no-print-directory spare-layout
 	$(MAKE) --no-print-directory meco-synth
 	$(MAKE) --no-print-directory meco-layout
+	$(MAKE) --no-print-directory eco2-layout
 
 signoff-level-hiu:
 	@status=0; \
@@ -198,6 +200,13 @@ signoff-level-meco:
 	$(MAKE) --no-print-directory meco-signoff MECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory meco-checks || status=1; \
 	$(MAKE) --no-print-directory meco-kill-sets || status=1; \
+	exit $$status
+
+signoff-level-eco2:
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-signoff ECO2_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-kill-sets || status=1; \
 	exit $$status
 
 # Scan shift through all eight chains and the four-state reset check on the routed netlist after the ECO
