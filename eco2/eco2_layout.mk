@@ -40,11 +40,13 @@ eco2-early: eco2-place
 eco2-route: eco2-place
 	$(ECO2_MAKE) cts route layout
 
-# Time the routed layout with sign-off's extraction, then repair what it shows
+# Time the routed layout with sign-off's extraction, then repair what it shows, if anything
 eco2-timing:
 	signoff run $(ECO2_CONFIG) -D layout=$(ECO2_FLOW)/final/hiu --only slack,electrical --out $(ECO2_SIGNOFF)
 
+# The ECO's make target goes by its scripts' dates, so its last result is removed to have it start from this layout
 eco2-eco:
+	rm -f $(ECO2_FLOW)/orfs/results/asap7/hiu/base_eco/6_final.gds
 	$(ECO2_MAKE) eco
 
 # Add the spare cells of release 1.4 to the repaired layout, by the same stage and pitch
@@ -64,8 +66,12 @@ eco2-publish:
 eco2-layout:
 	$(MAKE) --no-print-directory eco2-place
 	$(MAKE) --no-print-directory eco2-route
-	$(MAKE) --no-print-directory eco2-timing || echo "make eco2-layout: timing before the ECO has misses, which the ECO repairs"
-	$(MAKE) --no-print-directory eco2-eco
+	if $(MAKE) --no-print-directory eco2-timing; then \
+	  echo "make eco2-layout: the routed layout meets sign-off's slack and electrical checks, so it needs no ECO"; \
+	else \
+	  echo "make eco2-layout: timing has misses, which the ECO repairs"; \
+	  $(MAKE) --no-print-directory eco2-eco || exit 1; \
+	fi
 	$(MAKE) --no-print-directory eco2-spares
 	$(MAKE) --no-print-directory eco2-publish
 
