@@ -66,6 +66,25 @@ hiu_eco1,setup_slack_ns,0.043972
 hiu_eco1,synth_cells,52273
 hiu_eco1,timed_endpoints,51358
 hiu_eco1,wire_length_um,474550
+hiu_eco2,bench_mem_requests_per_kcycle,1000
+hiu_eco2,bench_mem_write_lines_per_kcycle,1000
+hiu_eco2,bench_one_host_requests_per_kcycle,1000
+hiu_eco2,bench_one_host_write_lines_per_kcycle,1000
+hiu_eco2,bench_uncontended_walk_cycles,70
+hiu_eco2,bench_uncontended_walk_cycles_register,72
+hiu_eco2,cell_area_um2,9976.41
+hiu_eco2,core_area_um2,22309.5
+hiu_eco2,die_area_um2,23624.3
+hiu_eco2,excepted_endpoints,4766
+hiu_eco2,exceptions,21
+hiu_eco2,hold_slack_ns,0.008096
+hiu_eco2,max_delays_ns,12.25
+hiu_eco2,period_ns,1
+hiu_eco2,power_mw,84.2282
+hiu_eco2,setup_slack_ns,0.047764
+hiu_eco2,synth_cells,56256
+hiu_eco2,timed_endpoints,53670
+hiu_eco2,wire_length_um,514541
 hiu_meco,bench_mem_requests_per_kcycle,1000
 hiu_meco,bench_mem_write_lines_per_kcycle,1000
 hiu_meco,bench_uncontended_walk_cycles,70
