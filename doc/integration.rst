@@ -565,6 +565,63 @@ Scan is unchanged at the boundary: the same eight chains, ports and lockup latch
 their clock tied low, so no scan pattern reaches them, and a test program made for ``hiu_spare`` does not fit
 ``hiu_meco``, whose chain 6 is one flop longer.
 
+Release 1.5, the repair level
+-----------------------------
+
+Release 1.5 (``hiu_eco2``) holds two RTL changes: the rejection queue takes eight headers a host (64 in all, four a
+host up to release 1.4), so that one host alone is accepted at one beat a core cycle on either stream, and
+``mem_up`` is registered in ``clk_mem`` before its synchronizer (:doc:`interface`, :doc:`plan`). It is a new layout of
+the repaired RTL by the base grade's flow, in the outline of release 1.4, with every pin in release 1.4's place and the
+supply grid on V7 to M9 unchanged (the sign-off's frozen check against the routed layout of ``hiu_meco``). It fits
+the slot, pin plan, keep-out, supply contract and port budgets of the earlier levels. Its base layers are all new,
+so no mask of release 1.4 serves it. Take its views from ``make eco2-views`` (``build/views-eco2``), whose check
+passed 34 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hiu_meco`` (release 1.4)
+     - ``hiu_eco2`` (release-1.5)
+   * - Rejection queue
+     - 4 headers a host
+     - 8 headers a host
+   * - One host alone, requests and write lines per 1000 ``clk_mem`` cycles
+     - 714 and 715 (the bench of 1.5 on the RTL of 1.4)
+     - 1000 and 1000
+   * - Registers, placed cells
+     - 11,987 registers, 65,750 placed cells
+     - 12,564 registers, 68,412 placed cells
+   * - Scan chain lengths, flops (chains 0 to 7)
+     - 1499, 1497, 1499, 1499, 1497, 1499, 1498, 1499
+     - 1571, 1571, 1569, 1571, 1571, 1571, 1569, 1571
+   * - Spares
+     - 2,716 placed, the ECO's flop and nine gates used
+     - 2,900 placed (532 flop groups, 153 clusters), none used
+   * - ``clk_core`` insertion and skew at SS
+     - 320.9 / 49.7 ps
+     - 300.9 / 34.1 ps
+   * - ``clk_mem`` insertion and skew at SS
+     - 302.7 / 59.3 ps
+     - 301.7 / 59.0 ps
+   * - Hold cells, SLVT (unused spares left out)
+     - 4.58%, 0.93%
+     - 3.54%, 0.47%
+   * - IR drop on ``VDD``, ``VSS``
+     - 1.38%, 0.90%
+     - 1.25%, 0.91%
+   * - Workload power
+     - 83.2 mW
+     - 84.2 mW
+   * - Liberty views against the block's port slack
+     - up to 59.9 ps more, 34 checks pass
+     - up to 47.6 ps more (slow input setup), 34 checks pass
+
+Scan keeps its eight chains, ports, domain order and lockup latches, but every chain is longer, so a test program
+made for an earlier level does not fit. The unused spare flops have their clock tied low and are on no chain. The
+layout met every timing check of the sign-off when it was routed, so it has no hold ECO. A metal-only change on this
+level would use its own spares, with the spare stage's scripts of release 1.4.
+
 Figures that rest on the register files' typical view
 -----------------------------------------------------
 

@@ -197,13 +197,61 @@ cell of the used spare flop without a net.
        (``signoff/hiu_meco.toml``), checks with the new chain file, the kill set paired with release 1.2's, and its
        views
 
+Release 1.5, the repair level
+-----------------------------
+
+Release 1.5 (``hiu_eco2``) repairs two findings of release 1.4 in the RTL (``eco/eco2_rtl.patch`` on top of the
+patches of 1.1 and 1.4). The rejection queue holds eight headers a host, with the ready bits' credit bounds at 6
+and 7, so that one host alone on either stream is accepted at one beat a core cycle and issued at one request a
+``clk_mem`` cycle; a host out of rejection credits still stalls only itself. ``mem_up`` is registered in ``clk_mem``
+ahead of ``u_mem_up_sync``, so that the synchronizer takes one flop's output, and the level's crossing entries name
+the sources and destinations that the signals really have. The bench patch ``eco/eco2_tb.patch`` adds the
+single-host phase (:doc:`verification`).
+
+The level is a new layout of the repaired RTL by the base grade's flow (``eco2/eco2_layout.mk``), with release 1.4's
+outline (``FIXED_DIE_SIZE``) and every pin in release 1.4's place (``PIN_ORDER_DEF``), then the spare stage of
+release 1.4. The routed layout met the sign-off's slack and electrical checks, so it has no hold ECO. It needs none
+of the ECO scripts of 1.1 (``eco/netlist_diff.py``, ``eco/apply_patch.tcl``, ``eco/repair.tcl``) or the metal-only
+scripts of 1.4 (``meco/``): those stay in the tree for their own levels, outside the repair level's build and CI.
+They last ran at commit a115831, where ``make signoff``'s chain rebuilt the final layouts of 1.1 and of ``hiu_meco``
+byte-identical to release 1.4's (``runs/eco2-2.rst``). ``runs/eco2-1.rst`` records the first layouts (a grown outline that left 273 route violations, then
+pins that had left their slots) and ``runs/eco2-2.rst`` the layout of record.
+
+.. image:: img/hiu_eco2_layout.png
+   :alt: Layout of the repair level with the spare cells marked
+
+The whole sign-off with ``--record`` (eco2-2) ended ``SIGNOFF PASS hiu_eco2: 29 passed``, and the release run at
+commit a4c2d81 ended ``SIGNOFF PASS hiu_eco2: 30 passed`` with ``--release``, its record check finding all 21
+figures of eco2-2 again (``runs/release-1.5.rst``). A fresh clone of a4c2d81 rebuilt the level's placed, routed and
+final DEFs byte-identical to the layout of record. The README's column of ``hiu_eco2`` comes from the release run
+and from ``make eco2-checks`` on its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco2-src``, ``make eco2-bench``, ``make eco2-bench-old``
+     - the patched sources and bench in ``build/eco2/src``, their bench runs, and the same bench on the RTL of
+       release 1.4, where the single-host phase must fail
+   * - ``make eco2-layout``, ``make eco2-signoff``, ``make eco2-checks``, ``make eco2-kill-sets``, ``make eco2-views``
+     - the layout from synthesis to the spares, its sign-off (``signoff/hiu_eco2.toml``), measurements, scan and
+       reset checks and floorplan and scan check, the kill set paired with release 1.2's, and its views
+   * - ``make eco2-place``, ``make eco2-equiv``, ``make eco2-early``, ``make eco2-check-floorplan-placed``,
+       ``make eco2-check-floorplan-bad`` (CI)
+     - placement, equivalence of the placed netlist, early sign-off, and the floorplan check of the placed design
+       in the held outline and against another outline, where it must fail
+   * - ``make eco2-crossings-1.4``
+     - the crossing check on release 1.4's layout without its untrue entries, which must fail
+
 Closed items
 ------------
 
 These items are closed: the full-size RTL and its specification, the protocol models, the testbench, CI, scan,
 clock trees within their insertion limit, routing, hold closure in both modes at SS, TT and FF within the
 hold-buffer budget, power and IR drop under the supply contract, the hand-off views and their check, and the
-sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative, and both levels of release 1.4. The README
+sign-off and release runs of 1.0.1, 1.1, the 1.1 GHz grade and the compact derivative, both levels of release 1.4
+and the repair level of release 1.5. The README
 lists the open items.
 
 RTL freeze

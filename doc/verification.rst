@@ -379,6 +379,34 @@ with unused spare flops counted as the only flops off the chains, and it fails o
 ordinary flop (``make spare-check-floorplan-bad``). Scan shift on ``hiu_meco`` uses the chain file that
 ``make meco-chains`` writes, with the new flop at position 1179 of chain 6.
 
+Release 1.5, the repair level
+-----------------------------
+
+The repair level (``hiu_eco2``) runs the bench of release 1.4 (the bench of 1.2 with ``eco/meco_tb.patch``) with
+``eco/eco2_tb.patch`` on top, in its own copy (``make eco2-src``, ``make eco2-bench``). The patch was written from
+the interface and the findings that the level repairs, without reading the RTL. It sets the bench's rejection
+credits to 8 and adds a single-host phase at the end of ``test=workload``: after a restart, range 0 of host 0 covers
+every address, memory answers in order 24 ``clk_mem`` cycles after each request with ``mem_req_ready`` and both S2M
+ready inputs high, and host 0 alone offers a beat in every core cycle in which its ready bit is high, first reads on
+Req and then writes on RwD. After 2000 core cycles the phase counts requests at the east port over exactly 1000
+``clk_mem`` edges, prints ``FIGURE one_host_requests_per_kcycle`` and ``FIGURE one_host_write_lines_per_kcycle``,
+and fails below 1000. The locked limits of the level hold both figures to at least 1000.
+
+In both sign-offs of the level, with ``--record`` (eco2-2, ``runs/eco2-2.rst``) and with ``--release``
+(``runs/release-1.5.rst``), the bench passed 18 of 18 items with both figures at 1000, and the gate simulation 24 of
+24. In the release run coverage was 100% of lines and 99.77% of branches, and the mutant check caught 30 of 30
+mutants and 19 of 20 in control logic; mutant 94 survives, as in every release. ``make eco2-kill-sets`` paired 54 of
+the 55 mutants with release 1.2's draw, and every paired mutant caught before was caught again. On the RTL of release 1.4 the same bench
+(``make eco2-bench-old ECO2_BENCH_GOAL=bench-one TEST=workload``) fails the phase with 714 requests and 715 write
+lines, which shows that the phase catches the defect. That run was made with the simulator directly, outside the
+sign-off (eco2-1).
+
+The crossing check of the sign-off passes 7 of 7 items on the repaired layout with the level's entries, in which
+``u_mem_issue.mem_up`` is the synchronizer source and ``u_core_reset_sync.sync_q`` the only synchronized reset that
+enters another domain. ``make eco2-crossings-1.4`` takes release 1.4's configuration, removes the entries that are
+not true of where those signals go, and runs the crossing check on release 1.4's layout, where it must fail on the
+gate in front of ``u_mem_up_sync`` and did (eco2-1).
+
 Protocol models
 ---------------
 
@@ -428,6 +456,12 @@ Netlist checks
      - the bench of 1.2 at 1.0 ns on the base and with the ECO's patch on the ECO, equivalence with the synthesized
        netlist of 1.1 and of the patched RTL, scan shift and reset simulations, the floorplan and scan check of each
        routed layout, and the ECO's kill set against release 1.2's
+   * - Release 1.5: the same checks on the repair level, with the frozen check against release 1.4
+     - ``make eco2-equiv`` (CI), ``make eco2-signoff``, ``make eco2-checks``, ``make eco2-kill-sets`` (in
+       ``make signoff``)
+     - equivalence of the level's placed netlist, its sign-off with the patched bench at 1.0 ns, the scan shift and
+       reset simulations and the floorplan and scan check of its routed layout, and its kill set against release
+       1.2's
    * - Floorplan and scan check
      - ``make check-floorplan`` and ``make compact-check-floorplan`` (CI)
      - each configuration's placed DEF: the starting utilization within the snap of its own target, the placed
@@ -471,3 +505,11 @@ and the stitch script now keeps first stages off every stretch's end, but only t
 would see a regression. The clean rebuild of the released levels after the derivative's flow changes (rebuild-2)
 compared the figures of the bench, size, placement, routing, power and slack checks with the record, and did not
 run their other checks again.
+
+For release 1.5, the bench ran with seed 1 only, inside the sign-off. The single-host phase runs one host, host 0,
+with memory answering in order at a fixed latency, and the other hosts' rates are judged by the workload as before.
+The locked bench's check that a host out of rejection credits stalls only itself (``rejected_beside_flood`` in
+``test=ranges``) allows 32 periods of the S2M port for the other host's three headers. With eight credits a host,
+a design that served that port in arrival order rather than in turns would by reasoning also finish within that
+bound, so the check no longer tells the two apart. The bench of 1.2 is locked for this release, so the bound was not
+tightened, and no such design was run.

@@ -51,3 +51,6 @@ Bench
 to 8. On the repaired RTL all 12 runs passed, with ``FIGURE one_host_requests_per_kcycle 1000`` and
 ``FIGURE one_host_write_lines_per_kcycle 1000``. On the RTL of release 1.4 (``make eco2-bench-old``) the phase
 failed with 714 and 715. These runs were made with the simulator directly, not by the sign-off.
+
+The layout with ``PIN_ORDER_DEF`` still put 1,381 pins in other slots, in release 1.4's order. ``runs/eco2-2.rst``
+records the fix and the layout of record.

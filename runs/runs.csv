@@ -59,3 +59,5 @@ release-1.4-spare-a,755a214,release,,,,,,,,,signoff run --release (make spare-si
 release-1.4-meco,16d1a62,release,43.9,,0,7.2,0,0,9525.5,,signoff run --release (make meco-signoff) in the fresh clone rel14 brought to 16d1a62 after make meco-patch with the tie-cell fix (DEF equal to the project build's); CI and a views run beside it for 20 min; SIGNOFF PASS hiu_meco: 29 passed (2560 s); goals 10 of 10 (cells added removed resized moved 0; nets rerouted 28 of at most 80); record 19 of 19; make meco-checks passed (47 scan and reset; hold 4.58 %; SLVT 0.93 %); kill set paired 54 of 55
 release-1.4-spare,16d1a62,release,43.9,,0,7.4,0,0,9525.5,,signoff run --release (make spare-signoff) in the fresh clone rel14 at 16d1a62 on the rebuilt spare-cell base (DEF equal to spare-1's); make meco-checks beside it; SIGNOFF PASS hiu_spare: 29 passed (2380 s); goals 9 of 9 (cells added 2716; moved and removed 0); record 19 of 19
 eco2-1,uncommitted,partial sign-off,+45.0 (before hold ECO),,0,+2.4 (before hold ECO),0,0,,,repair level in the held outline; frozen failed on pins and pin order; first try in a grown outline left 273 route violations
+eco2-2,0529c3c,signoff,47.8,,0,8.1,0,0,9976.4,,make eco2-layout at ac66874 with every pin from the base grade's placed DEF (route 0 violations; slack and electrical met before any ECO so none ran; 2900 spares) then make eco2-signoff --record (about 2900 s); SIGNOFF PASS hiu_eco2: 29 passed; frozen 8 of 8 against release 1.4; one host 1000 requests and 1000 write lines; 84.2 mW; record written; chain of 1.0.1 to hiu_meco rebuilt at a115831 first (1.0.1 1.1 and meco DEFs byte-identical to release 1.4's)
+release-1.5,a4c2d81,release,47.8,,0,8.1,0,0,9976.4,,make eco2-signoff --release on the layout of eco2-2 (about 2420 s; a clone placed and routed beside it for 13 min); SIGNOFF PASS hiu_eco2: 30 passed; record 21 of 21; make eco2-checks passed (47 scan and reset; hold 3.54 %; SLVT 0.47 %; clk_core 34.1/300.9 ps); kill set paired 54 of 55; fresh clone of a4c2d81 rebuilt placed routed and final DEFs byte-identical
