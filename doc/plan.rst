@@ -337,8 +337,10 @@ on its way to the CXL controller, and its DRS header must still be sent with ``n
      - ``mem_req_valid`` and ``mem_cpl_ready`` low, requests at memory lost, completions already taken kept
 
 After a core reset the memory side reports ``mem_up`` when it is out of reset, its pointers are released and no
-request from before the reset is outstanding. In a simulation of a core reset in mid-traffic the ready bits rose 57 core
-cycles after ``rst_core_n`` rose, most of it spent waiting for memory to return the earlier requests.
+request from before the reset is outstanding. From release 1.5 ``mem_up`` is a ``clk_mem`` register, so that its
+synchronizer takes one flop's output. In a simulation of a core reset in mid-traffic on the RTL of release 1.4 the
+ready bits rose 57 core cycles after ``rst_core_n`` rose, most of it spent waiting for memory to return the earlier
+requests; the register adds one ``clk_mem`` cycle to that.
 
 Crossings
 ---------
