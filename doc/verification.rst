@@ -399,13 +399,13 @@ mutants and 19 of 20 in control logic; mutant 94 survives, as in every release. 
 the 55 mutants with release 1.2's draw, and every paired mutant caught before was caught again. On the RTL of release 1.4 the same bench
 (``make eco2-bench-old ECO2_BENCH_GOAL=bench-one TEST=workload``) fails the phase with 714 requests and 715 write
 lines, which shows that the phase catches the defect. That run was made with the simulator directly, outside the
-sign-off (eco2-1).
+sign-off (eco2-1, and again at b617c52 in ``runs/release-1.5.rst``).
 
 The crossing check of the sign-off passes 7 of 7 items on the repaired layout with the level's entries, in which
 ``u_mem_issue.mem_up`` is the synchronizer source and ``u_core_reset_sync.sync_q`` the only synchronized reset that
 enters another domain. ``make eco2-crossings-1.4`` takes release 1.4's configuration, removes the entries that are
 not true of where those signals go, and runs the crossing check on release 1.4's layout, where it must fail on the
-gate in front of ``u_mem_up_sync`` and did (eco2-1).
+gate in front of ``u_mem_up_sync`` and did (eco2-1, and again at b617c52).
 
 Protocol models
 ---------------

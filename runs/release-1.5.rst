@@ -63,6 +63,11 @@ On the release run's parasitics, in the project's build folder:
 * ``make eco2-kill-sets`` passed: 54 of 55 mutants paired with release 1.2's draw by their change, every paired
   mutant caught before caught again, and the new one caught.
 * ``make eco2-views`` (on the same layout, during eco2-2) passed 34 checks.
+* At commit b617c52, after the release run: ``make eco2-crossings-1.4`` on the rebuilt layout of ``hiu_meco`` failed
+  as it must (``fail unlisted/func: 4 crossings with no [[crossing]] entry: mem_stop_delay[3] (clk_mem) to
+  u_mem_up_sync.sync_meta (clk_core), ...``; 205 s), and ``make eco2-bench-old ECO2_BENCH_GOAL=bench-one
+  TEST=workload`` failed the single-host phase on the RTL of release 1.4 (``one_host_requests_per_kcycle is 714``,
+  ``one_host_write_lines_per_kcycle is 715``, ``BENCH FAIL (2 errors)``; 982 s).
 
 Rebuild in a fresh clone
 ------------------------
