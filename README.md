@@ -14,7 +14,7 @@ standard cells.
 ## Releases
 
 | Release | Level | What it is | Verdict | Run | Commit |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | `hiu` | First full implementation, clk_core 1.0 GHz | Not signed off, because the locked limits of that time gave the register files a macro power of 0, which the sign-off command refuses | [release-1.0](runs/release-1.0.rst) | 6faefe7 |
 | 1.0.1 | `hiu` | Revised locked limits, power and IR drop from the sign-off run | `SIGNOFF PASS hiu: 28 passed` | [release-1.0.1](runs/release-1.0.1.rst) | bd39cdc |
 | 1.1 | `hiu_eco1` | Isolation by a `HOST_STATE` write (cause 6), a functional ECO on 1.0.1 | `SIGNOFF PASS hiu_eco1: 29 passed` | [release-1.1](runs/release-1.1.rst) | 28a2b2f |
