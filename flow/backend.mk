@@ -35,3 +35,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 # Detailed route and fill cells
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# Final database: remove supply cuts that their lower strap does not enclose on two opposite sides
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pdn_via_ends.tcl
+

@@ -64,7 +64,7 @@ grt: $(BE_RESULTS)/4_cts.odb
 # Write the final database, DEF and GDS
 layout: $(BE_RESULTS)/6_final.gds
 
-$(BE_RESULTS)/6_final.gds: $(BE_RESULTS)/5_route.odb
+$(BE_RESULTS)/6_final.gds: $(BE_RESULTS)/5_route.odb flow/pdn_via_ends.tcl
 	@echo "Final database, DEF and GDS in $(BE_VARIANT)"
 	$(BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory backend-check-logs
@@ -77,7 +77,7 @@ ECO_FROM ?= $(FINAL_DIR)
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: flow/eco.tcl flow/port_buffers.tcl
+$(ECO_RESULTS)/6_final.gds: flow/eco.tcl flow/port_buffers.tcl flow/pdn_via_ends.tcl
 	@test -s $(ECO_FROM)/hiu.odb || { echo "No final layout in $(ECO_FROM): run make layout first"; exit 1; }
 	@test -s $(SPEF_DIR)/SS.spef || { echo "No sign-off parasitics in $(SPEF_DIR): run make signoff-timing first"; exit 1; }
 	@echo "ECO of $(ECO_FROM) in $(ECO_VARIANT)"
