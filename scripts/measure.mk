@@ -9,9 +9,9 @@ OPENROAD_RUN := openroad -no_init -exit
 PYTHON_EXE ?= /opt/eda/bin/python3
 CORNERS_ALL := SS TT FF
 
-.PHONY: measure measure-clocks measure-cells measure-keepout measure-selftest
+.PHONY: measure measure-clocks measure-cells measure-keepout measure-vias measure-selftest
 
-measure: measure-clocks measure-cells measure-keepout
+measure: measure-clocks measure-cells measure-keepout measure-vias
 
 measure-clocks:
 	@mkdir -p $(MEASURE_DIR)
@@ -31,6 +31,13 @@ measure-cells:
 measure-keepout:
 	@$(PYTHON_EXE) scripts/check_keepout.py $(FINAL_DEF) $(FINAL_GDS)
 
+# Via enclosure on two opposite sides over the whole die, at line ends too
+measure-vias:
+	@mkdir -p $(MEASURE_DIR)
+	@$(PYTHON_EXE) scripts/check_via_enclosure.py $(FINAL_GDS) > $(MEASURE_DIR)/vias.log 2>&1; status=$$?; \
+	grep -E "^(V[0-9]|  V[0-9]|  \.\.\.|FIGURE|PASS|FAIL)" $(MEASURE_DIR)/vias.log; \
+	grep -q "^PASS: every cut" $(MEASURE_DIR)/vias.log || status=1; exit $$status
+
 # Show that each measurement fails on a bad input
 measure-selftest:
 	@mkdir -p $(MEASURE_DIR)/selftest
@@ -47,4 +54,12 @@ measure-selftest:
 	@! $(PYTHON_EXE) scripts/check_keepout.py $(MEASURE_DIR)/selftest/keepout_case.def \
 	  $(MEASURE_DIR)/selftest/keepout_case.gds > $(MEASURE_DIR)/selftest/keepout.log 2>&1
 	@grep -q "^FAIL: 4 cells or shapes" $(MEASURE_DIR)/selftest/keepout.log
-	@echo "measurement self-test: 3 passed, 0 failed"
+	@echo "via enclosure check on two V5 cuts at M5 line ends (must fail)"
+	@$(PYTHON_EXE) tests/cases/via_enclosure_case.py $(MEASURE_DIR)/selftest
+	@! $(PYTHON_EXE) scripts/check_via_enclosure.py $(MEASURE_DIR)/selftest/via_enclosure_case.gds \
+	  > $(MEASURE_DIR)/selftest/vias.log 2>&1
+	@grep -q "^V5.M5.EN.1: 5 cuts, 2 not enclosed" $(MEASURE_DIR)/selftest/vias.log
+	@grep -q "^  V5.M5.EN.1 at (5.012, 5.144) um, cut 24 x 288 nm" $(MEASURE_DIR)/selftest/vias.log
+	@grep -q "^  V5.M5.EN.1 at (8.012, 6.016) um, cut 24 x 24 nm, .* top 10 nm" $(MEASURE_DIR)/selftest/vias.log
+	@grep -q "^FAIL: 2 cuts not enclosed" $(MEASURE_DIR)/selftest/vias.log
+	@echo "measurement self-test: 4 passed, 0 failed"
