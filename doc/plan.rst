@@ -615,6 +615,15 @@ Vias between M6 and M7 keep a cut pitch that meets the via spacing rules.
      - 1.6 um
      - 10.8 um
 
+In the 0.49 um channel between the tracker and write-buffer register-file columns (x = 58.9 um) the grid has
+24 nm M5 straps. Two of them, on VSS, end on an M6 strap with a single 24 x 288 nm cut flush with the strap's end,
+which the kit's rule V5.M5.EN.1 (11 nm on two opposite sides) does not allow. The final stage of every layout
+(``flow/pdn_via_ends.tcl``, before the final database is written) removes each supply via whose cut its lower strap
+does not enclose so on V5, V6 and V7; in the base grade's outline these are the two cuts at (58.956, 51.273) and
+(58.956, 89.073) um, and each of the two straps keeps six other V5 cuts. ``make measure`` measures the enclosure of
+every cut of the final GDS (``scripts/check_via_enclosure.py``), because the kit's deck measures it by projection
+and does not mark a cut at a line end.
+
 The macro grid joins the 45 M4 rails of each macro to the M5 straps over it. The block is fed where the top
 level's M9 straps cross its M8 straps, as the supply contract in :doc:`integration` states, and sign-off takes
 every such crossing as a feed point. The macros draw most of the current (each about 5 mW by its Liberty file at

@@ -1,12 +1,12 @@
 # Supply vias at strap ends, before the final database is written
 #
 # The kit's rules V5.M5.EN.1, V6.M6.EN.1 and V7.M7.EN.1 want each cut enclosed by its lower metal on at least two
-# opposite sides, by 11 nm. The power grid generator cuts a core strap short where it meets a register file's grid,
-# and in the 0.49 um channels between the register-file columns it leaves 24 nm straps on M5. Where such a strap ends
-# on an M6 strap, the generator puts a single 24 x 288 nm cut flush with the strap's end, which has no enclosure on
-# any side. This removes each supply via whose cut the lower metal of its own net does not enclose so, and fails the
-# step where that would leave the lower strap without another cut of the same layer, or where a via has more than
-# one cut. It runs on the routed database, so that placement and routing of every level stay as they are.
+# opposite sides, by 11 nm. In the 0.49 um channel between the tracker and write-buffer register-file columns
+# (x = 58.9 um) the power grid has 24 nm M5 straps, and two of them end on an M6 strap with a single 24 x 288 nm cut
+# flush with the strap's end, which is enclosed on no side. This removes each supply via whose cut the lower metal
+# of its own net does not enclose so, and fails the step where that would leave the lower strap without another cut
+# of the same layer, or where a via has more than one cut. It runs on the routed database, so that the placement and
+# routing of every level stay as they are.
 
 # Enclosure (dbu) of a cut by its lower metal on two opposite sides, by cut layer
 set pve_rules {V5 11 V6 11 V7 11}
