@@ -44,10 +44,10 @@ def widened(boxes, dx, dy):
     return region
 
 
-def enclosure(box, metal, direction):
-    """Metal beyond the cut on one side, in database units, up to 200"""
+def enclosure(box, metal, direction, limit):
+    """Metal beyond the cut on one side, in database units, up to limit"""
     step = 0
-    while step < 200:
+    while step < limit:
         grown = {
             "left": kdb.Box(box.left - step - 1, box.bottom, box.right, box.top),
             "right": kdb.Box(box.left, box.bottom, box.right + step + 1, box.top),
@@ -67,14 +67,17 @@ def main(gds_path):
     if top is None:
         print(f"FAIL: {gds_path} has no top cell")
         return 1
-    if abs(layout.dbu - 0.001) > 1e-9:
-        print(f"FAIL: database unit {layout.dbu} um, the rules are in nm")
-        return 1
     dbu = layout.dbu
+    per_nm = 0.001 / dbu
+    if abs(per_nm - round(per_nm)) > 1e-6 or round(per_nm) < 1:
+        print(f"FAIL: database unit {dbu} um is not a whole fraction of a nm")
+        return 1
+    per_nm = round(per_nm)
 
     failures = 0
     errors = 0
-    for rule, cut_number, metal_number, minimum, required in RULES:
+    for rule, cut_number, metal_number, minimum_nm, required in RULES:
+        minimum = minimum_nm * per_nm
         cuts_region = flat_region(layout, top, cut_number)
         metal_full = flat_region(layout, top, metal_number)
         if cuts_region is None or cuts_region.is_empty():
@@ -106,14 +109,16 @@ def main(gds_path):
         wide_bad = {(b.left + minimum, b.bottom, b.right - minimum, b.top) for b in (p.bbox() for p in wide_out.each())}
         tall_bad = {(b.left, b.bottom + minimum, b.right, b.top - minimum) for b in (p.bbox() for p in tall_out.each())}
         bad = sorted(wide_bad & tall_bad)
-        print(f"{rule}: {len(boxes)} cuts, {len(bad)} not enclosed by {minimum} nm on two opposite sides")
+        print(f"{rule}: {len(boxes)} cuts, {len(bad)} not enclosed by {minimum_nm} nm on two opposite sides")
         for left, bottom, right, top_edge in bad[:SHOWN]:
             box = kdb.Box(left, bottom, right, top_edge)
-            local = metal & kdb.Region(box.enlarged(400, 400))
-            sides = {side: enclosure(box, local, side) for side in ("left", "right", "bottom", "top")}
-            sides = {side: (str(value) if value < 200 else "200+") for side, value in sides.items()}
+            local = metal & kdb.Region(box.enlarged(400 * per_nm, 400 * per_nm))
+            sides = {side: enclosure(box, local, side, 200 * per_nm) for side in ("left", "right", "bottom", "top")}
+            sides = {side: (f"{value / per_nm:g}" if value < 200 * per_nm else "200+")
+                     for side, value in sides.items()}
             centre = box.center().to_dtype(dbu)
-            print(f"  {rule} at ({centre.x:.3f}, {centre.y:.3f}) um, cut {box.width()} x {box.height()} nm, "
+            print(f"  {rule} at ({centre.x:.3f}, {centre.y:.3f}) um, cut {box.width() / per_nm:g} x "
+                  f"{box.height() / per_nm:g} nm, "
                   f"enclosure left {sides['left']}, right {sides['right']}, bottom {sides['bottom']}, "
                   f"top {sides['top']} nm")
         if len(bad) > SHOWN:

@@ -11,12 +11,13 @@ import klayout.db as kdb
 
 out_dir = sys.argv[1]
 layout = kdb.Layout()
-layout.dbu = 0.001
+# The flow's GDS unit, 0.25 nm; coordinates below are in nm
+layout.dbu = 0.00025
 top = layout.create_cell("via_enclosure_case")
 
 
 def draw(number, left, bottom, right, top_edge):
-    top.shapes(layout.layer(number, 0)).insert(kdb.Box(left, bottom, right, top_edge))
+    top.shapes(layout.layer(number, 0)).insert(kdb.Box(4 * left, 4 * bottom, 4 * right, 4 * top_edge))
 
 
 # One cut on each cut layer of the block, with 20 nm of its metals on every side
