@@ -25,7 +25,9 @@ From a placed design you run the stages in order. Each writes into the flow vari
      - global route with repair in both modes, detailed route, fill cells
      - ``5_route.odb``
    * - ``make layout``
-     - final database, DEF, netlist and GDS, copied to ``build/flow/final``
+     - final database, DEF, netlist and GDS, copied to ``build/flow/final``; before the database is written,
+       ``flow/pdn_via_ends.tcl`` removes supply cuts that their lower strap does not enclose on two opposite sides
+       (every level's final stage runs it)
      - ``6_final.gds``
    * - ``make signoff-timing``
      - sign-off's slack and electrical checks, which leave its extraction in ``build/signoff/hiu/parasitics``

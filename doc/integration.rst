@@ -341,6 +341,16 @@ write-buffer macros and the tracker banks. ``runs/ir-grid.rst`` describes the ru
      - 4.56%
      - so-3
 
+GDS from commit 0f14ff2 on
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take each level's GDS from a build at commit 0f14ff2 or later. The GDS built at the release commits of 1.0.1, 1.1,
+1.2, 1.4 and 1.5 has two ``VSS`` V5 cuts at (58.956, 51.273) and (58.956, 89.073) um that break the kit's rule
+V5.M5.EN.1; the final stage now removes them, and nothing else of the layout changes: each level's final DEF equals
+its release's but for those two cuts, and the ``VSS`` straps that held them keep six other V5 cuts each
+(``runs/via-ends-1.rst``). The supply contract is unchanged. The views were not written again in that run. Release
+1.3's outline has no such cut.
+
 What the neighbours must do
 ---------------------------
 

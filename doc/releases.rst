@@ -244,6 +244,16 @@ and from ``make eco2-checks`` on its parasitics.
    * - ``make eco2-crossings-1.4``
      - the crossing check on release 1.4's layout without its untrue entries, which must fail
 
+Supply vias at strap ends
+-------------------------
+
+From commit 0f14ff2 the final stage of every layout (``flow/pdn_via_ends.tcl``) removes supply cuts that their
+lower strap does not enclose on two opposite sides. In the base grade's outline these are two ``VSS`` V5 cuts at
+(58.956, 51.273) and (58.956, 89.073) um, which every level laid out there had, against the kit's rule V5.M5.EN.1.
+The release commits are not changed; a build at 0f14ff2 or later gives each level's layout without the two cuts,
+and its final DEF otherwise equals the release's. ``runs/via-ends-1.rst`` gives the sign-offs of those layouts, and
+``make measure-vias`` (in each level's ``make *-checks``) measures every cut's enclosure over the whole die.
+
 Closed items
 ------------
 

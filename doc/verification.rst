@@ -462,6 +462,13 @@ Netlist checks
      - equivalence of the level's placed netlist, its sign-off with the patched bench at 1.0 ns, the scan shift and
        reset simulations and the floorplan and scan check of its routed layout, and its kill set against release
        1.2's
+   * - Via enclosure on two opposite sides
+     - ``make measure-vias``, in ``make measure`` and so in each level's checks (in ``make signoff``)
+     - every cut of V1 to V7 in the final GDS, over the whole die, with the kit's minima (2 nm for V1 by M1, 5 nm
+       for V2 and V3 by M2 and M3, 11 nm for V3 by M4 and V4 to V7 by M4 to M7); a cut passes where the merged
+       metal covers it widened by the minimum to the left and right or to the bottom and top, so a cut at a line
+       end is measured too, which the kit's deck, measuring by projection, does not mark. V1 by M1 is held to the
+       rule's 2 nm only, not to its 5 nm case
    * - Floorplan and scan check
      - ``make check-floorplan`` and ``make compact-check-floorplan`` (CI)
      - each configuration's placed DEF: the starting utilization within the snap of its own target, the placed
@@ -470,7 +477,9 @@ Netlist checks
 
 Each own check is shown to fail on a bad input by its ``*-selftest`` or ``*-bad`` target, which CI runs. The
 floorplan check fails on a rotated macro (``make check-floorplan-bad``) and on the derivative checked against the
-base grade's 54% (``make compact-check-floorplan-bad``), where both utilization tests fail.
+base grade's 54% (``make compact-check-floorplan-bad``), where both utilization tests fail. The via enclosure check
+fails on a drawn case (``make measure-selftest``) with a 24 x 288 nm V5 cut flush with the end of a 24 nm M5 strap
+and a cut 10 nm from an M5 line end, and passes a cut 11 nm from it.
 
 What was not run
 ----------------
