@@ -61,3 +61,8 @@ release-1.4-spare,16d1a62,release,43.9,,0,7.4,0,0,9525.5,,signoff run --release 
 eco2-1,uncommitted,partial sign-off,+45.0 (before hold ECO),,0,+2.4 (before hold ECO),0,0,,,repair level in the held outline; frozen failed on pins and pin order; first try in a grown outline left 273 route violations
 eco2-2,0529c3c,signoff,47.8,,0,8.1,0,0,9976.4,,make eco2-layout at ac66874 with every pin from the base grade's placed DEF (route 0 violations; slack and electrical met before any ECO so none ran; 2900 spares) then make eco2-signoff --record (about 2900 s); SIGNOFF PASS hiu_eco2: 29 passed; frozen 8 of 8 against release 1.4; one host 1000 requests and 1000 write lines; 84.2 mW; record written; chain of 1.0.1 to hiu_meco rebuilt at a115831 first (1.0.1 1.1 and meco DEFs byte-identical to release 1.4's)
 release-1.5,a4c2d81,release,47.8,,0,8.1,0,0,9976.4,,make eco2-signoff --release on the layout of eco2-2 (about 2420 s; a clone placed and routed beside it for 13 min); SIGNOFF PASS hiu_eco2: 30 passed; record 21 of 21; make eco2-checks passed (47 scan and reset; hold 3.54 %; SLVT 0.47 %; clk_core 34.1/300.9 ps); kill set paired 54 of 55; fresh clone of a4c2d81 rebuilt placed routed and final DEFs byte-identical
+via-ends-1-eco2,f265dff,release,47.8,,0,8.1,0,0,,,layout rebuilt with flow/pdn_via_ends.tcl (two VSS V5 cuts at strap ends removed; DEF otherwise equal to release 1.5's); make eco2-signoff --release: SIGNOFF PASS hiu_eco2: 30 passed; record 21 of 21; make eco2-checks passed with the via enclosure check (0 cuts short); kill set 54 of 55 paired
+via-ends-1-meco,f265dff,release,43.9,,0,7.2,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to release 1.4's); make meco-signoff --release: SIGNOFF PASS hiu_meco: 30 passed; record 19 of 19; make meco-checks and meco-kill-sets passed
+via-ends-1-spare,f265dff,release,43.9,,0,7.4,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to eco2-2's); make spare-signoff --release: SIGNOFF PASS hiu_spare: 30 passed; record 19 of 19; make spare-checks and spare-kill-sets passed
+via-ends-1-hiu,f265dff,release,43.7,,0,7.2,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to release 1.0.1's); make signoff-run --release: SIGNOFF PASS hiu: 29 passed; record 18 of 18; make measure and final-netlist-checks passed
+via-ends-1-grade,f265dff,release,5.4,,0,5.4,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to release 1.2's); make grade-signoff --release: SIGNOFF PASS hiu_1100mhz: 30 passed; record 19 of 19; make grade-checks passed
