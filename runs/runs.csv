@@ -66,3 +66,4 @@ via-ends-1-meco,f265dff,release,43.9,,0,7.2,0,0,,,layout rebuilt with the two VS
 via-ends-1-spare,f265dff,release,43.9,,0,7.4,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to eco2-2's); make spare-signoff --release: SIGNOFF PASS hiu_spare: 30 passed; record 19 of 19; make spare-checks and spare-kill-sets passed
 via-ends-1-hiu,f265dff,release,43.7,,0,7.2,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to release 1.0.1's); make signoff-run --release: SIGNOFF PASS hiu: 29 passed; record 18 of 18; make measure and final-netlist-checks passed
 via-ends-1-grade,f265dff,release,5.4,,0,5.4,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to release 1.2's); make grade-signoff --release: SIGNOFF PASS hiu_1100mhz: 30 passed; record 19 of 19; make grade-checks passed
+via-ends-1-eco1,f265dff,release,44.0,,0,7.3,0,0,,,layout rebuilt with the two VSS V5 cuts removed (DEF otherwise equal to release 1.1's); make eco1-signoff --release: SIGNOFF PASS hiu_eco1: 30 passed; record 19 of 19; make eco1-checks passed

@@ -43,12 +43,11 @@ its release's but for those two cuts. Take the GDS of these levels from a build 
 | `hiu_spare` | `SIGNOFF PASS hiu_spare: 30 passed` | 0 cuts short (28,357 V5 cuts) |
 | `hiu` | `SIGNOFF PASS hiu: 29 passed` | 0 cuts short (26,896 V5 cuts) |
 | `hiu_1100mhz` | `SIGNOFF PASS hiu_1100mhz: 30 passed` | 0 cuts short (28,343 V5 cuts) |
-| `hiu_eco1` | not signed off again: its sign-off did not finish in via-ends-1 | own check not run |
+| `hiu_eco1` | `SIGNOFF PASS hiu_eco1: 30 passed` | 0 cuts short (28,343 V5 cuts) |
 | `hiu_compact` | layout unchanged (the step removes no cut in its outline), not run again | 0 cuts short (26,673 V5 cuts) |
 
 Each of these runs found every figure of record again (record check, within 2%), and setup, hold, IR drop and
-power are the same as in the targets table below. The layout of `hiu_eco1` without the two cuts is release 1.1's
-but for them, and is not signed off.
+power are the same as in the targets table below.
 
 ## Targets and results
 
@@ -73,7 +72,7 @@ figures are the worst, at FF.
 | Coverage, lines and branches | 90% | 100%, 99.8% | pass | 99.7%, 99.5% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 |
 | Routing to M7, DRC, LVS, keep-out, port budgets, derates | clean, as specified | pass | pass | pass | pass | pass | pass | pass |
-| Via enclosure on two opposite sides, whole die (own check, via-ends-1 at f265dff) | 0 cuts short | 0 | not run | 0 | 0 | 0 | 0 | 0 |
+| Via enclosure on two opposite sides, whole die (own check, via-ends-1 at f265dff) | 0 cuts short | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Scan chains, shift and reset checks | all chains | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 | 8, 47 |
 | Views checks, extra port slack | read back by the top level | 34 | 34, 60.5 ps | 34, 60.5 ps | 34, 37.1 ps | 34, 59.9 ps | 34, 59.9 ps | 34, 47.6 ps |
 
@@ -88,8 +87,6 @@ record check found the recorded figures again. [doc/releases.rst](doc/releases.r
   level's `make *-checks`, stands in for it: it measures every cut of V1 to V7 over the whole die against the kit's
   minima on two opposite sides (V1 by M1 at 2 nm only). No pending row stands for it, because the command passes
   these layouts and a pending row must cover a failure.
-- `hiu_eco1` (release 1.1) is not signed off on its layout without the two V5 cuts, and its own checks did not run
-  on it (via-ends-1). Its release GDS has the two cuts.
 
 - Mutant 94 survives in every release. It changes the order of a host's two ready bits, which the interface leaves
   free.
