@@ -110,7 +110,7 @@ record check found the recorded figures again. [doc/releases.rst](doc/releases.r
 
 ## Using the repository
 
-CI runs `make ci` (`.ci/run`), 12.3 minutes in the last run. For `hiu` this is the sign-off of the sources (lock,
+CI runs `make ci` (`.ci/run`), 13.3 minutes in the last run. For `hiu` this is the sign-off of the sources (lock,
 design, bench, coverage, mutants) beside synthesis, global placement, equivalence of the placed netlist, early
 sign-off of the placed DEF and the floorplan and scan check, then the scan shift and reset checks and each own check
 on a bad input. For `hiu_compact` it does the same but for the bench, and checks the floorplan once more against
